@@ -1,0 +1,136 @@
+=========================
+Nance-DFE floorplan
+=========================
+
+1 Outline
+=========
+
+The block is a 3:2 rectangle whose core is sized by ``initialize_floorplan -utilization`` at 52%.
+Utilization counts standard cells and macros over the core area. The flow removes the buffers that
+ABC leaves before the core is sized, so the figure counts logic only, and the tie cells that the
+floorplan step adds afterwards (about 1% of the core) are not part of it.
+
+The six SRAMs take 571,427 um², which is 2 x 784.48 x 118.78 um for the burst buffers and
+4 x 702.83 x 136.97 um for the banks. With the planned 0.56 mm² of standard cells the outline follows
+as shown in the table below. The exact figures are set by each synthesis.
+
+================================  ==============  ==========================================
+Quantity                          Value           Derivation
+================================  ==============  ==========================================
+Cell and macro area               1.131 mm²       0.560 + 0.571
+Core area                         2.176 mm²       1.131 / 0.52
+Core width                        1,807 um        sqrt(1.5 x 2.176 mm²)
+Core height                       1,204 um        core width / 1.5, 318 rows of 3.78 um
+Core margin                       10 um           snapped up to the site and row grid
+Die                               1,827 x 1,224   core plus the margin on each side
+================================  ==============  ==========================================
+
+The margin carries only the signal pins and the ends of the straps. No supply ring is drawn, because
+the TopMetal1 straps are the supply pins.
+
+2 Macro rows and channels
+=========================
+
+The SRAMs stand in three rows, every row flush with the east core edge and every pin edge facing the
+logic. Neighbours in a row are 40 um apart. The following table gives the rows.
+
+========  ========================  ===========  ===================================================
+Row       Macros (west, east)       Orientation  Place
+========  ========================  ===========  ===================================================
+North     u_bank_f, u_bank_b        R0           flush with the north edge, pins facing south
+Middle    u_bank_k, u_bank_w        MX           44% of the core height below the north row
+South     u_buf0, u_buf1            MX           flush with the south edge, pins facing north
+========  ========================  ===========  ===================================================
+
+The channels between the rows follow from the outline, as listed in the next table for the planned
+area.
+
+========================  ==========  ==========================================================
+Region                    Size        Derivation
+========================  ==========  ==========================================================
+West strip                361 um      1,807 - 2 x 702.83 - 40, beside the north and middle rows
+Lane channel              530 um      0.44 x 1,204, between the north and middle rows
+South channel             282 um      1,204 - 2 x 136.97 - 530 - 118.78
+Southwest corner          198 um      1,807 - 2 x 784.48 - 40, west of the south row
+Bank gap                  40 um       between the two macros of a row
+========================  ==========  ==========================================================
+
+The lane channel holds the four lane pairs, two under the north row and two over the middle row, with
+the operand network, the regressor and the reciprocal unit between them and the slicer at the east
+end. The south channel holds the sample input, the derotator and the burst buffer control. The west
+strip holds the APB registers, the sequencer and the sample line.
+
+3 Rows and keep-outs
+====================
+
+The standard cell rows are 3.78 um high on a site of 0.48 um. Rows are cut 10 um around every SRAM,
+which keeps the Metal2 pin escapes at each pin edge clear of cells. The 40 um gap within a macro row
+then keeps only 20 um of row, too narrow to hold a strap of each net, so rows shorter than 30 um are
+removed and the gaps remain routing channels. Signal routing uses Metal2 to Metal5 in the global
+router, with Metal1 for the cells' own pins and the rails, on tracks of 0.48 um by 0.42 um that start
+at the core origin.
+
+4 Pins
+======
+
+The pins are placed by interface, as listed in the following table. Each group is restricted to its
+span and ordered along it by the placer.
+
+===================  ======  ===============================================================
+Interface            Edge    Span
+===================  ======  ===============================================================
+Samples (smp_*)      West    the south channel, between the south and middle rows
+Decisions (dec_*)    East    the lane channel, between the middle and north rows
+APB (apb_*, pclk,    North   the west strip, west of u_bank_f and its keep-out
+presetn)
+clk, rst_n           South   within 30 um of the southwest corner
+Scan (scan_*)        South   from there to the keep-out of u_buf0
+===================  ======  ===============================================================
+
+5 Power grid
+============
+
+The grid has Metal1 rails on every row, horizontal Metal5 straps and vertical TopMetal1 straps. The
+block's supply pins are the TopMetal1 straps, and nothing is drawn on TopMetal2. The strap figures are
+given in the next table.
+
+=====================  =======  ========  ==================================================
+Layer                  Width    Pitch     Placement
+=====================  =======  ========  ==================================================
+Metal1 rails           0.44 um  3.78 um   on every row edge
+Metal5 straps          1.60 um  75.60 um  20 rows, midway between two rails, VDD and VSS
+                                          37.8 um apart
+TopMetal1 straps       2.20 um  75.60 um  VDD and VSS 37.8 um apart, joined to the rails
+                                          and the Metal5 straps by via stacks
+Metal5 over each SRAM  2.00 um  20.00 um  VSS 5 um and VDD 15 um from the macro's edge
+=====================  =======  ========  ==================================================
+
+A Metal5 strap midway between two rails keeps 0.87 um from the nearer rail, so the via stacks from the
+rails to TopMetal1 never pass through a strap of the other net. The SRAM supply pins VDD!, VDDARRAY!
+and VSS! run upright on Metal4, and VDD! covers only the third of each column next to the pin edge.
+The 20 um stripes cross that part at least twice and VDDARRAY! at least three times in either
+orientation.
+
+6 Bit slices
+============
+
+The lanes' operand, product and accumulator registers and the feedback line are placed by the flow
+before global placement and stay locked, so that legalization moves the other cells around them. Lane 2b sits under or over the left half of bank b (data bits 15 to 0)
+and lane 2b+1 under or over its right half (bits 31 to 16), with b = 0 for W, 1 for K, 2 for F and
+3 for B. The operand register bit j stands at the x of the bank's read data pin of that bit, in the
+row next to the keep-out. Wider registers are spread in bit order over the same span, on as many rows
+as their flops need side by side. The rows of each register, counted from the keep-out, are given in
+the following table.
+
+==================  =====  ==========================================================
+Register            Row    Note
+==================  =====  ==========================================================
+operand_q           0      one flop under each read data pin
+product_sum_q       24     after the Booth rows and the carry-save tree
+product_carry_q     27     beside the sum, bit for bit
+accumulator_q       33     after the final adder
+==================  =====  ==========================================================
+
+The feedback line, the four entries of the regressor's decision line, is placed the same way along the
+middle of the lane channel under u_bank_b, next to the slicer. Each sliced flop carries its site in the
+database (properties slice_x and slice_y), from which its drift after routing is measured.

@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk : ORFS settings for nance_dfe
+# ============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# Port budget helper of the installed sign-off command, read by the SDC
+export SIGNOFF_HOME ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)
+
+export DESIGN_NAME     = nance_dfe
+export DESIGN_NICKNAME = nance_dfe
+export PLATFORM        = ihp-sg13g2
+
+# ============================================================================
+# Kit views
+# ============================================================================
+
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS  = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# Both corners are repaired, with the SRAM views in each list
+export CORNERS   = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export SYNTH_HDL_FRONTEND  = slang
+export ADDITIONAL_LIBS     = $(ADDITIONAL_SLOW_LIBS)
+export SDC_FILE            = $(FLOW_DIR)/nance_dfe.flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+
+# The speed script gave slow logic on this kit, and ABC's buffers are left
+# to repair_design, so that cell counts exclude them.
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+export CORE_UTILIZATION  = 52
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN       = 10
+
+export MAKE_TRACKS       = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL     = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/setup.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL        = $(FLOW_DIR)/rows.tcl
+export PRE_PDN_TCL        = $(FLOW_DIR)/scan.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/slices.tcl
+export PRE_IO_PLACEMENT_TCL         = $(FLOW_DIR)/pins.tcl
+export PLACE_DENSITY                = 0.60
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The kit's fanout limit of 8 binds the tree as well
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Port budgets follow the tree, so the SDC is read again before repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/clock.tcl
+export FLOW_SDC               = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ============================================================================
+# Route and finish
+# ============================================================================
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
