@@ -44,6 +44,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
+# The microcode ROM and the small register arrays are built from logic
+export SYNTH_MEMORY_MAX_BITS = 32768
+
 # ============================================================================
 # Floorplan
 # ============================================================================

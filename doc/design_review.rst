@@ -1,0 +1,148 @@
+===============================
+Nance-DFE design review record
+===============================
+
+1 Scope
+=======
+
+The block plan was reviewed against the customer requirements before design work started. Reviewers
+who had no part in the plan worked concrete cases through it (area and pin counts, timing budgets
+across boundaries and corners, clock and power plans, and the design's own hazards) and reported only
+faults that they could show with a failing case. A second review of the plan added five cases, and the
+project's own prototypes added one finding. Every finding is listed below with its status in this
+revision.
+
+2 Findings
+==========
+
+The following table gives each finding, its failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Run names refer to the testbench runs of the verification
+plan and to the records under runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Every single-input fast RLS form divides twice per update, by the forward energy and by the
+       conversion factor, and the conversion factor lies on the serial path to the weight and
+       backward-predictor updates. One reciprocal per symbol in the west strip stretched the update
+       to about 90 cycles.
+     - High
+     - The reciprocal unit is pipelined, takes the inverse conversion factor as well as energies,
+       returns two results per update and sits in the lane channel beside pair K. The schedule shows
+       both slots.
+     - Schedule of the specification (section 8), the microcode generator's cycle report and the
+       workload run's burst_cycles figure.
+   * - R2
+     - Under 16-bit rounding the conversion factor can reach zero or change sign, and no recovery was
+       defined.
+     - High
+     - A range check on every divisor. The rescue reinitializes the predictors and the gain from the
+       initial energy, keeps the weights, and counts the event in RESCUES.
+     - Testbench run with the model's rescue case (deep fade), compared word for word.
+   * - R3
+     - With an initial energy of 2^-6, a forgetting factor of 0.98 and a first sample of 0.125 the
+       first extended-gain entry is about 4.0, so gains and predictors saturate in Q1.15.
+     - High
+     - Gain mantissas share one block exponent taken from the forward energy, predictors are Q4.12,
+       and the accepted input levels and initial energies are stated in the specification
+       (section 1).
+     - Model runs over the stated ranges without saturation, and the testbench run at the lowest
+       stated input level.
+   * - R4
+     - 71 of the 99 complex MACs of an update multiply a bank K word by a scalar and add the home
+       word, which the planned lane could not issue. In a dot product the real lane also needs the
+       Q half that lies under the partner lane.
+     - Medium
+     - Each lane multiplies a home or network half by a scalar register or a regressor entry, the
+       accumulator preloads from the home operand register, and the partner half crosses through
+       the network register.
+     - Instruction set of the specification (section 7) and the RTL assertion on every symbol that
+       its decision is in the feedback line at most 10 cycles after the last weight read.
+   * - R5
+     - A first synthesis near 35,000 cells would have picked 6 lanes under the plan's rule, which
+       leaves a bank without a writer and misses the burst budget. Ten lanes add a pair with no bank
+       port.
+     - High
+     - The lane count is 8, one pair per bank. The first synthesis reports cells by unit and per
+       lane pair, and a count off the plan corrects the planned size.
+     - First synthesis record under runs/ (trial2): 74,353 cells.
+   * - R6
+     - Four carriers aligned to a timeslot wait up to about 29,000 cycles, interleaved carriers could
+       deadlock the ping-pong buffers, and after a core reset a burst with the same tags could not be
+       told from the cut one.
+     - Medium
+     - A burst arrives whole with one tag, the stall bound is stated, a tag change or a second
+       smp_first drops the burst and counts it, dec_first marks each burst's first decision, and a
+       core reset ends the stream without dec_last.
+     - Testbench runs with four aligned carriers (stall measured), a tag change and a second
+       smp_first inside a burst, and a core reset in mid-stream followed by a burst with the same
+       tags.
+   * - R7
+     - An APB reset just before the core loads the held configuration could clear it inside the
+       load window, and after a core reset status stayed at its old value.
+     - Medium
+     - Held data stays stable from request to acknowledge across an APB reset, the core's reset
+       state is synchronized into pclk, status is sent when it changes and once after the core
+       leaves reset, and an APB reset alone leaves the core's configuration in force.
+     - Testbench runs with each reset in each cycle of a configuration and of a status transfer, and
+       a status read after a core reset alone.
+   * - S1
+     - The single-input recursion extends its line by one entry per update, but three regressor
+       entries are new each symbol (two T/2 samples and one decision), so its gain is not the gain of
+       the equalizer's regressor. The floating-point prototype confirmed it: the equalizer diverged.
+     - High
+     - The three-channel form, whose gain is the exact least-squares gain of the equalizer's
+       regressor, replaces it. It costs 250 cycles an update in this schedule, so the burst goal is
+       not met (section 3). Open.
+     - Floating-point study in the specification (section 2), and the bench limit of 2% of
+       tracking decisions against the matched RLS reference, which is not yet run.
+   * - S2
+     - The dependent steps of one update (forward error, extended gain and gain, then the weight and
+       backward updates) take more than 80 cycles in series.
+     - High
+     - Adjacent updates overlap in a modulo schedule, with every cross-symbol dependency listed in
+       the specification (section 8).
+     - Microcode generator's schedule report and the workload run's burst_cycles figure.
+   * - S3
+     - A long stall on the decision stream could let the next burst's parked left half overwrite
+       words that were not sent yet, or lose right-half decisions.
+     - High
+     - The sequencer stops at a symbol boundary whenever the output cannot take the next decision,
+       and parked words are reused only after they have been sent.
+     - Testbench back-pressure run with dec_ready low for longer than forward training and longer
+       than a whole burst.
+   * - S4
+     - A core reset alone lost the core's configuration, and an APB write during a long core reset
+       could stall the bus.
+     - High
+     - The core's reset state is synchronized into pclk. During core reset, writes complete in the
+       held registers without a transfer. After release the last committed set is sent again, and
+       the core processes no burst until it holds a set.
+     - Testbench reset runs: configuration in force after a core reset alone, and APB writes during
+       a core reset.
+   * - S5
+     - Two separate configuration writes could straddle a burst boundary, so a burst ran with a pair
+       of values that software never set.
+     - Medium
+     - Writes change only the held registers. A write to COMMIT transfers the whole set in one
+       request, and the core applies it as a whole at the start of a burst's processing.
+     - Testbench commit run: a burst that starts right after a COMMIT uses the whole old or the whole
+       new set.
+
+3 Recursion status
+==================
+
+The floating-point study of finding S1 is given in the specification (section 2). Every form whose
+gain is aligned with the regressor converged, but the block-diagonal forms, which leave out the
+correlation between the samples and the decisions, stayed far from exact RLS after 26 training
+symbols. The three-channel form followed exact RLS, so it was chosen although it misses the burst
+goal by a factor of about three. Finding S2 is answered by the modulo schedule of two overlapped
+updates, which gives 250 cycles an update for this form. Both findings stay open until the bit-exact
+model and the bench confirm the choice and a schedule meets the goal.

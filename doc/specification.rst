@@ -1,0 +1,748 @@
+=====================================
+Nance-DFE datapath specification
+=====================================
+
+1 Number formats
+================
+
+Every vector entry and lane operand is a complex pair of 16-bit two's-complement halves, stored as one
+bank word {Q[31:16], I[15:0]}. The formats are listed in the following table.
+
+==========================  ==========  ============================================================
+Quantity                    Format      Notes
+==========================  ==========  ============================================================
+Samples r, regressor u      Q1.15       after derotation, per I and Q
+Weights w                   Q1.15
+Training and decisions d    Q1.15       8PSK points, 0x5A82 for 1/sqrt(2), 0x7FFF for 1
+Predictors A, B             Q4.12       A holds the error filter [1, -a], entry 0 = 0x1000
+Gain K, extended gain       Q1.15       mantissa with shared block exponent g
+Energies Ef, Eb, factor al  float       16-bit mantissa m in [0x8000, 0xFFFF], 6-bit exponent e
+Scalars on the lanes        Q1.15       complex, loaded per vector operation
+Accumulator                 Q10.30      40 bits, products exact
+==========================  ==========  ============================================================
+
+A float value is (m / 2^16) * 2^(e - 32), zero is m = 0. The ENERGY register holds the initial energy
+E0 in this format and resets to 0x1B8000 (2^-6). The accepted input level is an RMS sample magnitude from
+-30 dBFS to -6 dBFS, and the accepted initial energy lies from 2^-8 to 2^-4 and must not be less than
+the input power divided by 16. Outside these ranges the recursion may saturate or call the rescue of
+section 2.6.
+
+The gain block exponent g of an update equals the exponent of Ef(n-1) minus 32, so that a gain mantissa
+k stands for k * 2^-g. With the input and energy ranges above the floating-point prototype saw
+abs(K) * 2^g at most 9.2, so the mantissa carries the value divided by 16 (block exponent g + 4).
+
+2 Recursion
+===========
+
+2.1 Form
+--------
+
+The gain is computed exactly for the equalizer's own regressor by a three-channel fast transversal
+recursion with sequential processing. Per symbol three entries join the regressor (the decision of the
+symbol and the two samples of the next word) and three leave it (the oldest decision and the two oldest
+samples). The update therefore extends the a priori gain by one entry per joining value, in three
+forward stages, and shrinks it by one entry per leaving value, in three backward stages. Each stage has
+the FAEST form with an inverse conversion factor al (al >= 1). The decision stage needs no predictor of
+its own, because the least-squares predictor of the decision d(m) from the regressor u(m) is the filter
+w itself, its forward error is the filter error xi and its update is the weight update. N = 14.
+
+The regressor of update m is u(m) = [S(0..9), D(0..3)], the ten newest T/2 samples and the four newest
+decisions of the regressor lines of section 7.5. Its extensions and reductions are named in the
+following table, where a vector's entries are in the order of the lines, newest first.
+
+======  ======================================================  =======
+Vector  Entries                                                 Length
+======  ======================================================  =======
+v1      u(m) with d(m) added at the head of the decisions       15
+v2      v1 with the earlier sample of the next word added       16
+v3      v2 with the later sample added                          17
+r1      v3 without its oldest decision                          16
+r2      r1 without its oldest sample                            15
+u(m+1)  r2 without its next oldest sample                       14
+======  ======================================================  =======
+
+The state of the recursion is the a priori gain kt of u(m), the weights w, the forward error filters
+A2 (over v2, entry 0 = 1) and A3 (over v3, entry 0 = 1), the backward predictors B1 (over r1), B2 (over
+r2) and B3 (over u(m+1)), the forward energies E1, E2, E3 (held as lam * E), the backward energies Q1,
+Q2, Q3 and al. With lam the forgetting factor and g = 1/al, update m takes the following steps.
+
+1. y = w^H u(m), decision d(m), xi = d(m) - y.
+2. w = w + kt * conj(xi) * g.
+3. Decision stage: sf1 = xi / (lam E1), k1 = [kt with 0 inserted at d(m)] - sf1 * [w with -1 inserted
+   at d(m)], al1 = al + abs(xi)^2 / (lam E1), E1 = lam E1 + abs(xi)^2 * g.
+4. Earlier sample: ef2 = A2^H v2, sf2 = ef2 / (lam E2), k2 = [0, k1] + sf2 * A2, al2 = al1 +
+   abs(ef2)^2 / (lam E2), A2 = A2 - [0, k1] * conj(ef2) / al1, E2 = lam E2 + abs(ef2)^2 / al1.
+5. Later sample: the same with A3, E3, v3, k3 = [0, k2] + sf3 * A3 and al3, using al2.
+6. Oldest decision: mu1 is the entry of k3 at the leaving decision, eb1 = lam Q1 * mu1, r1 = k3
+   without that entry + mu1 * B1, ar1 = al3 - lam Q1 * abs(mu1)^2, B1 = B1 + r1 * conj(eb1) / ar1,
+   Q1 = lam Q1 + abs(eb1)^2 / ar1.
+7. Oldest sample: the same with mu2 = entry of r1 at the oldest sample, B2, Q2, giving r2 and ar2.
+8. Next oldest sample: the same with mu3 = entry of r2, B3, Q3, giving kt = gain of u(m+1) and al =
+   ar3. The rescue test of section 2.6 follows.
+
+Every division is a reciprocal of the unit of section 4, eight an update: 1/(lam E1), 1/(lam E2),
+1/(lam E3), 1/al1, 1/al2, 1/ar1, 1/ar2 and 1/ar3. The last one is the g of the next update's weight
+update. The update is exact: in double precision the operation list of the reference model gives the
+gains of the exact RLS of section 2.5 to a relative 1e-12 and the same decisions on every test burst.
+
+2.2 Entry of samples and decisions
+----------------------------------
+
+Each update loads one burst word and slices one decision. IO_LOADWORD shifts both samples into S and P
+(PMODE 2), so P[0..11] holds the twelve sample entries of v3. IO_SLICE shifts the decision into D, and
+the five entries of D after the slice are the decision entries of v1 to v3. Update m slices d(m) before
+its gain stages and loads the word of update m + 1, so the dot products ef2 and ef3 use P[1..11] with
+D[0..4] and P[0..11] with D[0..4]. The decision value for xi reaches the scalar unit through a
+one-entry V_DOT of a unit word (0x1000 in Q4.12) with D[0].
+
+For symbol n a forward pass has u = [r(2n+5), r(2n+4) .. r(2n-4), d(n-1) .. d(n-4)], and a backward
+pass has u = [r(2n-4), r(2n-3) .. r(2n+5), d(n+1) .. d(n+4)], newest first in both.
+
+The floating-point model gives the following largest magnitudes over the test channels and input levels
+of -6 to -24 dBFS (initial energy 2^-6). The number formats of section 1 must hold them.
+
+=============================  ===============  =============================================
+Quantity                       Largest value    Note
+=============================  ===============  =============================================
+Weights w                      10.1             grows as the inverse of the input level
+Forward filters A2, A3         2.8              entry 0 is 1
+Backward predictor B1          27.8             predicts a decision from samples
+Backward predictors B2, B3     1.8
+Gains kt, k1 .. k3, r1, r2     72               largest at the first training updates
+=============================  ===============  =============================================
+
+2.3 Start of a pass and what the form leaves out
+------------------------------------------------
+
+A fast transversal recursion is exact only for data that enter through its stages. Each pass therefore
+starts with cleared lines (prewindowing) and runs five leading updates whose decisions are forced to
+zero, while the first five words of the regressor are loaded. From the sixth update on, the regressor is
+complete and the gain is the exact least-squares gain of u(m) over the exponentially weighted window of
+all updates of the pass. The leading updates add their partly filled regressors to that window with a
+zero desired value, and the initial correlation is the diagonal
+E0 * [lam^0, lam^0, lam^-1, lam^-1 .. lam^-4, lam^-4, lam^0 .. lam^-3], which keeps every time shift of
+the window consistent. The initial energies are E1 = E2 = E3 = E0, Q1 = E0 lam^-4 and Q2 = Q3 =
+E0 lam^-5.
+
+The form leaves out nothing of the least-squares problem. It differs from an RLS that starts with the
+full first regressor and P = I / E0 only through this window start, which costs about 2.5 dB of mean
+squared error at the end of training and 1 to 3 % of the tracking decisions at 15 dB (section 2.4).
+
+2.4 Status of the choice
+------------------------
+
+The candidate forms were measured in floating point against exact RLS (P = I / E0, full first regressor)
+on the same bursts: 8PSK, T/2 Gaussian pulse, static channels flat, three-path (1, 0.6j, -0.3) and
+five-path (1, 0, 0, 0.5 - 0.3j, 0.2), SNR 15 and 25 dB, lam = 0.98, E0 = 2^-6, 20 bursts per case (40
+for the chosen form), both half-bursts. The mean squared error is taken over the last six training
+symbols and over the tracking symbols, and the decision difference is the share of tracking decisions
+that differ from those of exact RLS. The ranges over the six cases are given in the following table.
+
+=============================================  ===============  ===============  ================
+Form                                           Training (dB)    Tracking (dB)    Differ from RLS
+=============================================  ===============  ===============  ================
+Exact RLS                                      -8.3 .. -22.6    -6.3 .. -24.4    0
+Single input, newest sample (former form)      +71 .. +85       +133 .. +211     86 .. 88 %
+T/2 recursion and decision recursion, block    -3.0 .. -5.2     -2.0 .. -5.8     28 .. 57 %
+T/2 recursion, normalized decisions, block     -4.8 .. -13.0    -2.7 .. -11.6    2.2 .. 49 %
+Exact within each block, symbol rate, block    -3.9 .. -10.4    -2.9 .. -15.3    1.4 .. 50 %
+Even, odd and decision lines, block            -5.5 .. -18.5    -4.7 .. -21.5    0 .. 40 %
+Interleaved three-entry line                   -3.5 .. -6.3     -1.2 .. -4.9     37 .. 67 %
+Three-channel sequential (chosen)              -7.5 .. -16.7    -5.7 .. -20.9    0 .. 25 %
+=============================================  ===============  ===============  ================
+
+Every aligned form converges, because its gain is a positive definite matrix times the actual regressor,
+but a block-diagonal gain ignores the correlation between the samples and the decisions, and 26
+training symbols are too few for the slower convergence that follows. The chosen form differs from
+exact RLS by 1.4 % (flat) and 2.0 % (three-path) of the decisions at 15 dB, by none at 25 dB, and by 3.3
+and 25 % on the five-path channel, where exact RLS itself makes 1.6 and 26 % symbol errors.
+
+The cost of each form in this instruction set is given in the following table. MACs are complex
+multiply-accumulates per update, the filter's 28 included, and the serial chain is the longest
+dependency path of one update without resource limits.
+
+=============================================  =========  ===========  ==============
+Form                                           MACs       Reciprocals  Serial chain
+=============================================  =========  ===========  ==============
+Single input, newest sample (former form)      98         2            about 105
+T/2 recursion and decision recursion, block    about 150  6            two T/2 steps
+Even, odd and decision lines, block            about 100  6            about 105
+Three-channel, own decision predictor          about 240  11           not scheduled
+Three-channel, filter as decision predictor    229        8            162 cycles
+=============================================  =========  ===========  ==============
+
+At two complex MACs a cycle the chosen form needs at least 115 cycles, and section 8 gives its
+scheduled figure. It cannot meet 80 cycles an update with eight lanes.
+
+2.5 Reference
+-------------
+
+The exact double-precision RLS equalizer that the bench compares with runs over the same regressors as
+the recursion: cleared lines at the start of each pass, the five leading updates with zero decisions
+and the initial correlation of section 2.3. The bench fails when,
+in any case whose reference makes fewer than 5 % symbol errors, more than 2 % of the tracking decisions
+of the bit-exact model differ from the reference.
+
+2.6 Rescue
+----------
+
+The rescue test is S_RANGE on al of update m + 1 (1 <= al < 1024, exponent 33 to 42), together with the
+range flags of the eight reciprocal operands. A rescued update m writes, with COND = 2, al = 1, g = 0
+and a zero copy factor, so update m + 1 leaves the weights unchanged and builds its gain from the
+entering terms alone. The predictors and energies are kept, so a rescue restarts the gain only, and the
+recursion is not exact again until the next pass. stat_rescue pulses once per rescued update.
+
+3 Arithmetic
+============
+
+3.1 Lane arithmetic
+-------------------
+
+Each lane holds a 40-bit two's-complement accumulator in Q10.30, so a value v is held as the integer
+v * 2^30. Every product of two 16-bit halves is exact, and it is aligned into Q10.30 by the format of
+its bank operand X (the half that comes from a bank word). The other operand Y, a lane scalar register
+half or a regressor half, is always Q1.15. The formats are selected by the SHIFT field as given in the
+following table.
+
+=====  ============  ===============  =================  ============  ===========================
+SHIFT  Home format   Network format   Typical use        Result shift  Preload shift (PRE = 1)
+=====  ============  ===============  =================  ============  ===========================
+0      Q1.15         Q1.15            w, gain mantissa   15            15
+1      Q4.12         Q1.15            A, b               18            18
+2      Q1.15         Q4.12            gain from A and b  15            15
+3      Q4.12         Q4.12            spare              18            18
+4..7   reserved
+=====  ============  ===============  =================  ============  ===========================
+
+A product X * Y is added to the accumulator shifted left by 3 when X is a Q4.12 half and unshifted
+when X is a Q1.15 half. In V_DOT the multiplier X is a home half, so its format is the home format. In
+V_AXPY and V_GAIN it is a network half, so its format is the network format.
+
+At the first slot of an entry the accumulator is loaded with the preload and the first product, and
+every later slot of the entry adds its product. The preload is 0 for PRE = 0, the home half h shifted
+left by the preload shift for PRE = 1, and for PRE = 2 the home half shifted left by
+p = 15 + dg (Q1.15 home) or p = 18 + dg (Q4.12 home), where dg is the block exponent change of
+section 3.4. For PRE = 2 the preload is 0 when p < 0, and p is taken as 23 when p > 23. PRE = 3 is
+reserved. The accumulator wraps modulo 2^40. It cannot overflow in a valid operation, because a
+preload is at most 2^38 in magnitude and so is a 16-entry dot product of Q4.12 and Q1.15 halves.
+
+A result leaves the accumulator in one step. The accumulator is shifted right by the result shift s,
+rounded half to even on the s bits shifted out, and saturated to -32768 .. 32767:
+
+    r = sat16(rhe(acc / 2^s))
+
+where rhe(x) is the integer nearest to x, with ties to the even integer. No other rounding point
+exists in the lanes.
+
+3.2 Float format
+----------------
+
+The scalar unit and the reciprocal unit work on complex floats. A float holds two signed mantissas c_r
+and c_i, each an integer from -65535 to 65535, and one unsigned 6-bit exponent e, and stands for
+(c_r + j c_i) * 2^(e - 48). A float is normalized when max(abs(c_r), abs(c_i)) lies from 32768 to
+65535. Zero is c_r = c_i = 0 with e = 0, and every other float held in a register is normalized. A
+real float has c_i = 0, so a positive real float (m, e) has the value (m / 2^16) * 2^(e - 32) of
+section 1.
+
+Every scalar result is first formed exactly and then rounded once by the function F(v) below, where
+v = v_r + j v_i is the exact value (a dyadic rational).
+
+1. If v = 0, the result is zero.
+2. Otherwise e is the integer for which max(abs(v_r), abs(v_i)) * 2^(48 - e) lies in
+   [32768, 65536), and c_r = rhe(v_r * 2^(48 - e)), c_i = rhe(v_i * 2^(48 - e)).
+3. If max(abs(c_r), abs(c_i)) = 65536 after rounding, e is raised by one and both mantissas are
+   rounded again from the exact value, so that the result is rounded only once.
+4. If e > 63, the result is formed with e = 63, c_r and c_i rounded at that exponent and each clamped
+   to -65535 .. 65535 (saturation).
+5. If e < 0, the result is zero (flush).
+
+A float is converted to a lane half by L(x) = sat16(rhe(x * 2^15)), applied to each part.
+
+3.3 Scalar unit
+---------------
+
+The scalar unit holds sixteen float registers F0 to F15 and writes the eight lane scalar registers L0
+to L7, each a complex pair of 16-bit halves {Q, I} that the pairs read. A scalar word names a
+destination SDST and sources SSRCA (a) and SSRCB (b). Source codes 0 to 15 are F0 to F15, code 16 is
+the forgetting factor, code 17 the initial energy and codes 18 to 31 read as zero. The forgetting factor
+reads as F(LAMBDA / 2^16), and the initial energy as F(m * 2^(e - 48)) with m = ENERGY[15:0] and
+e = ENERGY[21:16], so an unnormalized ENERGY value is normalized on the way in. Destination codes 0 to 15
+are F0 to F15 and codes 16 to 23 are L0 to L7.
+
+The flags CA and CB replace a and b by their conjugates before use, and NG negates the result before
+rounding. The adjust exponent k of S_LOAD, S_TOFIX and S_GEXP is the signed 6-bit field ADJ plus the
+block exponent term selected by GSEL (0 none, 1 plus G, 2 minus G, 3 reserved), where G is the block
+exponent of the word's own update. The operations are given in the following table.
+
+========  ===  ====================================================================================
+Op        OP   Result
+========  ===  ====================================================================================
+S_LOAD    0    F[dst] = F((A_r + j A_i) * 2^(k - 30)), A_r and A_i the accumulators of pair a (0 W,
+               1 K, 2 F, 3 B) at the end of its last entry
+S_MUL     1    F[dst] = F(a * b)
+S_ADD     2    F[dst] = F(a + b)
+S_SUB     3    F[dst] = F(a - b)
+S_ABS2    4    F[dst] = F(abs(a)^2), a real float
+S_CONJ    5    F[dst] = conj(a), exact
+S_NEG     6    F[dst] = -a, exact
+S_TOFIX   7    L[dst] = L(a * 2^k) for each part
+S_IMM     8    F[dst] = F(IMM * 2^(X - 48)) with X = bits 21:16, or L[dst] = {0, IMM}
+S_RANGE   9    Sets the rescue flag of the word's update unless a is real, positive and in range
+S_GEXP    10   G of the word's update = e(a) - 32 + ADJ
+========  ===  ====================================================================================
+
+In S_RANGE the test fails when a is zero, c_r <= 0, c_i is not zero, e < LO or e > HI, where
+LO = IMM[5:0] and HI = IMM[11:6] are unsigned. S_CONJ and S_NEG are exact because a mantissa never
+reaches -65536. The flags CA, CB and NG apply to every op that reads the named operand, and NG is
+ignored by S_RANGE, S_GEXP and S_IMM.
+
+3.4 Block exponent
+------------------
+
+The gain and extended gain are stored as Q1.15 mantissas with one block exponent per update. The
+sequencer keeps two block exponent registers, indexed by the parity of the update (section 7.4).
+S_GEXP of update m writes the register of m, and the words of update m read it as G. The block exponent
+change of update m is dg = G(m) - G(m - 1), taken from both registers when the pair word issues. A
+gain vector written in update m - 1 at G(m - 1) is moved to G(m) by a pair operation with PRE = 2,
+which multiplies the preloaded home half by 2^dg. G lies from -64 to 62 and dg from -126 to 126, so
+the registers hold G in 7 bits and dg in 8 bits, both signed.
+
+4 Reciprocal
+============
+
+The reciprocal unit takes a positive real float x = (m, e), with z = m / 2^16 in [0.5, 1), and returns
+1/x as a float. All intermediate values are unsigned integers in units of 2^-16 (Q2.16).
+
+1. Seed: y0 = T[m[14:9]], from a 64-entry table of 17-bit values
+   T[i] = rhe(2^16 / (0.5 + (i + 0.5) / 128)), which lie from 0x10101 to 0x1FC08.
+2. Two Newton steps y(k+1) = y(k) * (2 - z * y(k)): t = rhe(m * y(k) / 2^16), then
+   y(k+1) = rhe(y(k) * (0x20000 - t) / 2^16).
+3. The result y2 lies from 0x10001 to 0x20000 for every m. Its mantissa is m_r = rhe(y2 / 2), and the
+   exponent is e_r = 65 - e. When m_r = 0x10000, the result is m_r = 0x8000 with e_r = 66 - e.
+
+Over all 32768 mantissas m_r differs from 2^31 / m by at most 1.19 units of its last place. The unit
+is pipelined and accepts one operand per cycle. An operand that is not a positive real float (zero,
+c_r < 0 or c_i not zero) sets the rescue flag of the word's update and gives m_r = 0xFFFF with
+e_r = 63. A positive operand whose final e_r lies outside 0 .. 63 also sets the flag, and gives zero
+when e_r < 0 and m_r = 0xFFFF with e_r = 63 when e_r > 63.
+
+The seed table is indexed by the six bits below the leading one of m, and the exponent formula follows
+from 1/x = (1/z) * 2^(32 - e) = m_r * 2^(e_r - 48) with m_r = (1/z) * 2^15.
+
+5 Burst passes
+==============
+
+A burst is processed in two passes of 89 updates, each one kernel loop of section 8. A pass starts with
+C_PASS, clears the lines S, D and P, writes zeros over the state vectors that its first update reads and
+the constant entries of both parity regions (A2 and A3 entry 0 and the unit word, 0x1000), and sets
+al = 1, g = 1, the copy factor to 1, the energies of section 2.3 and the gain block exponent of both
+parities. The weights start from zero in both passes. The passes are given in the following table.
+
+================  ===================================================  ======================
+Pass              Updates                                              Decision source
+================  ===================================================  ======================
+Backward          0 .. 4 leading (symbols 90 .. 87, words 88 .. 84)    zero point
+                  5 .. 30 training (symbols 86 .. 61)                  training 25 down to 0
+                  31 .. 88 tracking (symbols 60 .. 3)                  slicer, parked
+Forward           0 .. 4 leading (symbols 57 .. 60, words 59 .. 63)    zero point
+                  5 .. 30 training (symbols 61 .. 86)                  training 0 up to 25
+                  31 .. 88 tracking (symbols 87 .. 144)                slicer, parked
+================  ===================================================  ======================
+
+Update m filters the symbol whose newest word update m - 1 loaded, so update 0 filters empty lines and
+the last update loads a word that no update filters. The zero decisions of the leading updates come
+from the training index: an index above 25 gives the zero point, and the pass registers place the first
+training symbol at update 5. The C_PASS registers are as follows.
+
+========  ========  ========  ==============================================
+Register  Backward  Forward   Use
+========  ========  ========  ==============================================
+DIR       0         1
+WP        88        59        word of the first IO_LOADWORD
+TC        31        31        updates 0 .. 30 take T[TI + d * m]
+TI        30        27        index 25 (backward) or 0 (forward) at update 5
+PX        57        58        park index of update 31
+PC        0         58        decisions published at the start of the pass
+========  ========  ========  ==============================================
+
+Every tracking decision is parked in bank B, regions 8 to 15, at its place in transmission order, and
+the forward pass publishes its own decisions as it parks them. After the forward pass the sequencer
+releases the burst buffer and pushes the 116 decisions in order, each after a C_WAITDEC. Samples outside
+words 0 .. 155 read as zero.
+
+6 Derotation and slicer
+=======================
+
+6.1 Derotation
+--------------
+
+Sample k = 2n + i of word n (i = 0 for r(2n), 1 for r(2n+1)) is multiplied by exp(-j * 3 * pi * k / 16),
+with n counted from word 0 of the burst. The phase index p = (3 * k) mod 32 selects the table values
+C[p] = sat16(rhe(cos(pi * p / 16) * 2^15)) and S[p] = sat16(rhe(sin(pi * p / 16) * 2^15)), so that
+C[0] = 0x7FFF, C[16] = 0x8000 and C[8] = 0. The derotated halves are
+
+    I' = sat16(rhe((I * C[p] + Q * S[p]) / 2^15))
+    Q' = sat16(rhe((Q * C[p] - I * S[p]) / 2^15))
+
+with both sums exact. The burst buffer holds the derotated word in the layout of smp_data.
+
+6.2 Slicer and reliability
+--------------------------
+
+The slicer works on the filter output y = (yI, yQ), the result register of pair W, and the eight points
+P[s] = (C[4s], S[4s]) of the derotation table, which are also the feedback values of section 1. With
+a = abs(yI) and b = abs(yQ) as 17-bit magnitudes, the decision s is found from two comparisons with
+t = 0x6A0A, which is rhe(tan(pi / 8) * 2^16):
+
+=================================  ==================================================
+Condition                          Decision s
+=================================  ==================================================
+65536 * b < t * a                  0 when yI >= 0, else 4
+65536 * a < t * b                  2 when yQ >= 0, else 6
+neither                            1, 3, 5 or 7 for the quadrant of (yI >= 0, yQ >= 0)
+=================================  ==================================================
+
+The diagonal decisions are 1 for yI >= 0 and yQ >= 0, 3 for yI < 0 and yQ >= 0, 5 for both negative,
+and 7 for yI >= 0 and yQ < 0, so y = 0 decides 1. The 3-bit symbol on dec_data is s, and training
+symbols are coded the same way.
+
+The reliability is computed from the exact squared distances D(s) = (yI - C[4s])^2 + (yQ - S[4s])^2 in
+units of 2^-30. With D1 = D(s) and D2 = min(D(s - 1), D(s + 1)), indices modulo 8, the reliability is
+min(255, max(0, D2 - D1) >> 21). A symbol on a point of unit magnitude gives about 300 before the limit,
+and a symbol on a decision boundary gives 0.
+
+7 Instruction set
+=================
+
+7.1 Microword
+-------------
+
+A microword is 50 bits. One word is issued per cycle, followed by WAIT idle cycles, unless the sequencer
+holds. The fields common to every unit are given in the following table.
+
+=========  =======  ====================================================================
+Field      Bits     Meaning
+=========  =======  ====================================================================
+COND       49:48    0 always, 1 only if the word's update is not rescued, 2 only if it is
+UNIT       47:45    0 control, 1..4 pair W K F B, 5 scalar, 6 reciprocal, 7 I/O
+OP         44:41    operation within the unit
+WAIT       40:37    idle cycles after this word
+STAGE      36       the word belongs to update n - STAGE (section 7.4)
+=========  =======  ====================================================================
+
+A word whose COND does not hold is issued as a no-operation and still takes its cycle. The pair words
+use bits 35:0 as follows.
+
+=========  =======  ====================================================================
+Field      Bits     Meaning
+=========  =======  ====================================================================
+LEN        35:32    entries minus one
+RD         31:27    home read {region[3:0], start}
+WR         26:22    home write {region[3:0], no write}
+WROFF      21       write index = read index + 1
+NBANK      20:19    network source bank (0 W, 1 K, 2 F, 3 B)
+NREG       18:14    network source {region[3:0], start}, or regressor {line, offset[3:0]}
+SA         13:11    lane scalar register A
+SB         10:8     lane scalar register B
+CONJ       7:6      bit 7 conjugates the home operand, bit 6 the network or regressor operand
+SHIFT      5:3      formats, section 3.1
+PRE        2:1      preload: 0 zero, 1 home, 2 home moved by the block exponent change
+PP         0        region LSB xor update parity
+=========  =======  ====================================================================
+
+The scalar, reciprocal and I/O words use bits 35:0 as follows. Fields that an operation does not name
+are 0.
+
+=========  =======  ====================================================================
+Field      Bits     Meaning
+=========  =======  ====================================================================
+SDST       35:31    scalar destination
+SSRCA      30:26    scalar source a
+SSRCB      25:21    scalar source b
+GSEL       20:19    block exponent term of the adjust exponent
+CA, CB     18, 17   conjugate a, conjugate b
+NG         16       negate the result
+IMM        15:0     immediate, with ADJ = IMM[5:0] as a signed adjust exponent
+PMODE      1:0      I/O: FTF line push mode
+MASK       4:2      I/O: lines cleared by IO_CLEAR (bit 2 S, bit 3 D, bit 4 P)
+REGION     8:5      I/O: park region of bank B
+=========  =======  ====================================================================
+
+The reciprocal word R_START (OP 0) reads F[SSRCA] and writes F[SDST], and ignores the other fields.
+
+7.2 Pair operations
+-------------------
+
+A pair operation runs over LEN + 1 entries, j = 0 .. LEN, and each entry takes the number of cycles
+(slots) given in the table below. A bank address is {region, index}, 16 words a region. For an update of
+parity q (section 7.4), every region field is used with its LSB inverted when PP and q are both 1.
+Entry j reads the home word at {RD region, (RD start + j) mod 16}, writes the result at
+{WR region, (RD start + j + WROFF) mod 16} unless the WR no-write bit is set, and reads its network word
+at {NREG region, (NREG start + j) mod 16} of bank NBANK. In V_DOT, NREG addresses the regressor instead
+(section 7.5): entry j uses regressor line NREG[4] at index (NREG[3:0] + j) mod 16.
+
+==========  ======  ==================================================================
+Op (OP)     Slots   Result of entry j
+==========  ======  ==================================================================
+V_DOT (0)   2       acc = sum over j of h_j * x_j, result to the pair registers only
+V_AXPY (1)  2       home = preload + sa * x_j
+V_GAIN (2)  4       home = preload + sa * x_j + sb * y_j
+V_FILL (3)  1       home = L[SA], copied
+V_MOVE (4)  1       home = h_j, copied
+==========  ======  ==================================================================
+
+Here h is the home word, conjugated when CONJ[7] is set, x is the regressor entry (V_DOT) or the word of
+bank NBANK, y the word of bank NBANK xor 1 at the same address (V_GAIN), both conjugated when CONJ[6] is
+set, and sa, sb are L[SA] and L[SB]. A conjugate negates the sign of a product, never a half, so it is
+exact. V_DOT ignores PRE and starts from zero, and V_FILL and V_MOVE ignore PRE, SHIFT and CONJ.
+
+Lane 2b forms the real part and lane 2b+1 the imaginary part. With sh = -1 when CONJ[7] is set and sx =
+-1 when CONJ[6] is set (else +1), the products of each slot are given in the following table. X is the
+multiplier half that comes from a bank word, Y the half of a scalar register or regressor entry.
+
+=========  ====  ============================  ============================
+Op         Slot  Lane 2b (real)                Lane 2b+1 (imaginary)
+=========  ====  ============================  ============================
+V_DOT      0     + hI * xI                     + sh * hQ * xI
+V_DOT      1     - sh * sx * hQ * xQ           + sx * hI * xQ
+V_AXPY     0     + xI * saI                    + xI * saQ
+V_AXPY     1     - sx * xQ * saQ               + sx * xQ * saI
+V_GAIN     0, 1  as V_AXPY slots 0, 1 with x   as V_AXPY slots 0, 1 with x
+V_GAIN     2, 3  as V_AXPY slots 0, 1 with y   as V_AXPY slots 0, 1 with y
+                 and sb                        and sb
+=========  ====  ============================  ============================
+
+In V_DOT each lane multiplies its own half in slot 0 and the partner lane's half, taken from the pair's
+network register, in slot 1. The preload of V_AXPY and V_GAIN is hI for lane 2b and sh * hQ for lane
+2b+1, aligned as in section 3.1. After its last slot, each entry's accumulators are rounded by the
+result shift into the pair result register {Q, I}, which is also the word written to the home bank, and
+the two 40-bit accumulators are kept as the pair accumulator registers for S_LOAD. V_FILL and V_MOVE
+load the result register with the copied word and leave the accumulator registers unchanged.
+
+7.3 Timing
+----------
+
+A word issued in cycle T starts its operation in cycle T. The cycles of a pair operation are counted from
+T with c = number of slots per entry, as given in the following table. A cycle named for a bank access is
+the cycle in which the address is at the SRAM pins.
+
+==============================================  =====================
+Event                                           Cycle
+==============================================  =====================
+Lane scalar registers, dg and parity sampled    T
+Home read of entry j (port A)                   T + c*j
+Network read of entry j, bank NBANK             T + c*j
+Network read of entry j, bank NBANK xor 1       T + 4*j + 2
+Regressor entry of entry j sampled (V_DOT)      T + c*j
+Operands of slot k of entry j in the lanes      T + c*j + k + 3
+Result register holds entry j                   T + c*(j + 1) + 5
+Bank write of entry j (port B)                  T + c*(j + 1) + 5
+Accumulator registers hold the last entry       from T + c*(LEN + 1) + 5
+Next operation on the same pair may issue       T + c*(LEN + 1)
+==============================================  =====================
+
+The other units have the following latencies. A result written "at t" is seen by a word issued in
+cycle t or later.
+
+==============================================  =====================
+Event                                           Cycle
+==============================================  =====================
+Scalar word reads its sources                   T
+Scalar result, block exponent, rescue flag      at T + 3
+Reciprocal reads its operand                    T
+Reciprocal result and rescue flag               at T + 8
+IO_LOADWORD sample_rd_en                        T
+IO_LOADWORD lines shifted                       at T + 3
+IO_SLICE reads the pair W result register       T
+IO_SLICE decision and feedback line             at T + 1
+IO_CLEAR lines cleared                          at T + 1
+IO_PARK bank B write (port B)                   T + 1
+IO_PARK PC incremented                          at T + 2
+IO_PUSH bank B read (port A), OC incremented    T
+IO_PUSH dec_push                                T + 3
+==============================================  =====================
+
+The scalar unit and the reciprocal unit each accept one word per cycle. The decision loop of the filter
+output is therefore 8 cycles from the last weight read (cycle T + 2*LEN of V_DOT) to the feedback entry,
+which must be read by the next V_DOT no earlier than that.
+
+The schedule must never issue two bank reads on one port in one cycle, two writes to one bank word or
+register in one cycle, or a read of a bank word in the cycle in which it is written. The microcode
+generator checks these rules, and the model reports every violation.
+
+7.4 Sequencer
+-------------
+
+The sequencer waits until a burst is held (burst_avail) and a configuration set is loaded (cfg_loaded),
+samples cfg_lambda, cfg_energy and cfg_train and the burst tags for the whole burst, clears the output
+counter OC, and starts at ROM address 0. The control operations are given in the following table.
+
+=============  ===  ===========================================================================
+Op             OP   Action
+=============  ===  ===========================================================================
+C_NOP          0    none
+C_LOOP         1    starts a kernel of COUNT (bits 7:0) updates at the next word, n = 0
+C_ENDLOOP      2    ends the kernel iteration, n = n + 1, back to TARGET (bits 16:8) while n <= COUNT
+C_PASS         3    starts a pass, n = 0, both rescue flags cleared, pass registers loaded
+C_WAITDEC      4    holds the next word until dec_space is 1
+C_RELEASE      5    pulses burst_release
+C_HALT         6    ends the burst program
+=============  ===  ===========================================================================
+
+The update counter n counts kernel iterations. A word with STAGE = s belongs to update m = n - s, and
+the parity of m selects the block exponent register, the rescue flag and the region inversion of PP. A
+kernel of COUNT = U runs U + 1 iterations: in iteration 0 the words with STAGE = 1 are issued as
+no-operations, and in iteration U the words with STAGE = 0 are. Control words are never suppressed
+by STAGE, and one kernel loop is active at a time. Words before C_LOOP run with n = 0, so
+set-up words with STAGE = 1 belong to update -1, of parity 1. At each C_ENDLOOP the rescue flag of the
+parity of the new n is cleared.
+
+The rescue flag of update m is set by a failing S_RANGE or reciprocal operand of update m. The first
+time it is set in an update, stat_rescue pulses once. Words with COND = 1 of a rescued update and words
+with COND = 2 of any other update are issued as no-operations.
+
+C_PASS loads the pass registers from bits 32:0 as given in the following table.
+
+=========  =======  =============================================================
+Register   Bits     Meaning
+=========  =======  =============================================================
+DIR        0        1 forward (symbols up), 0 backward
+WP         8:1      word pointer of the next IO_LOADWORD
+TC         13:9     training updates: update m is a training update when m < TC
+TI         18:14    training symbol of update 0
+PX         25:19    park index of the first tracking update
+PC         32:26    decisions published for IO_PUSH
+=========  =======  =============================================================
+
+7.5 Regressor and I/O operations
+--------------------------------
+
+The regressor holds three lines of complex Q1.15 entries, entry 0 being the newest: the sample line
+S (10 T/2 samples), the decision line D (4 decision points) and the FTF line P (16 entries). Line 0 of
+the V_DOT address space reads S[0..9] at indices 0 to 9, D[0..3] at 10 to 13 and zero at 14 and 15, and
+line 1 reads P[0..15]. A line shift moves every entry one place older, drops the oldest and writes the
+new value at entry 0. The I/O operations are given in the following table, for a word of update m in a
+pass with direction d (+1 forward, -1 backward).
+
+=============  ===  =====================================================================================
+Op             OP   Action
+=============  ===  =====================================================================================
+IO_LOADWORD    0    Reads burst word WP, zero when WP > 155, and shifts its two samples into S, then
+                    WP = (WP + d) mod 256
+IO_SLICE       1    Slices the pair W result register into the decision register (symbol, reliability)
+                    and shifts D by the training point T[TI + d*m] when m < TC, else by the slicer point
+IO_CLEAR       2    Clears the lines named by MASK to zero
+IO_PUSH        3    When OC < PC, reads bank B word {REGION, 0} + OC, pushes it, and OC = OC + 1
+IO_PARK        4    When m >= TC, writes the decision register to bank B word
+                    {REGION, 0} + PX + d*(m - TC), and PC = PC + 1 when d = +1
+=============  ===  =====================================================================================
+
+IO_LOADWORD shifts S in processing order. Forward it shifts r(2 WP) and then r(2 WP + 1), so that
+S[0] is the later sample, and backward it shifts r(2 WP + 1) and then r(2 WP). PMODE selects what is also
+shifted into P: 0 nothing, 1 the new S[0] only, 2 both samples in the same order. In IO_SLICE, PMODE = 1
+also shifts the new D[0] into P. Bank B addresses wrap modulo 256.
+
+A parked or pushed word holds the decision in bits 10:0 as {reliability[7:0], symbol[2:0]}, and the
+upper bits are 0. IO_PUSH drives dec_push_data with the burst's slot and carrier tags above these bits,
+dec_push_first when OC = 0 and dec_push_last when OC = 115. It must follow a C_WAITDEC that saw
+dec_space 1, with no other push in between. The training symbol index TI + d*m is taken modulo 32, and
+an index above 25 gives symbol 0.
+
+8 Schedule
+==========
+
+8.1 Kernel
+----------
+
+The microcode generator takes the operation list of one update, derives every dependency from the
+words' reads and writes at the timing of section 7.3, and places the words in a static modulo schedule
+of two stages. The kernel of this release is 250 cycles: 146 words and C_ENDLOOP, with each update
+spanning about 370 cycles from its filter dot to its last backward-predictor write. The generator checks the
+rules of section 7.3 over the whole burst program (one read a port and one write a port per cycle, one
+network word a pair per cycle, no read of a bank word in its write cycle) and the decision loop, and
+fails when one is broken.
+
+The vectors are placed so that every V_AXPY reads its network word from another bank than its home, and
+so that the two network words of each V_GAIN lie at one address of a bank pair. The work of the pairs is
+given in the following table.
+
+=====  ===========================================================================  ======
+Pair   Words                                                                        Cycles
+=====  ===========================================================================  ======
+W      filter dot, weight update, ef2 dots, A2 update, fb parts of B2 and B3        134
+K      decision word, gains r1, r2 and kt (backward stages)                         126
+F      ef3 dots, A3 update, B1 update, ff parts of B2 and B3                        140
+B      gains k1, k2, k3 (forward stages)                                            121
+=====  ===========================================================================  ======
+
+The gain of an update passes from bank B to bank K and back through two V_GAIN words with a zero preload,
+which copy one vector exactly (the gain read as Q4.12 times 0x1000) and add the other. The entries that
+give mu1, mu2 and mu3 are computed first, so the backward stages wait for three short chains only, and
+the forward and backward gain words run in blocks of four to six entries so that they follow one
+another through the pairs.
+
+8.2 Dependencies between updates
+--------------------------------
+
+The dependencies that cross an update boundary are these:
+
+- w(m) before the filter dot of update m + 1, and d(m) in D before it.
+- kt(m + 1), written by the last backward stage, before the weight update and the first gain words of
+  update m + 1.
+- A2 and A3 of update m before the ef2 and ef3 dots of update m + 1.
+- B1, B2 and B3 of update m before the backward gain words of update m + 1.
+- al, g, the energies and the copy factor of update m before their readers in update m + 1.
+- The word of update m + 1 in S and P only after the last line read of update m, and d(m + 1) in D only
+  after the ef dots of update m.
+
+Register values are placed in the scalar registers after scheduling. The schedule needs 19 float
+registers (9 hold the state of the recursion) and 7 lane registers (one holds the constant 0x1000). With
+16 float registers no schedule was found up to 326 cycles, so the schedule assumes 24 (section 8.4).
+
+8.3 Decision loop
+-----------------
+
+The filter dot issues at T, reads its last weight at T + 26 and leaves y in the pair W result register
+at T + 33. IO_SLICE issues at T + 33 and the decision is in D at T + 34, 8 cycles after the last weight
+read, within the limit of 10. The weight update of the same update needs xi and g, and the next filter
+dot reads w(m) entry by entry behind it.
+
+8.4 Instruction set assumed
+---------------------------
+
+The schedule uses the following additions to section 7, which the datapath and its model must provide
+before the ROM can run.
+
+==============================================  ===================================================
+Addition                                        Use
+==============================================  ===================================================
+Start index of 4 bits for RD and NREG           high 3 bits in word bits 52:50 (home) and 55:53
+                                                (network), 56-bit word
+D line of 5 entries, D[4] at line 0 index 14    the leaving decision in the ef dots
+Training index above 25 gives the zero point    zero decisions of the leading updates
+GSEL = 3 adds the block exponent change dg      the copy factor of the gain
+Float registers F16 .. F23 at codes 24 .. 31    register pressure of two overlapped updates
+Eight reciprocal operands an update             section 2.1
+==============================================  ===================================================
+
+8.5 Burst
+---------
+
+A burst runs the set-up and kernel of each pass, then the decision drain. Its cycles with the output
+always ready are given in the following table.
+
+================================  ========
+Part                              Cycles
+================================  ========
+Backward set-up                   117
+Backward kernel, 90 iterations    22,501
+Forward set-up                    117
+Forward kernel, 90 iterations     22,501
+Release and 116 pushes            351
+Total                             45,587
+================================  ========
+
+The burst takes 45,587 cycles against the goal of 14,500, so the goal is not met. The issue slots (147
+words) and pair F (140 cycles) bound the kernel from below, and the remaining gap comes from the serial
+gain chain through two pairs and from the register files. A constraint solver that ignored the register
+files placed the kernel in 170 cycles, which would give about 31,000 cycles a burst.

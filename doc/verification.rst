@@ -1,0 +1,190 @@
+==================================
+Nance-DFE verification plan
+==================================
+
+1 Testbench
+===========
+
+The top-level testbench ``nance_dfe_tb`` instantiates the block once as ``dut`` and reaches it only
+through its ports. It is written from the Nance-DFE interface specification and reads its expected
+results from the case files of the reference model, so no expectation is taken from the RTL. It is
+built by Verilator with ``--binary --timing`` and runs from the project root, once for each entry of
+the run list in section 3.
+
+``clk`` runs at the period given by ``+period_ns`` and ``pclk`` at 25 ns, with a phase drawn from the
+seed. Every ``pclk`` edge lies 61 ps off the 250 ps grid of the ``clk`` edges and of all reset edges,
+so no two clocks or resets change in one time step. The bench samples every port through clocking
+blocks just before the edge and drives on the edge with non-blocking assignments, so that no check
+depends on the order of processes within a time step.
+
+The bench contains the following parts:
+
+* a sample driver that sends planned bursts word by word, with optional random gaps, holding each
+  word until it is accepted;
+* a decision monitor that compares every accepted decision with the case's expected stream, word for
+  word, including ``dec_first``, ``dec_last`` and the tags;
+* a ``dec_ready`` driver that holds the ready high, low, random, or random in phases of 20 to 1,500
+  cycles with a duty of 2 to 100%;
+* an APB3 master with read, write, polling and error-response tasks;
+* reset tasks that assert ``rst_n``, ``presetn`` or both at their minimum lengths, with a skew
+  between the two where asked;
+* protocol checkers and a watchdog.
+
+A core reset cuts every burst whose samples were taken but whose ``dec_last`` was not yet accepted.
+The monitor then drops those bursts from its queue, accepts the decisions that had already left as
+a correct prefix, and expects the next decision to carry ``dec_first``.
+
+2 Checks
+========
+
+The checks below run in every run. Each rule comes from the Nance-DFE interface specification, in
+the section named in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 85 15
+
+   * - Check
+     - Section
+   * - ``smp_ready``, ``dec_valid``, ``dec_data`` and the flags are 0 while ``rst_n`` is low and on the two ``clk`` edges after its release
+     - 3.2
+   * - ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 while ``presetn`` is low and on the two ``pclk`` edges after its release
+     - 3.2
+   * - The outputs of each domain clear within 0.1 ns of its reset falling
+     - 3.2, 5
+   * - ``smp_ready`` is 0 for the 3 cycles after every transfer, and 1 from the fourth cycle while a burst holds a buffer
+     - 4.1
+   * - Every burst gives 116 decisions, with ``dec_first`` on the first, ``dec_last`` on the last and the burst's tags
+     - 5
+   * - ``dec_valid`` stays 1, and ``dec_data`` and the flags stay stable, until the decision is accepted
+     - 5
+   * - Every decision equals the model's, and bursts leave in order
+     - 5
+   * - No APB access waits, except a COMMIT, which waits at most 10 ``pclk`` cycles
+     - 6.1, 7.2
+   * - ``apb_prdata`` is 0 on writes, and ``apb_pslverr`` is 1 exactly where stated
+     - 6.1
+   * - BURSTS and DROPS equal the bench's own counts 16 ``pclk`` cycles after the last event
+     - 6.2, 7.3
+   * - RESCUES equals the model's count where the case is replayed exactly, and 0 where the model expects none
+     - 6.2
+
+A run ends with ``BENCH PASS`` only when no check failed. The watchdog ends a run with
+``BENCH FAIL`` when it runs past its cycle budget, and every wait on the streams or on ``apb_pready``
+has its own limit.
+
+3 Runs
+======
+
+The runs and what each covers are given in the following table. The findings are those of the
+Nance-DFE design review record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - Plusargs
+     - Coverage
+     - Findings
+   * - ``+test=workload +case=workload``
+     - Twelve bursts in three timeslots, the four carriers of each slot offered together at the slot
+       boundary, ``dec_ready`` held high. Prints ``burst_cycles``, ``carrier_stall_cycles`` and
+       ``rls_decision_differences``, and fails when a slot's bursts finish after its end. Activity
+       for power.
+     - R1, R6, S2
+   * - ``+test=backpressure +seed=1 +case=backpressure``
+     - Random ``smp_valid`` gaps and phased random ``dec_ready``, a ``dec_ready`` stall of 3,080
+       cycles while the parked left half leaves (longer than forward training) and one of 20,500
+       cycles (longer than a whole burst).
+     - S3
+   * - ``+test=registers +seed=1``
+     - Reset values, access types, unused bits, address bits 1 and 0, every ``apb_pslverr`` case,
+       COMMIT latency, COMMIT during a transfer, held-register writes during a transfer, status
+       latency, writes and COMMIT during a long core reset, APB reset alone, and a core reset after
+       an APB reset.
+     - R7, S4, S5
+   * - ``+test=core_reset +seed=1 +case=reset``
+     - Core reset alone while decisions leave and while a burst enters, with ``smp_valid`` high and
+       an APB read in the first cycle after release. Status reads 0, the committed set is resent,
+       the next burst has the cut burst's tags and starts with ``dec_first``, and the rest of a cut
+       burst is discarded without a drop.
+     - R6, R7, S4
+   * - ``+test=apb_reset +seed=1 +case=reset``
+     - APB reset alone during status reads and decision traffic, a write in the first cycle after
+       release, status restored, the core's set kept in force, and a core reset after the APB reset
+       that leaves the core waiting for a COMMIT.
+     - R7
+   * - ``+test=reset_sweep +seed=1 +case=commit +case2=commit_alt``
+     - Power-up from minimum-length resets. ``rst_n`` alone, ``presetn`` alone and both (together or
+       overlapping) at their minimum lengths, in each ``clk`` cycle of a configuration transfer and
+       of a status transfer, from a random start, followed by recovery checks. At three offsets an
+       APB reset cuts a COMMIT of the second set, and the next burst must use the whole old or the
+       whole new set.
+     - R7
+   * - ``+test=reset_sweep +seed=2 +case=commit +case2=commit_alt``
+     - As above with another ``pclk`` phase and other start states.
+     - R7
+   * - ``+test=drops +seed=1 +case=drop``
+     - The model's drop case, then a tag change, a second ``smp_first``, an early ``smp_last``, a
+       one-word burst, word 155 without ``smp_last`` and stray words, with good bursts between.
+     - R6
+   * - ``+test=rescue +case=rescue``
+     - The model's rescue case (zero run, deep fade, overdriven input), compared word for word,
+       with RESCUES checked against the model.
+     - R2
+   * - ``+test=low_level +case=low_level``
+     - Bursts at the lowest stated input level, -30 dBFS.
+     - R3
+   * - ``+test=commit_race +seed=1 +case=commit +case2=commit_alt``
+     - Two sets that differ in LAMBDA and ENERGY. While one burst runs and the next waits in its
+       buffer, a COMMIT of the other set lands at a delay after the running burst's second last
+       decision, and the delay is moved by halving steps towards the point where the waiting burst
+       changes sets. The waiting burst must use the whole old or the whole new set. A COMMIT during
+       a core reset sets the set of the bursts after it.
+     - S5
+   * - ``+test=backpressure +seed=2 +case=rescue``
+     - Back-pressure and stalls on the rescue case.
+     - R2, S3
+
+Two rules cannot be seen at the ports, and the bench does not reach inside the block: the
+decision-loop bound of finding R4 and the rule that no bank word is read in its write cycle. They are
+assertions in the RTL, so every run evaluates them and fails on a violation.
+
+4 Figures
+=========
+
+The bench prints the following figures, each on a line of its own.
+
+==============================  ===================================================================
+Figure                          Definition
+==============================  ===================================================================
+``burst_cycles``                Most ``clk`` cycles of any burst from the start of its processing
+                                to the transfer of its ``dec_last`` in the workload run. The start
+                                is the later of the transfer of the burst's last word and the
+                                transfer of the previous burst's ``dec_last``, so the figure
+                                includes the hand-over and the previous burst's drain.
+``carrier_stall_cycles``        Most cycles that the first word of a burst waited for
+                                ``smp_ready`` in the workload run.
+``rls_decision_differences``    Decisions whose symbol differs from the exact RLS equalizer's,
+                                summed over the run. It fails nothing.
+==============================  ===================================================================
+
+5 Test cases
+============
+
+The cases are written by the reference model (``model/make_cases.py``) into ``tests/cases``, one set
+of files per case, each line one value in hexadecimal for ``$readmemh``, ending with a line of ``f``
+digits. The files are given in the following table.
+
+=================  ======  ======================================================================
+File               Digits  Content
+=================  ======  ======================================================================
+``NAME.cfg.hex``   11      APB writes before traffic, {address[11:0], data[31:0]}
+``NAME.smp.hex``   20      Sample words: [73] last, [72] first, [71:68] slot, [67:64] carrier,
+                           [63:0] ``smp_data``
+``NAME.dec.hex``   5       Expected decisions: [17] last, [16] first, [15:0] ``dec_data``
+``NAME.rls.hex``   5       Decisions of the exact RLS equalizer, same format
+``NAME.stat.hex``  11      Status at the end, {address, value}
+=================  ======  ======================================================================
+
+A run without its case's decision or status file fails.

@@ -1,0 +1,538 @@
+// ============================================================================
+// dfe_sequencer.sv : microcode sequencer, burst control and I/O operations
+// ============================================================================
+
+module dfe_sequencer #(
+    parameter int ADDRESS_BITS = 9,
+    parameter int WORD_BITS    = 56
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+
+    output logic [ADDRESS_BITS-1:0] rom_address,
+    input  logic [WORD_BITS-1:0]    rom_word,
+
+    input  logic                    burst_avail,
+    input  logic [1:0]              burst_carrier,
+    input  logic [2:0]              burst_slot,
+    output logic                    burst_release,
+
+    input  logic [15:0]             cfg_lambda,
+    input  logic [21:0]             cfg_energy,
+    input  logic [77:0]             cfg_train,
+    input  logic                    cfg_loaded,
+    output logic [15:0]             lambda,
+    output logic [21:0]             energy,
+
+    input  logic                    dec_space,
+    output logic                    dec_push,
+    output logic [15:0]             dec_push_data,
+    output logic                    dec_push_first,
+    output logic                    dec_push_last,
+
+    output logic [3:0]              pair_issue,
+    output logic                    scalar_issue,
+    output logic                    recip_issue,
+    output logic [3:0]              issue_op,
+    output logic [35:0]             issue_fields,
+    output logic [5:0]              issue_start_high,
+    output logic                    issue_parity,
+
+    output logic                    sample_rd_en,
+    output logic [7:0]              sample_rd_addr,
+    output logic                    load,
+    output logic                    load_zero,
+    output logic                    load_forward,
+    output logic [1:0]              load_ftf_mode,
+
+    output logic                    slice,
+    output logic                    slice_train,
+    output logic [2:0]              slice_train_symbol,
+    output logic                    slice_ftf,
+    output logic                    clear,
+    output logic [2:0]              clear_mask,
+
+    output logic                    bank_b_read_next,
+    output logic [7:0]              bank_b_read_address_next,
+    input  logic [10:0]             bank_b_word,
+    output logic                    bank_b_write_next,
+    output logic [7:0]              bank_b_write_address_next,
+    output logic                    park_write,
+
+    input  logic                    scalar_rescue,
+    input  logic                    scalar_rescue_parity,
+    input  logic                    recip_rescue,
+    input  logic                    recip_rescue_parity,
+    output logic                    stat_rescue
+);
+
+    // A word is fetched from the ROM in cycle F, decoded from the instruction
+    // register in cycle F + 1 and issued in cycle F + 2, its issue cycle T.
+    // Control flow acts in the fetch cycle, so a jump costs no cycle. Unit
+    // registers load at the end of the decode cycle, so that bank addresses
+    // reach the macro pins in T.
+
+    // ========================================================================
+    // Codes and fields
+    // ========================================================================
+
+    localparam logic [2:0] UNIT_CONTROL = 3'd0;
+    localparam logic [2:0] UNIT_SCALAR  = 3'd5;
+    localparam logic [2:0] UNIT_RECIP   = 3'd6;
+    localparam logic [2:0] UNIT_IO      = 3'd7;
+
+    localparam logic [3:0] C_LOOP    = 4'd1;
+    localparam logic [3:0] C_ENDLOOP = 4'd2;
+    localparam logic [3:0] C_PASS    = 4'd3;
+    localparam logic [3:0] C_WAITDEC = 4'd4;
+    localparam logic [3:0] C_RELEASE = 4'd5;
+    localparam logic [3:0] C_HALT    = 4'd6;
+
+    localparam logic [3:0] IO_LOADWORD = 4'd0;
+    localparam logic [3:0] IO_SLICE    = 4'd1;
+    localparam logic [3:0] IO_CLEAR    = 4'd2;
+    localparam logic [3:0] IO_PUSH     = 4'd3;
+    localparam logic [3:0] IO_PARK     = 4'd4;
+
+    localparam logic [1:0] COND_NORMAL  = 2'd1;
+    localparam logic [1:0] COND_RESCUED = 2'd2;
+
+    localparam logic [7:0] LAST_WORD      = 8'd155;
+    localparam logic [6:0] LAST_DECISION  = 7'd115;
+    localparam int         DRAIN_CYCLES   = 15;
+
+    // ========================================================================
+    // Burst state
+    // ========================================================================
+
+    logic       running_q;
+    logic       halting;
+    logic [3:0] drain_q;
+    logic       start;
+
+    assign start = ~running_q & (drain_q == 4'd0) & burst_avail & cfg_loaded;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            running_q <= 1'b0;
+            drain_q   <= 4'd0;
+        end else begin
+            if (start) begin
+                running_q <= 1'b1;
+            end else if (halting) begin
+                running_q <= 1'b0;
+                drain_q   <= 4'(DRAIN_CYCLES);
+            end else if (drain_q != 4'd0) begin
+                drain_q <= drain_q - 4'd1;
+            end
+        end
+    end
+
+    // The configuration and tags hold for the whole burst
+    logic [77:0] train_q;
+    logic [1:0]  carrier_q;
+    logic [2:0]  slot_q;
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            lambda    <= cfg_lambda;
+            energy    <= cfg_energy;
+            train_q   <= cfg_train;
+            carrier_q <= burst_carrier;
+            slot_q    <= burst_slot;
+        end
+    end
+
+    // ========================================================================
+    // Fetch
+    // ========================================================================
+
+    logic [ADDRESS_BITS-1:0] pc_q;
+    logic [3:0]              wait_q;
+    logic                    hold_q;
+    logic                    fetch;
+    logic [WORD_BITS-1:0]    word;
+    logic [2:0]              unit;
+    logic [3:0]              op;
+    logic                    control;
+
+    logic [7:0]              count_q;
+    logic [8:0]              n_q;
+    logic                    in_loop_q;
+
+    assign rom_address = pc_q;
+    assign word        = rom_word;
+    assign unit        = word[47:45];
+    assign op          = word[44:41];
+    assign control     = unit == UNIT_CONTROL;
+    assign fetch       = running_q & (wait_q == 4'd0) & ~(hold_q & ~dec_space);
+    assign halting     = fetch & control & (op == C_HALT);
+
+    // Update of the word and suppression in the first and last kernel
+    // iteration
+    logic signed [9:0] fetch_update;
+    logic              fetch_suppressed;
+
+    assign fetch_update     = 10'(signed'({1'b0, n_q})) - {9'd0, word[36]};
+    assign fetch_suppressed = ~control & in_loop_q
+                            & ((word[36] & (n_q == 9'd0)) | (~word[36] & (n_q == {1'b0, count_q})));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pc_q      <= '0;
+            wait_q    <= 4'd0;
+            hold_q    <= 1'b0;
+            count_q   <= 8'd0;
+            n_q       <= 9'd0;
+            in_loop_q <= 1'b0;
+        end else if (start) begin
+            pc_q      <= '0;
+            wait_q    <= 4'd0;
+            hold_q    <= 1'b0;
+            n_q       <= 9'd0;
+            in_loop_q <= 1'b0;
+        end else if (fetch) begin
+            pc_q   <= pc_q + 1'b1;
+            wait_q <= word[40:37];
+            hold_q <= control & (op == C_WAITDEC);
+            if (control) begin
+                case (op)
+                    C_LOOP: begin
+                        count_q   <= word[7:0];
+                        n_q       <= 9'd0;
+                        in_loop_q <= 1'b1;
+                    end
+                    C_ENDLOOP: begin
+                        n_q <= n_q + 9'd1;
+                        if (n_q + 9'd1 <= {1'b0, count_q}) begin
+                            pc_q <= word[8 +: ADDRESS_BITS];
+                        end else begin
+                            in_loop_q <= 1'b0;
+                        end
+                    end
+                    C_PASS: begin
+                        n_q <= 9'd0;
+                    end
+                    default: ;
+                endcase
+            end
+        end else if (wait_q != 4'd0) begin
+            wait_q <= wait_q - 4'd1;
+        end
+    end
+
+    // ========================================================================
+    // Instruction register (decode cycle)
+    // ========================================================================
+
+    logic                    valid_q;
+    logic [WORD_BITS-1:41]   ir_high_q;
+    logic [35:0]             ir_q;
+    logic signed [9:0]       update_q;
+    logic                    next_parity_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            valid_q <= 1'b0;
+        end else begin
+            valid_q <= fetch & ~fetch_suppressed & ~halting;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fetch) begin
+            ir_high_q <= word[WORD_BITS-1:41];
+            ir_q      <= word[35:0];
+            update_q <= fetch_update;
+            next_parity_q <= ~n_q[0];
+        end
+    end
+
+    logic [2:0] ir_unit;
+    logic [3:0] ir_op;
+    logic       parity;
+
+    assign ir_unit = ir_high_q[47:45];
+    assign ir_op   = ir_high_q[44:41];
+    assign parity  = update_q[0];
+
+    // ========================================================================
+    // Rescue flags
+    // ========================================================================
+
+    // rescue_q[p] as seen by a word issued in this cycle. Sets land at the
+    // end of the cycle in which the scalar or reciprocal unit raises them,
+    // after the clears of a C_ENDLOOP or C_PASS issued in this cycle.
+    logic [1:0] rescue_q;
+    logic [1:0] rescue_clear;
+    logic [1:0] rescue_set;
+    logic [1:0] rescue_next;
+    logic [1:0] clear_next_q;
+
+    always_comb begin
+        rescue_set = 2'b00;
+        if (scalar_rescue) begin
+            rescue_set[scalar_rescue_parity] = 1'b1;
+        end
+        if (recip_rescue) begin
+            rescue_set[recip_rescue_parity] = 1'b1;
+        end
+    end
+
+    assign rescue_clear = clear_next_q;
+    assign rescue_next  = (rescue_q & ~rescue_clear) | rescue_set;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rescue_q    <= 2'b00;
+            stat_rescue <= 1'b0;
+        end else if (start) begin
+            rescue_q    <= 2'b00;
+            stat_rescue <= 1'b0;
+        end else begin
+            rescue_q    <= rescue_next;
+            stat_rescue <= |(rescue_set & ~(rescue_q & ~rescue_clear));
+        end
+    end
+
+    // ========================================================================
+    // Decode
+    // ========================================================================
+
+    logic active;
+
+    always_comb begin
+        active = valid_q;
+        if (ir_high_q[49:48] == COND_NORMAL && rescue_next[parity]) begin
+            active = 1'b0;
+        end
+        if (ir_high_q[49:48] == COND_RESCUED && !rescue_next[parity]) begin
+            active = 1'b0;
+        end
+    end
+
+    always_comb begin
+        pair_issue = 4'd0;
+        if (active && ir_unit >= 3'd1 && ir_unit <= 3'd4) begin
+            pair_issue[ir_unit[1:0] - 2'd1] = 1'b1;
+        end
+    end
+
+    assign scalar_issue     = active & (ir_unit == UNIT_SCALAR);
+    assign recip_issue      = active & (ir_unit == UNIT_RECIP);
+    assign issue_op         = ir_op;
+    assign issue_fields     = ir_q[35:0];
+    assign issue_start_high = ir_high_q[55:50];
+    assign issue_parity     = parity;
+
+    logic control_active;
+    logic io_active;
+
+    assign control_active = active & (ir_unit == UNIT_CONTROL);
+    assign io_active      = active & (ir_unit == UNIT_IO);
+
+    // ========================================================================
+    // Pass registers and I/O counters
+    // ========================================================================
+
+    logic       forward_q;
+    logic [7:0] word_pointer_q;
+    logic [4:0] training_count_q;
+    logic [4:0] training_index_q;
+    logic [6:0] park_index_q;
+    logic [6:0] published_q;
+    logic [6:0] output_count_q;
+    logic       park_publish_q;
+
+    logic       do_load;
+    logic       do_push;
+    logic       do_park;
+    logic       training;
+
+    assign training = update_q < 10'(signed'({1'b0, training_count_q}));
+    assign do_load  = io_active & (ir_op == IO_LOADWORD);
+    assign do_push  = io_active & (ir_op == IO_PUSH) & (output_count_q < published_q);
+    assign do_park  = io_active & (ir_op == IO_PARK) & ~training;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            forward_q        <= 1'b0;
+            word_pointer_q   <= 8'd0;
+            training_count_q <= 5'd0;
+            training_index_q <= 5'd0;
+            park_index_q     <= 7'd0;
+            published_q      <= 7'd0;
+            output_count_q   <= 7'd0;
+            park_publish_q   <= 1'b0;
+        end else if (start) begin
+            published_q    <= 7'd0;
+            output_count_q <= 7'd0;
+            park_publish_q <= 1'b0;
+        end else begin
+            park_publish_q <= do_park & forward_q;
+            if (park_publish_q) begin
+                published_q <= published_q + 7'd1;
+            end
+            if (control_active && ir_op == C_PASS) begin
+                forward_q        <= ir_q[0];
+                word_pointer_q   <= ir_q[8:1];
+                training_count_q <= ir_q[13:9];
+                training_index_q <= ir_q[18:14];
+                park_index_q     <= ir_q[25:19];
+                published_q      <= ir_q[32:26];
+            end
+            if (do_load) begin
+                word_pointer_q <= forward_q ? word_pointer_q + 8'd1 : word_pointer_q - 8'd1;
+            end
+            if (do_push) begin
+                output_count_q <= output_count_q + 7'd1;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Issue-cycle registers
+    // ========================================================================
+
+    logic [3:0] region;
+    logic [1:0] ftf_mode;
+    logic [2:0] mask;
+
+    assign region   = ir_q[8:5];
+    assign ftf_mode = ir_q[1:0];
+    assign mask     = ir_q[4:2];
+
+    // Training point T[TI + d m], symbol 0 above 25
+    logic [4:0] train_index;
+    logic [2:0] train_symbol;
+
+    always_comb begin
+        train_index  = forward_q ? training_index_q + update_q[4:0] : training_index_q - update_q[4:0];
+        train_symbol = 3'd0;
+        for (int k = 0; k < 26; k++) begin
+            if (train_index == 5'(k)) begin
+                train_symbol = train_q[3*k +: 3];
+            end
+        end
+    end
+
+    // Park address {REGION, 0} + PX + d (m - TC)
+    logic [7:0] park_address;
+
+    always_comb begin
+        logic [7:0] offset;
+        offset       = update_q[7:0] - {3'd0, training_count_q};
+        park_address = {region, 4'd0} + {1'b0, park_index_q} + (forward_q ? offset : -offset);
+    end
+
+    logic       release_q;
+    logic       park_q;
+    logic [7:0] park_address_q;
+    logic [2:0] push_q;
+    logic [2:0] push_first_q;
+    logic [2:0] push_last_q;
+    logic [2:0] load_q;
+    logic [2:0] load_zero_q;
+    logic [2:0] load_forward_q;
+    logic [1:0] load_ftf_q [3];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            release_q     <= 1'b0;
+            clear_next_q  <= 2'b00;
+            sample_rd_en  <= 1'b0;
+            load_q        <= 3'b000;
+            slice         <= 1'b0;
+            clear         <= 1'b0;
+            park_q        <= 1'b0;
+            park_write    <= 1'b0;
+            push_q        <= 3'b000;
+            dec_push      <= 1'b0;
+        end else begin
+            release_q    <= control_active & (ir_op == C_RELEASE);
+            clear_next_q <= 2'b00;
+            if (control_active && ir_op == C_PASS) begin
+                clear_next_q <= 2'b11;
+            end
+            if (control_active && ir_op == C_ENDLOOP) begin
+                clear_next_q[next_parity_q] <= 1'b1;
+            end
+            sample_rd_en <= do_load & (word_pointer_q <= LAST_WORD);
+            load_q       <= {load_q[1:0], do_load};
+            slice        <= io_active & (ir_op == IO_SLICE);
+            clear        <= io_active & (ir_op == IO_CLEAR);
+            park_q       <= do_park;
+            park_write   <= park_q;
+            push_q       <= {push_q[1:0], do_push};
+            dec_push     <= push_q[2];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (do_load) begin
+            sample_rd_addr <= word_pointer_q;
+        end
+        load_zero_q    <= {load_zero_q[1:0], word_pointer_q > LAST_WORD};
+        load_forward_q <= {load_forward_q[1:0], forward_q};
+        load_ftf_q[0]  <= ftf_mode;
+        load_ftf_q[1]  <= load_ftf_q[0];
+        load_ftf_q[2]  <= load_ftf_q[1];
+        if (io_active) begin
+            slice_train        <= training;
+            slice_train_symbol <= train_symbol;
+            slice_ftf          <= ftf_mode == 2'd1;
+            clear_mask         <= mask;
+            park_address_q     <= park_address;
+        end
+        push_first_q <= {push_first_q[1:0], output_count_q == 7'd0};
+        push_last_q  <= {push_last_q[1:0], output_count_q == LAST_DECISION};
+        if (push_q[2]) begin
+            dec_push_data  <= {slot_q, carrier_q, bank_b_word};
+            dec_push_first <= push_first_q[2];
+            dec_push_last  <= push_last_q[2];
+        end
+    end
+
+    // Lines shift when the burst word arrives, two cycles after the read
+    assign load          = load_q[2];
+    assign load_zero     = load_zero_q[2];
+    assign load_forward  = load_forward_q[2];
+    assign load_ftf_mode = load_ftf_q[2];
+    assign burst_release = release_q;
+
+    // Bank B: the push reads in the issue cycle, the park writes one later
+    assign bank_b_read_next          = do_push;
+    assign bank_b_read_address_next  = {region, 4'd0} + {1'b0, output_count_q};
+    assign bank_b_write_next         = park_q;
+    assign bank_b_write_address_next = park_address_q;
+
+    // ========================================================================
+    // Checks
+    // ========================================================================
+
+    // The reliability lands two cycles after IO_SLICE, so a park must not
+    // follow its slice directly
+    logic slice_before_q;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slice_before_q <= 1'b0;
+        end else begin
+            slice_before_q <= slice;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (park_q) begin
+            assert (!slice_before_q);
+        end
+        if (dec_push) begin
+            assert (dec_space);
+        end
+        if (valid_q && ir_unit == UNIT_CONTROL) begin
+            assert (ir_op <= C_HALT);
+            assert (ir_high_q[49:48] == 2'd0);
+        end
+    end
+
+endmodule

@@ -1,0 +1,40 @@
+=====================
+Nance-DFE run record
+=====================
+
+1 Runs
+======
+
+Each row is one run of the flow or of the sign-off command that decided something. The record of
+each run is in the file that the first column names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um²)
+   * - trial1
+     - working tree after 590dfe5, random ROM
+     - detailed placement
+     - -2.46
+     - -1,697
+     - -0.70
+     - not routed
+     - not routed
+     - 1,863,841
+   * - trial2
+     - working tree after 590dfe5, generated ROM
+     - detailed placement
+     - -1.86
+     - -1,537
+     - not repaired
+     - not routed
+     - not routed
+     - 1,827,691
