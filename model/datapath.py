@@ -6,7 +6,7 @@
 A Datapath holds the state that the microcode sees:
 
     bank[b][addr]     four banks (0 W, 1 K, 2 F, 3 B) of 256 packed words {Q, I}
-    freg[0..15]       complex floats (c_r, c_i, e)
+    freg[0..15], freg[24..31]  complex floats (c_r, c_i, e)
     lreg[0..7]        lane scalar registers (I, Q)
     gexp[parity]      block exponents, rescue[parity] rescue flags
     result[pair]      pair result registers (I, Q), acc[pair] accumulator registers
@@ -48,8 +48,8 @@ class Datapath:
     def __init__(self, lam=0xFAE1, energy=isa.ENERGY_RESET, train=0, strict=False):
         self.bank = [[0] * 256 for _ in range(4)]
         self.written = [bytearray(256) for _ in range(4)]
-        self.freg = [arith.FLOAT_ZERO] * 16
-        self.fset = [False] * 16
+        self.freg = [arith.FLOAT_ZERO] * 32
+        self.fset = [False] * 32
         self.lreg = [ZERO2] * 8
         self.gexp = [0, 0]
         self.rescue = [False, False]
@@ -57,7 +57,7 @@ class Datapath:
         self.busy = [0] * 4
         self.acc = [ZERO2] * 4
         self.line_s = [ZERO2] * 10
-        self.line_d = [ZERO2] * 4
+        self.line_d = [ZERO2] * 5
         self.line_p = [ZERO2] * 16
         self.decision = (0, 0)
         self.n = 0
@@ -232,11 +232,11 @@ class Datapath:
         sh = -1 if conj & 2 else 1
         sx = -1 if conj & 1 else 1
         rd_base = ((rd >> 1) ^ flip) << 4
-        rd_start = rd & 1
+        rd_start = (rd & 1) | (field(word, (50, 3)) << 1)
         wr_base = ((wr >> 1) ^ flip) << 4
         no_write = wr & 1
         net_base = ((nreg >> 1) ^ flip) << 4
-        net_start = nreg & 1
+        net_start = (nreg & 1) | (field(word, (53, 3)) << 1)
         pshift = arith.preload_shift(home_q412, pre, dg)
         state = {'ar': 0, 'ai': 0}
 
@@ -336,7 +336,7 @@ class Datapath:
             return self.line_p[index]
         if index < 10:
             return self.line_s[index]
-        if index < 14:
+        if index < 15:
             return self.line_d[index - 10]
         return ZERO2
 
@@ -345,7 +345,7 @@ class Datapath:
     # ------------------------------------------------------------------------
 
     def source(self, code):
-        if code < 16:
+        if code < 16 or code >= 24:
             if not self.fset[code]:
                 self.hazard('F%d read before any write' % code)
             return self.freg[code]
@@ -378,7 +378,8 @@ class Datapath:
         adj = adj - 64 if adj & 32 else adj
         gsel = field(word, isa.F_GSEL)
         g = self.gexp[m & 1]
-        adjust = adj + (g if gsel == 1 else -g if gsel == 2 else 0)
+        dg = self.gexp[m & 1] - self.gexp[(m - 1) & 1]
+        adjust = adj + (g if gsel == 1 else -g if gsel == 2 else dg if gsel == 3 else 0)
         done = now + isa.LAT_SCALAR
 
         def operand(f, conj):
@@ -406,7 +407,7 @@ class Datapath:
             a = operand(isa.F_SSRCA, ca)
             value = arith.ftofix(arith.fneg(a) if ng else a, adjust)
         elif op == isa.S_IMM:
-            if dst >= isa.DST_LANE:
+            if isa.DST_LANE <= dst < isa.DST_LANE + 8:
                 value = (arith.to_signed16(imm), 0)
             else:
                 value = arith.fimm(imm, field(word, isa.F_IMMEXP))
@@ -427,7 +428,7 @@ class Datapath:
             self.hazard('reserved scalar op %d' % op)
             return
 
-        if op == isa.S_TOFIX or (op == isa.S_IMM and dst >= isa.DST_LANE):
+        if op == isa.S_TOFIX or (op == isa.S_IMM and isa.DST_LANE <= dst < isa.DST_LANE + 8):
             if not isa.DST_LANE <= dst < isa.DST_LANE + 8:
                 self.hazard('lane register destination %d out of range' % dst)
                 return
@@ -436,7 +437,7 @@ class Datapath:
             def commit():
                 self.lreg[lane] = value
             self.at(done, commit)
-        elif dst < 16:
+        elif dst < 16 or dst >= 24:
             self.set_float(dst, value, done)
         else:
             self.hazard('float result to destination %d' % dst)
@@ -454,8 +455,9 @@ class Datapath:
 
     def training_point(self, m):
         index = (self.ti + self.direction * m) & 31
-        symbol = (self.train >> (3 * index)) & 7 if index < 26 else 0
-        return arith.POINTS[symbol]
+        if index > 25:
+            return ZERO2
+        return arith.POINTS[(self.train >> (3 * index)) & 7]
 
     def io(self, word, op, m, now):
         pmode = field(word, isa.F_PMODE)
@@ -498,7 +500,7 @@ class Datapath:
                 if mask & 1:
                     self.line_s = [ZERO2] * 10
                 if mask & 2:
-                    self.line_d = [ZERO2] * 4
+                    self.line_d = [ZERO2] * 5
                 if mask & 4:
                     self.line_p = [ZERO2] * 16
             self.at(now + 1, commit)

@@ -194,14 +194,7 @@ def load_rom(path):
     if path:
         with open(path) as handle:
             return [int(line.split('//')[0], 16) for line in handle if line.split('//')[0].strip()]
-    # The datapath model does not yet decode the three-channel program, so
-    # without a ROM image only the stimulus and the RLS reference are written.
-    try:
-        import microcode
-    except ImportError:
-        return None
-    if not hasattr(microcode, 'rom_image'):
-        return None
+    import microcode
     return list(microcode.rom_image())
 
 

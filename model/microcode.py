@@ -867,6 +867,11 @@ def write_sv(rom, path):
         f.write('\n'.join(lines))
 
 
+def rom_image(period=UPDATE_PERIOD):
+    """the ROM as a list of words, for the case generator"""
+    return build(period)['rom']
+
+
 def write_hex(rom, path):
     digits = (WORD_BITS + 3) // 4
     with open(path, 'w') as f:

@@ -19,8 +19,8 @@ other cells in grey.
 ## Targets and results
 
 The following table gives the specification's targets against the figures measured so far. Figures
-come from the runs named, on the working tree of commit 590dfe5 with the files committed after it
-(the RTL of this revision).
+come from the runs named, made on the RTL of commit f2e408f (run trial2 used an earlier output of
+the microcode generator, one word shorter, and run trial1 a random ROM of the same width).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,10 +58,10 @@ Open:
   study, but it needs 250 cycles an update and 45,587 a burst against the 14,500-cycle goal, and its
   bit-exact run still differs from RLS on 67% of the decisions because the number formats do not yet
   fit it (specification, section 2).
-- The bit-exact datapath model does not yet decode the microcode's instruction-set extensions
-  (24 float registers, five-entry decision line, block-exponent adjust), so the test cases hold
-  stimulus and RLS decisions but no expected decisions. Every bench run that needs them stops at
-  cycle 0 and is listed in signoff/pending.
+- The RTL does not yet run the generated program. Every bench run that streams bursts stops on the
+  RTL's assertion that an S_LOAD reads finished accumulators, because the RTL's accumulator timing
+  and the generator's latencies disagree. These runs are listed in signoff/pending. The cases'
+  expected decisions come from the cycle-exact model running the same ROM (model/make_cases.py).
 - Placement timing: the scalar unit's normalization stage misses 7.5 ns by 1.9 ns, the reciprocal
   by 0.8 ns and the slicer path into the feedback line by 0.6 ns.
 - Mutants, coverage, clock tree, routing and the whole sign-off run.
@@ -69,8 +69,7 @@ Open:
 ## Use
 
 The project needs the installed `signoff` command (the sign-off tool), OpenROAD-flow-scripts with
-the ihp-sg13g2 platform, Yosys with read_slang, Verilator, OpenROAD and Python 3 with NumPy. The
-microcode generator also needs OR-Tools for its optional search.
+the ihp-sg13g2 platform, Yosys with read_slang, Verilator, OpenROAD and Python 3 with NumPy.
 
 | Command | Result |
 |---|---|
