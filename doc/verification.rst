@@ -87,8 +87,8 @@ Nance-DFE design review record.
      - Coverage
      - Findings
    * - ``+test=workload +case=workload``
-     - Twelve bursts in three timeslots, the four carriers of each slot offered together at the slot
-       boundary, ``dec_ready`` held high. Prints ``burst_cycles``, ``carrier_stall_cycles`` and
+     - Twelve bursts in three timeslots of 576.9 us (76,923 cycles at 7.5 ns), the four carriers of
+       each slot offered together at the slot boundary, ``dec_ready`` held high. Prints ``burst_cycles``, ``carrier_stall_cycles`` and
        ``rls_decision_differences``, and fails when a slot's bursts finish after its end. Activity
        for power.
      - R1, R6, S2

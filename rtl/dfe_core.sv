@@ -54,6 +54,7 @@ module dfe_core (
     logic                    slice;
     logic                    slice_train;
     logic [2:0]              slice_train_symbol;
+    logic                    slice_train_zero;
     logic                    slice_ftf;
     logic                    clear;
     logic [2:0]              clear_mask;
@@ -117,6 +118,7 @@ module dfe_core (
         .slice                     (slice),
         .slice_train               (slice_train),
         .slice_train_symbol        (slice_train_symbol),
+        .slice_train_zero          (slice_train_zero),
         .slice_ftf                 (slice_ftf),
         .clear                     (clear),
         .clear_mask                (clear_mask),
@@ -170,7 +172,6 @@ module dfe_core (
     logic        copy [4];
     logic        copy_from_multiplier [4];
     logic        busy [4];
-    logic        accumulator_ready [4];
     logic        dot_last_read [4];
 
     dfe_pair_control #(.PAIR (2'd0)) u_pair_w (
@@ -214,7 +215,6 @@ module dfe_core (
         .copy                 (copy[0]),
         .copy_from_multiplier (copy_from_multiplier[0]),
         .busy                 (busy[0]),
-        .accumulator_ready    (accumulator_ready[0]),
         .dot_last_read        (dot_last_read[0])
     );
 
@@ -259,7 +259,6 @@ module dfe_core (
         .copy                 (copy[1]),
         .copy_from_multiplier (copy_from_multiplier[1]),
         .busy                 (busy[1]),
-        .accumulator_ready    (accumulator_ready[1]),
         .dot_last_read        (dot_last_read[1])
     );
 
@@ -304,7 +303,6 @@ module dfe_core (
         .copy                 (copy[2]),
         .copy_from_multiplier (copy_from_multiplier[2]),
         .busy                 (busy[2]),
-        .accumulator_ready    (accumulator_ready[2]),
         .dot_last_read        (dot_last_read[2])
     );
 
@@ -349,7 +347,6 @@ module dfe_core (
         .copy                 (copy[3]),
         .copy_from_multiplier (copy_from_multiplier[3]),
         .busy                 (busy[3]),
-        .accumulator_ready    (accumulator_ready[3]),
         .dot_last_read        (dot_last_read[3])
     );
 
@@ -722,10 +719,10 @@ module dfe_core (
     logic [39:0] accumulator_imaginary [4];
     logic [39:0] recip_operand;
     logic        recip_start;
-    logic [3:0]  recip_destination;
+    logic [4:0]  recip_destination;
     logic        recip_parity;
     logic        recip_write;
-    logic [3:0]  recip_write_destination;
+    logic [4:0]  recip_write_destination;
     logic [39:0] recip_value;
 
     always_comb begin
@@ -770,7 +767,7 @@ module dfe_core (
 
     always_ff @(posedge clk) begin
         if (recip_issue) begin
-            recip_destination <= issue_fields[34:31];
+            recip_destination <= issue_fields[35:31];
             recip_parity      <= issue_parity;
         end
     end
@@ -824,6 +821,7 @@ module dfe_core (
         .magnitude_imaginary (lane_magnitude[1]),
         .train               (slice_train),
         .train_symbol        (slice_train_symbol),
+        .train_zero          (slice_train_zero),
         .point               (point),
         .symbol              (symbol),
         .reliability         (reliability)
@@ -854,27 +852,7 @@ module dfe_core (
         end
     end
 
-    // S_LOAD reads a pair's accumulators in its issue cycle, which must show
-    // a finished entry
-    logic       load_check_q;
-    logic [1:0] load_pair_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            load_check_q <= 1'b0;
-        end else begin
-            load_check_q <= scalar_issue & (issue_op == 4'd0);
-        end
-    end
-
     always_ff @(posedge clk) begin
-        load_pair_q <= issue_fields[27:26];
-    end
-
-    always_ff @(posedge clk) begin
-        if (load_check_q) begin
-            assert (accumulator_ready[load_pair_q]);
-        end
         for (int p = 0; p < 4; p++) begin
             if (pair_issue[p]) begin
                 assert (!busy[p]);

@@ -314,7 +314,6 @@ module dfe_lane (
         copy_q <= total[15:0];
     end
 
-    assign accumulator = accumulator_q;
 
     // ========================================================================
     // Round, saturate and shift
@@ -363,5 +362,27 @@ module dfe_lane (
 
     assign result           = result_q;
     assign result_magnitude = magnitude_q;
+
+    // ========================================================================
+    // Kept accumulator
+    // ========================================================================
+
+    // S_LOAD reads the sum of the last finished entry, which the next
+    // operation on the pair would overwrite slot by slot in accumulator_q
+    logic        kept_clk;
+    logic [39:0] kept_q;
+
+    dfe_clock_gate u_gate_kept (
+        .clk         (clk),
+        .enable      (sum_valid_q & ~sum_copy_q),
+        .test_enable (scan_en),
+        .gated_clk   (kept_clk)
+    );
+
+    always_ff @(posedge kept_clk) begin
+        kept_q <= accumulator_q;
+    end
+
+    assign accumulator = kept_q;
 
 endmodule

@@ -54,7 +54,6 @@ module dfe_pair_control #(
     output logic        copy_from_multiplier,
 
     output logic        busy,
-    output logic        accumulator_ready,
     output logic        dot_last_read
 );
 
@@ -594,34 +593,6 @@ module dfe_pair_control #(
     assign home_load            = load_line1_q.home_load;
     assign multiplier_load      = load_line1_q.multiplier_load;
     assign multiplier_select    = {load_line1_q.multiplier_imaginary, load_line1_q.multiplier_real};
-
-    // The lane accumulators are written one cycle after a multiply stage. An
-    // entry's sums count as final two cycles after that write and a partial
-    // sum never does, so S_LOAD may read them only then.
-    logic       accumulator_write_q;
-    logic       accumulator_last_q;
-    logic       partial_q;
-    logic [1:0] age_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            accumulator_write_q <= 1'b0;
-            accumulator_last_q  <= 1'b0;
-            partial_q           <= 1'b0;
-            age_q               <= 2'd3;
-        end else begin
-            accumulator_write_q <= stage_line2_q.valid & ~stage_line2_q.copy;
-            accumulator_last_q  <= stage_line2_q.last;
-            if (accumulator_write_q) begin
-                partial_q <= ~accumulator_last_q;
-                age_q     <= 2'd0;
-            end else if (age_q != 2'd3) begin
-                age_q <= age_q + 2'd1;
-            end
-        end
-    end
-
-    assign accumulator_ready = ~partial_q & (age_q != 2'd0);
 
     // Multiply stage in the third cycle after the slot
     assign stage_valid            = stage_line2_q.valid;

@@ -9,11 +9,11 @@ module dfe_recip (
 
     input  logic        start,
     input  logic [39:0] operand,
-    input  logic [3:0]  destination,
+    input  logic [4:0]  destination,
     input  logic        parity,
 
     output logic        write,
-    output logic [3:0]  write_destination,
+    output logic [4:0]  write_destination,
     output logic [39:0] write_value,
     output logic        rescue,
     output logic        rescue_parity
@@ -91,7 +91,7 @@ module dfe_recip (
     assign fault = operand[39] | (m == 16'd0) | (operand[22:6] != 17'd0)
                  | (operand_exponent <= 6'd1) | ((operand_exponent == 6'd2) & (m == 16'h8000));
 
-    logic [3:0]  carried_destination_q [7];
+    logic [4:0]  carried_destination_q [7];
     logic        carried_parity_q      [7];
     logic        carried_fault_q       [7];
     logic [5:0]  carried_exponent_q    [7];

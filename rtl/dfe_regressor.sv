@@ -3,8 +3,8 @@
 // ============================================================================
 
 module dfe_regressor #(
-    parameter logic [3:0] READ_PAIRS       = 4'b0101,
-    parameter int         DECISION_ENTRIES = 4
+    parameter logic [3:0] READ_PAIRS       = 4'b1111,
+    parameter int         DECISION_ENTRIES = 5
 ) (
     input  logic        clk,
     input  logic        scan_en,
@@ -132,7 +132,7 @@ module dfe_regressor #(
 
     // Line 0 holds the equalizer regressor (samples at 0..9, decisions from
     // 10, zero above them) and line 1 the FTF line. Ports exist only for
-    // the pairs that run V_DOT.
+    // the pairs in READ_PAIRS, and the schedule runs V_DOT on W, K and F.
     always_comb begin
         for (int p = 0; p < 4; p++) begin
             logic [3:0] index;

@@ -15,7 +15,7 @@ module dfe_scalar (
     input  logic        recip_issue,
     output logic [39:0] recip_operand,
     input  logic        recip_write,
-    input  logic [3:0]  recip_destination,
+    input  logic [4:0]  recip_destination,
     input  logic [39:0] recip_value,
 
     input  logic [39:0] accumulator_real [4],
@@ -104,13 +104,15 @@ module dfe_scalar (
     // Registers
     // ========================================================================
 
-    float_t      float_q [16];
+    // Float registers F0 .. F15 and F24 .. F31 sit at their own codes, and
+    // codes 16 .. 23 are the constant sources and the lane registers
+    float_t      float_q [32];
     logic [31:0] lane_q [8];
     logic [6:0]  exponent_q [2];
 
     // Stage 3 write port, driven at the end of this file
     logic        write_float;
-    logic [3:0]  write_float_index;
+    logic [4:0]  write_float_index;
     float_t      write_float_value;
     logic        write_lane;
     logic [2:0]  write_lane_index;
@@ -120,28 +122,31 @@ module dfe_scalar (
     logic [6:0]  write_exponent_value;
 
     // Each register is clocked only when it is written
-    for (genvar r = 0; r < 16; r++) begin : g_float
-        logic scalar_write;
-        logic written;
-        logic register_clk;
+    for (genvar r = 0; r < 32; r++) begin : g_float
+        if (r >= 16 && r < 24) begin : g_constant
+            assign float_q[r] = '0;
+        end else begin : g_register
+            logic   scalar_write;
+            logic   written;
+            logic   register_clk;
+            float_t value_q;
 
-        assign scalar_write = write_float & (write_float_index == 4'(r));
-        assign written      = scalar_write | (recip_write & (recip_destination == 4'(r)));
+            assign scalar_write = write_float & (write_float_index == 5'(r));
+            assign written      = scalar_write | (recip_write & (recip_destination == 5'(r)));
 
-        dfe_clock_gate u_gate (
-            .clk         (clk),
-            .enable      (written),
-            .test_enable (scan_en),
-            .gated_clk   (register_clk)
-        );
+            dfe_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (written),
+                .test_enable (scan_en),
+                .gated_clk   (register_clk)
+            );
 
-        float_t value_q;
+            always_ff @(posedge register_clk) begin
+                value_q <= scalar_write ? write_float_value : float_t'(recip_value);
+            end
 
-        always_ff @(posedge register_clk) begin
-            value_q <= scalar_write ? write_float_value : float_t'(recip_value);
+            assign float_q[r] = value_q;
         end
-
-        assign float_q[r] = value_q;
     end
 
     for (genvar r = 0; r < 8; r++) begin : g_lane
@@ -196,18 +201,18 @@ module dfe_scalar (
     float_t register_b;
 
     always_comb begin
-        register_a = float_q[issue_fields[29:26]];
-        register_b = float_q[issue_fields[24:21]];
-        if (recip_write && recip_destination == issue_fields[29:26]) begin
+        register_a = float_q[issue_fields[30:26]];
+        register_b = float_q[issue_fields[25:21]];
+        if (recip_write && recip_destination == issue_fields[30:26]) begin
             register_a = float_t'(recip_value);
         end
-        if (recip_write && recip_destination == issue_fields[24:21]) begin
+        if (recip_write && recip_destination == issue_fields[25:21]) begin
             register_b = float_t'(recip_value);
         end
-        if (write_float && write_float_index == issue_fields[29:26]) begin
+        if (write_float && write_float_index == issue_fields[30:26]) begin
             register_a = write_float_value;
         end
-        if (write_float && write_float_index == issue_fields[24:21]) begin
+        if (write_float && write_float_index == issue_fields[25:21]) begin
             register_b = write_float_value;
         end
     end
@@ -217,7 +222,7 @@ module dfe_scalar (
             return lambda_value;
         end else if (code == 5'd17) begin
             return energy_value;
-        end else if (code[4]) begin
+        end else if (code[4:3] == 2'b10) begin
             return '0;
         end
         return value;
@@ -231,13 +236,19 @@ module dfe_scalar (
     assign operand_a = source(issue_fields[30:26], register_a, lambda_float, energy_float);
     assign operand_b = source(issue_fields[25:21], register_b, lambda_float, energy_float);
 
-    // Block exponent of the word's update, with a write at this cycle's end
+    // Block exponents of the word's update and of the one before, with a
+    // write at this cycle's end
     logic [6:0] exponent_now;
+    logic [6:0] exponent_before;
 
     always_comb begin
-        exponent_now = exponent_q[issue_parity];
+        exponent_now    = exponent_q[issue_parity];
+        exponent_before = exponent_q[~issue_parity];
         if (write_exponent && write_exponent_parity == issue_parity) begin
             exponent_now = write_exponent_value;
+        end
+        if (write_exponent && write_exponent_parity != issue_parity) begin
+            exponent_before = write_exponent_value;
         end
     end
 
@@ -250,6 +261,8 @@ module dfe_scalar (
             adjust = adjust + 8'(signed'(exponent_now));
         end else if (issue_fields[20:19] == 2'd2) begin
             adjust = adjust - 8'(signed'(exponent_now));
+        end else if (issue_fields[20:19] == 2'd3) begin
+            adjust = adjust + 8'(signed'(exponent_now)) - 8'(signed'(exponent_before));
         end
     end
 
@@ -578,7 +591,7 @@ module dfe_scalar (
                 scale1  = 10'(adjust1_q) - 10'sd30;
             end
             S_IMM: begin
-                if (destination1_q[4]) begin
+                if (destination1_q[4:3] == 2'b10) begin
                     kind = KIND_LANE_WORD;
                 end else begin
                     kind    = KIND_NORMALIZE;
@@ -627,7 +640,7 @@ module dfe_scalar (
     logic              sticky2_i_q;
     logic signed [9:0] scale2_q;
     logic [15:0]       word2_q;
-    logic [3:0]        destination2_q;
+    logic [4:0]        destination2_q;
     logic              parity2_q;
     logic              stage1_clk;
 
@@ -651,7 +664,7 @@ module dfe_scalar (
         sticky2_i_q    <= sticky1_i;
         scale2_q       <= scale1;
         word2_q        <= word1;
-        destination2_q <= destination1_q[3:0];
+        destination2_q <= destination1_q;
         parity2_q      <= parity1_q;
     end
 
@@ -763,7 +776,7 @@ module dfe_scalar (
     logic signed [9:0] lane_shift3_q;
     logic signed [9:0] exponent_base3_q;
     logic [15:0]       word3_q;
-    logic [3:0]        destination3_q;
+    logic [4:0]        destination3_q;
     logic              parity3_q;
     logic              stage2_clk;
 

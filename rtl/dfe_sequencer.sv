@@ -48,6 +48,7 @@ module dfe_sequencer #(
     output logic                    slice,
     output logic                    slice_train,
     output logic [2:0]              slice_train_symbol,
+    output logic                    slice_train_zero,
     output logic                    slice_ftf,
     output logic                    clear,
     output logic [2:0]              clear_mask,
@@ -150,6 +151,7 @@ module dfe_sequencer #(
     logic [ADDRESS_BITS-1:0] pc_q;
     logic [3:0]              wait_q;
     logic                    hold_q;
+    logic                    push_room;
     logic                    fetch;
     logic [WORD_BITS-1:0]    word;
     logic [2:0]              unit;
@@ -165,7 +167,7 @@ module dfe_sequencer #(
     assign unit        = word[47:45];
     assign op          = word[44:41];
     assign control     = unit == UNIT_CONTROL;
-    assign fetch       = running_q & (wait_q == 4'd0) & ~(hold_q & ~dec_space);
+    assign fetch       = running_q & (wait_q == 4'd0) & ~(hold_q & ~push_room);
     assign halting     = fetch & control & (op == C_HALT);
 
     // Update of the word and suppression in the first and last kernel
@@ -402,13 +404,15 @@ module dfe_sequencer #(
     assign ftf_mode = ir_q[1:0];
     assign mask     = ir_q[4:2];
 
-    // Training point T[TI + d m], symbol 0 above 25
+    // Training point T[TI + d m], the zero point above 25
     logic [4:0] train_index;
     logic [2:0] train_symbol;
+    logic       train_zero;
 
     always_comb begin
         train_index  = forward_q ? training_index_q + update_q[4:0] : training_index_q - update_q[4:0];
         train_symbol = 3'd0;
+        train_zero   = train_index > 5'd25;
         for (int k = 0; k < 26; k++) begin
             if (train_index == 5'(k)) begin
                 train_symbol = train_q[3*k +: 3];
@@ -480,6 +484,7 @@ module dfe_sequencer #(
         if (io_active) begin
             slice_train        <= training;
             slice_train_symbol <= train_symbol;
+            slice_train_zero   <= train_zero;
             slice_ftf          <= ftf_mode == 2'd1;
             clear_mask         <= mask;
             park_address_q     <= park_address;
@@ -499,6 +504,12 @@ module dfe_sequencer #(
     assign load_forward  = load_forward_q[2];
     assign load_ftf_mode = load_ftf_q[2];
     assign burst_release = release_q;
+
+    // C_WAITDEC also waits until every earlier push has reached the output,
+    // because dec_space shows a push only in the cycle after dec_push. With
+    // the three-cycle push latency, a held word could otherwise see room
+    // that an earlier push in flight is about to take.
+    assign push_room = dec_space & ~(|push_q) & ~dec_push;
 
     // Bank B: the push reads in the issue cycle, the park writes one later
     assign bank_b_read_next          = do_push;

@@ -14,6 +14,7 @@ module dfe_slicer (
     input  logic [16:0] magnitude_imaginary,
     input  logic        train,
     input  logic [2:0]  train_symbol,
+    input  logic        train_zero,
 
     output logic [31:0] point,
     output logic [2:0]  symbol,
@@ -105,8 +106,16 @@ module dfe_slicer (
     end
 
     // The feedback line takes the training point or the decided point at the
-    // end of the slice cycle
-    assign point = constellation(train ? train_symbol : decision);
+    // end of the slice cycle. A training index above 25 gives the zero point.
+    always_comb begin
+        if (train && train_zero) begin
+            point = 32'd0;
+        end else if (train) begin
+            point = constellation(train_symbol);
+        end else begin
+            point = constellation(decision);
+        end
+    end
 
     // ========================================================================
     // Reliability

@@ -1114,7 +1114,7 @@ module nance_dfe_tb;
   endtask
 
   task automatic finish_stream(input string what);
-    wait_stream_idle(40_000, what);
+    wait_stream_idle(60_000, what);
     check_all_delivered();
     check_counters(what);
   endtask
@@ -1144,7 +1144,7 @@ module nance_dfe_tb;
     watchdog_cycles = cycle + (longint'(slots) + 1) * timeslot_cycles;
     ready_mode = READY_HIGH;
     drive_enable = 1'b1;
-    wait_stream_idle(40_000, "workload");
+    wait_stream_idle(60_000, "workload");
     check_all_delivered();
     timeslot = 0;
     for (int i = 0; i < plan_count; i++) begin
@@ -1168,7 +1168,7 @@ module nance_dfe_tb;
     configure(1'b0);
     for (int i = 0; i < source_count; i++)
       void'(plan_burst(i, 0));
-    watchdog_cycles = cycle + 200_000 + source_valid * 40_000;
+    watchdog_cycles = cycle + 200_000 + source_valid * 60_000;
     gap_percent = 25;
     gap_longest = 40;
     ready_mode = READY_PHASED;
@@ -1464,7 +1464,7 @@ module nance_dfe_tb;
     apb_expect(ADDR_STATE, STATE_LOADED, "STATE after APB reset");
 
     // the core keeps its set through the APB reset
-    wait_stream_idle(40_000, "APB reset");
+    wait_stream_idle(60_000, "APB reset");
     check_all_delivered();
 
     // with the committed set forgotten, a core reset leaves the core waiting
@@ -1559,7 +1559,7 @@ module nance_dfe_tb;
       fail($sformatf("STATE %h after %s reset at cycle %0d", value, kind.name(), offset));
     if (check_set) begin
       index = race_burst(0, 1'b1, 1'b1);
-      wait_stream_idle(40_000, "set after an APB reset");
+      wait_stream_idle(60_000, "set after an APB reset");
       $display("NOTE APB reset at cycle %0d of a COMMIT: the core kept the %s set", offset,
                plan[index].matches_alt ? "new" : "old");
     end
@@ -1695,7 +1695,7 @@ module nance_dfe_tb;
       repeat (lead) @(core_cb);
       @(apb_cb);
       apb_write(ADDR_COMMIT, 32'h1);
-      wait_stream_idle(40_000, "commit race");
+      wait_stream_idle(60_000, "commit race");
       took_new = alternate ? plan[racing].matches_primary : plan[racing].matches_alt;
       if (plan[racing].matches_primary && plan[racing].matches_alt)
         $display("NOTE commit race step %0d: both sets give the same decisions", step);

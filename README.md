@@ -7,9 +7,10 @@ feedback filter on the midamble with a fast transversal least-squares update, an
 data-symbol decisions with an 8-bit reliability each. Eight 16x16 multiply-accumulate lanes work on
 four two-port 256x32 SRAM banks, and two 256x64 SRAMs buffer the bursts.
 
-**This revision is not signed off.** It is the first full-size RTL taken through placement. The
-equalizer program does not yet produce correct decisions, and the testbench runs that check
-decisions are open (see Status).
+**This revision is not signed off.** It is the first full-size RTL taken through placement. The RTL
+runs the generated equalizer program and matches the bit-exact model word for word on every burst
+that the bench completes, but the program takes three times the burst budget and its decisions are
+still far from exact RLS (see Status).
 
 ![Placed block, run trial2](doc/images/placed.png)
 
@@ -32,7 +33,8 @@ the microcode generator, one word shorter, and run trial1 a random ROM of the sa
 | Burst cycles | at most 14,500 | 45,587 (microcode generator's schedule, not a bench figure) | microcode |
 | Floorplan and scan targets | held by scripts/check_floorplan.tcl | all met | trial2 |
 | Constraints at placement | `signoff run --early` | PARTIAL, lock, sdc, constrained and exceptions passed | trial1 |
-| Testbench | BENCH PASS on every run | 1 of 12 runs passes (registers) | bench |
+| Testbench | BENCH PASS on every run | 10 of 12 runs pass; workload and commit_race fail | bench |
+| Decisions against exact RLS | at most 2% differ (specification, section 2) | 339 of 464 differ (backpressure case) | bench |
 | Skew, insertion, IR drop, slices after routing | 0.6 ns, 2.7 ns, 3%, 2% | not reached | |
 
 The planned size of 31,000 cells is corrected to about 75,000 cells by the first synthesis: the
@@ -58,10 +60,12 @@ Open:
   study, but it needs 250 cycles an update and 45,587 a burst against the 14,500-cycle goal, and its
   bit-exact run still differs from RLS on 67% of the decisions because the number formats do not yet
   fit it (specification, section 2).
-- The RTL does not yet run the generated program. Every bench run that streams bursts stops on the
-  RTL's assertion that an S_LOAD reads finished accumulators, because the RTL's accumulator timing
-  and the generator's latencies disagree. These runs are listed in signoff/pending. The cases'
-  expected decisions come from the cycle-exact model running the same ROM (model/make_cases.py).
+- Bench: the workload run fails, because four bursts of 45,587 cycles do not fit a 76,730-cycle
+  timeslot, and the commit_race run reads 4 rescues where the bench expects 0, with the cause not
+  yet settled. Both are listed in signoff/pending. The cases' expected decisions come from the
+  cycle-exact model running the same ROM (model/make_cases.py).
+- The decision output has a one-bit dec_space, so the sequencer waits for each push to land before
+  the next C_WAITDEC, which adds about 360 cycles a burst over the model's count.
 - Placement timing: the scalar unit's normalization stage misses 7.5 ns by 1.9 ns, the reciprocal
   by 0.8 ns and the slicer path into the feedback line by 0.6 ns.
 - Mutants, coverage, clock tree, routing and the whole sign-off run.
