@@ -17,7 +17,9 @@ set ::row_height [ord::dbu_to_microns [$site getHeight]]
 
 # Lane registers by name, with the slice row where each starts, counted
 # from the row next to the bank's keep-out. Synthesis names a register that
-# drives a port after the port, so either name is accepted. One lane
+# drives a port after the port, so the operand register takes either name.
+# The running accumulator is accumulator_q, since the kept copy now drives
+# the lane's accumulator port. One lane
 # synthesizes to about 35,000 um2, most of it the Booth rows and the
 # carry-save tree, which take the 24 rows between the operand and the
 # product registers at 70% density. The final adder takes the 3 rows before
@@ -26,10 +28,10 @@ set lane_registers {
     operand(_q)?      0
     product_sum_q     24
     product_carry_q   27
-    accumulator(_q)?  33
+    accumulator_q     33
 }
 
-# Feedback line: the four entries of the regressor's decision line, placed
+# Feedback line: the five entries of the regressor's decision line, placed
 # along the middle of the lane channel under bank B, next to the slicer at
 # the channel's east end
 set feedback_pattern {\.decision_q\\\[(\d+)\\\]\\\[(\d+)\\\]}
