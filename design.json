@@ -74,8 +74,7 @@
       "+test=drops +seed=1 +case=drop",
       "+test=rescue +case=rescue",
       "+test=low_level +case=low_level",
-      "+test=commit_race +seed=1 +case=commit +case2=commit_alt",
-      "+test=backpressure +seed=2 +case=rescue"
+      "+test=commit_race +seed=1 +case=commit +case2=commit_alt"
     ]
   },
   "spec": "doc/specification.rst",

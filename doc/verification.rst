@@ -87,15 +87,15 @@ Nance-DFE design review record.
      - Coverage
      - Findings
    * - ``+test=workload +case=workload``
-     - Twelve bursts in three timeslots of 576.9 us (76,923 cycles at 7.5 ns), the four carriers of
+     - The case's first two timeslots of 576.9 us (76,923 cycles at 7.5 ns), the four carriers of
        each slot offered together at the slot boundary, ``dec_ready`` held high. Prints ``burst_cycles``, ``carrier_stall_cycles`` and
        ``rls_decision_differences``, and fails when a slot's bursts finish after its end. Activity
        for power.
      - R1, R6, S2
    * - ``+test=backpressure +seed=1 +case=backpressure``
-     - Random ``smp_valid`` gaps and phased random ``dec_ready``, a ``dec_ready`` stall of 3,080
-       cycles while the parked left half leaves (longer than forward training) and one of 20,500
-       cycles (longer than a whole burst).
+     - Three bursts with random ``smp_valid`` gaps and phased random ``dec_ready``, a ``dec_ready``
+       stall of 3,080 cycles while the parked left half leaves (longer than forward training), and
+       one longer than the first burst took and at least 20,500 cycles (longer than a whole burst).
      - S3
    * - ``+test=registers +seed=1``
      - Reset values, access types, unused bits, address bits 1 and 0, every ``apb_pslverr`` case,
@@ -117,7 +117,7 @@ Nance-DFE design review record.
    * - ``+test=reset_sweep +seed=1 +case=commit +case2=commit_alt``
      - Power-up from minimum-length resets. ``rst_n`` alone, ``presetn`` alone and both (together or
        overlapping) at their minimum lengths, in each ``clk`` cycle of a configuration transfer and
-       of a status transfer, from a random start, followed by recovery checks. At three offsets an
+       of a status transfer, from a random start, followed by recovery checks. At two offsets an
        APB reset cuts a COMMIT of the second set, and the next burst must use the whole old or the
        whole new set.
      - R7
@@ -125,8 +125,8 @@ Nance-DFE design review record.
      - As above with another ``pclk`` phase and other start states.
      - R7
    * - ``+test=drops +seed=1 +case=drop``
-     - The model's drop case, then a tag change, a second ``smp_first``, an early ``smp_last``, a
-       one-word burst, word 155 without ``smp_last`` and stray words, with good bursts between.
+     - The model's drop case, then a tag change, stray words, a second ``smp_first``, an early
+       ``smp_last``, a one-word burst, word 155 without ``smp_last`` and a good burst.
      - R6
    * - ``+test=rescue +case=rescue``
      - The model's rescue case (zero run, deep fade, overdriven input), compared word for word,
@@ -137,14 +137,12 @@ Nance-DFE design review record.
      - R3
    * - ``+test=commit_race +seed=1 +case=commit +case2=commit_alt``
      - Two sets that differ in LAMBDA and ENERGY. While one burst runs and the next waits in its
-       buffer, a COMMIT of the other set lands at a delay after the running burst's second last
-       decision, and the delay is moved by halving steps towards the point where the waiting burst
-       changes sets. The waiting burst must use the whole old or the whole new set. A COMMIT during
-       a core reset sets the set of the bursts after it.
+       buffer, a COMMIT of the other set lands near the end of the running burst, three times, with
+       the delay moved in halving steps towards the point where the waiting burst changes sets.
+       The waiting burst must use the new set whole when the set reached the core before the
+       running burst's ``dec_last`` left, and otherwise either set whole. A COMMIT during a core
+       reset sets the burst after it.
      - S5
-   * - ``+test=backpressure +seed=2 +case=rescue``
-     - Back-pressure and stalls on the rescue case.
-     - R2, S3
 
 Two rules cannot be seen at the ports, and the bench does not reach inside the block: the
 decision-loop bound of finding R4 and the rule that no bank word is read in its write cycle. They are

@@ -93,6 +93,12 @@ proc place_slice {flops left right y direction} {
         set origin [ord::dbu_to_microns [[$row getBBox] xMin]]
         set center [expr {$left + ($bit + 0.5) * $span / $count}]
         set x [expr {$origin + round(($center - $width / 2 - $origin) / $::site_width) * $::site_width}]
+
+        # Keep the last bits of a dense register inside the span, whose right
+        # end can be the end of the row
+        if {$x + $width > $right} {
+            set x [expr {$origin + floor(($right - $width - $origin) / $::site_width) * $::site_width}]
+        }
         $inst setOrient [$row getOrient]
         $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
         $inst setPlacementStatus LOCKED

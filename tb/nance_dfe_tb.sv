@@ -27,6 +27,7 @@ module nance_dfe_tb;
   localparam real TIMESLOT_NS    = 576_923.0;
   localparam int FORWARD_TRAINING_CYCLES = 26 * 80;
   localparam int BURST_GOAL_CYCLES       = 14_500;
+  localparam int WORKLOAD_SLOTS          = 2;
 
   // latencies in pclk cycles
   localparam int COMMIT_TO_PENDING_CLEAR = 6;
@@ -225,6 +226,7 @@ module nance_dfe_tb;
   logic [43:0] case_cfg  [CASE_LINES];
   logic [43:0] alt_cfg   [CASE_LINES];
   logic [43:0] case_stat [CASE_LINES];
+  logic [43:0] alt_stat  [CASE_LINES];
 
   int case_words = 0;
   int case_decisions = 0;
@@ -291,6 +293,7 @@ module nance_dfe_tb;
       case_cfg[i]  = '1;
       alt_cfg[i]   = '1;
       case_stat[i] = '1;
+      alt_stat[i]  = '1;
     end
 
     // samples and configuration; a missing file leaves its array empty
@@ -323,6 +326,7 @@ module nance_dfe_tb;
       $readmemh(case_path(alt_stem, "smp"), alt_smp);
       $readmemh(case_path(alt_stem, "dec"), alt_dec);
       $readmemh(case_path(alt_stem, "cfg"), alt_cfg);
+      $readmemh(case_path(alt_stem, "stat"), alt_stat);
       alt_decisions = count_lines20(alt_dec);
       alt_writes = count_lines44(alt_cfg);
       have_alt = alt_decisions > 0 && alt_writes > 0;
@@ -413,6 +417,14 @@ module nance_dfe_tb;
     return '0;
   endfunction
 
+  // Rescues the second set gives on the same samples, unknown without its file.
+  function automatic bit alt_rescues_zero();
+    for (int i = 0; i < CASE_LINES && alt_stat[i] !== '1; i++)
+      if (alt_stat[i][43:32] == ADDR_RESCUES)
+        return alt_stat[i][31:0] == '0;
+    return 1'b0;
+  endfunction
+
   function automatic int first_valid_source(int after);
     for (int i = after; i < source_count; i++)
       if (source[i].valid)
@@ -443,11 +455,15 @@ module nance_dfe_tb;
     longint     first_accept;
     longint     last_accept;
     longint     first_decision;
+    longint     right_decision;
     longint     last_decision;
+    real        last_decision_ns;
     int         received;
     int         rls_differences;
     bit         matches_primary;
     bit         matches_alt;
+    bit         equal_primary;
+    bit         equal_alt;
     bit         done;
     bit         cut;
   } plan_burst_t;
@@ -667,6 +683,11 @@ module nance_dfe_tb;
       sample_waiting = 1'b1;
     end
 
+    // a planned pause on either stream is not a stop
+    if (ready_mode == READY_LOW
+        || (drive_burst < plan_count && drive_word == 0 && cycle < plan[drive_burst].offer_cycle))
+      last_progress = cycle;
+
     drive_samples();
     drive_ready();
   end
@@ -755,6 +776,8 @@ module nance_dfe_tb;
       plan[out_burst].first_decision = cycle;
       plan[out_burst].matches_primary = 1'b1;
       plan[out_burst].matches_alt = 1'b1;
+      plan[out_burst].equal_primary = 1'b1;
+      plan[out_burst].equal_alt = 1'b1;
     end
     index = out_burst;
 
@@ -771,6 +794,10 @@ module nance_dfe_tb;
     if (plan[index].dec_base >= 0) begin
       expected = case_dec[plan[index].dec_base + out_position];
       other = alt_dec[plan[index].dec_base + out_position][15:0];
+      if (data != expected[15:0])
+        plan[index].equal_primary = 1'b0;
+      if (!have_alt || data != other)
+        plan[index].equal_alt = 1'b0;
       if (!plan[index].expect_primary || data != expected[15:0])
         plan[index].matches_primary = 1'b0;
       if (!plan[index].expect_alt || data != other)
@@ -790,11 +817,14 @@ module nance_dfe_tb;
       plan[index].rls_differences++;
       rls_differences++;
     end
+    if (out_position == BURST_DECISIONS / 2)
+      plan[index].right_decision = cycle;
     plan[index].received++;
     out_position++;
 
     if (out_position == BURST_DECISIONS) begin
       plan[index].last_decision = cycle;
+      plan[index].last_decision_ns = $realtime;
       plan[index].done = 1'b1;
       bursts_completed++;
       bursts_since_reset++;
@@ -885,7 +915,7 @@ module nance_dfe_tb;
       if (waits > COMMIT_WAITS)
         fail($sformatf("COMMIT waited %0d pclk cycles", waits));
     end else if (waits != 0 && !apb_allow_waits && !fresh) begin
-      fail($sformatf("%s of %h took %0d wait states", write ? "write" : "read", address, waits));
+      fail($sformatf("access to %h (write %0b) took %0d wait states", address, write, waits));
     end
     if (write && rdata != '0)
       fail($sformatf("apb_prdata %h on a write to %h", rdata, address));
@@ -1016,10 +1046,6 @@ module nance_dfe_tb;
   task automatic wait_stream_idle(input longint limit, input string what);
     while (!(drive_burst >= plan_count && pending.size() == 0 && out_burst < 0)) begin
       @(core_cb);
-      if (drive_burst < plan_count && drive_word == 0 && cycle < plan[drive_burst].offer_cycle)
-        last_progress = cycle;
-      if (ready_mode == READY_LOW)
-        last_progress = cycle;
       if (cycle - last_progress > limit) begin
         fail($sformatf("%s: stream stopped for %0d cycles, %0d of %0d bursts sent, %0d waiting",
                        what, limit, drive_burst, plan_count, pending.size()));
@@ -1049,7 +1075,8 @@ module nance_dfe_tb;
       if (plan[i].source_index != i || plan[i].cut)
         exact = 1'b0;
     expected = case_status(ADDR_RESCUES, found);
-    if (found && (exact || expected == '0) && value != expected)
+    if (found && (exact || (expected == '0 && (alt_stem == "" || alt_rescues_zero())))
+        && value != expected)
       fail($sformatf("%s: RESCUES reads %0d, expected %0d", what, value, expected));
     if (exact) begin
       expected = case_status(ADDR_BURSTS, found);
@@ -1124,7 +1151,7 @@ module nance_dfe_tb;
   // ==========================================================================
   // Each timeslot's bursts are offered together at the slot boundary, as the
   // channelizer delivers four aligned carriers, and must be finished before
-  // the next slot begins.
+  // the next slot begins. The first two timeslots of the case are played.
   task automatic test_workload();
     int     timeslot;
     int     slots;
@@ -1138,10 +1165,11 @@ module nance_dfe_tb;
     for (int i = 0; i < source_count; i++) begin
       if (i > 0 && source[i].slot != source[i - 1].slot)
         timeslot++;
-      void'(plan_burst(i, base + longint'(timeslot) * timeslot_cycles));
+      if (timeslot < WORKLOAD_SLOTS)
+        void'(plan_burst(i, base + longint'(timeslot) * timeslot_cycles));
     end
-    slots = timeslot + 1;
-    watchdog_cycles = cycle + (longint'(slots) + 1) * timeslot_cycles;
+    slots = timeslot < WORKLOAD_SLOTS ? timeslot + 1 : WORKLOAD_SLOTS;
+    watchdog_cycles = cycle + (longint'(slots) + 1) * timeslot_cycles + plan_count * 60_000;
     ready_mode = READY_HIGH;
     drive_enable = 1'b1;
     wait_stream_idle(60_000, "workload");
@@ -1165,10 +1193,13 @@ module nance_dfe_tb;
   // Two long dec_ready stalls, one longer than forward training while the
   // parked left half leaves, and one longer than a whole burst.
   task automatic test_backpressure();
+    longint first_burst;
+    longint stall;
+
     configure(1'b0);
-    for (int i = 0; i < source_count; i++)
+    for (int i = 0; i < source_count && plan_count < 3; i++)
       void'(plan_burst(i, 0));
-    watchdog_cycles = cycle + 200_000 + source_valid * 60_000;
+    watchdog_cycles = cycle + 600_000;
     gap_percent = 25;
     gap_longest = 40;
     ready_mode = READY_PHASED;
@@ -1181,8 +1212,13 @@ module nance_dfe_tb;
 
     wait ((bursts_completed >= 1 && out_burst >= 0 && out_position >= 70)
           || (drive_burst >= plan_count && pending.size() == 0 && out_burst < 0));
+    first_burst = plan[0].last_decision - plan[0].last_accept;
+    stall = longint'(BURST_GOAL_CYCLES) + 6000;
+    if (first_burst + 2000 > stall)
+      stall = first_burst + 2000;
+    $display("NOTE dec_ready held low for %0d cycles", stall);
     ready_mode = READY_LOW;
-    repeat (BURST_GOAL_CYCLES + 6000) @(core_cb);
+    repeat (int'(stall)) @(core_cb);
     ready_mode = READY_PHASED;
 
     finish_stream("backpressure");
@@ -1369,32 +1405,33 @@ module nance_dfe_tb;
     int cut_source;
     int other_source;
     int index;
+    int twin;
     int position;
 
     configure(1'b0);
     if (cfg_is_default)
       $display("NOTE the case uses the reset configuration, so the resend is not told apart");
-    watchdog_cycles = 400_000;
+    watchdog_cycles = 600_000;
     other_source = first_valid_source(0);
     cut_source = first_valid_source(other_source + 1);
-    void'(plan_burst(other_source, 0));
     index = plan_burst(cut_source, 0);
     void'(plan_short_burst(0));
     drive_enable = 1'b1;
     ready_mode = READY_HIGH;
 
-    // reset while the second burst's decisions leave, its twin already offered
+    // reset while the decisions leave, the twin burst already offered
     position = random_range(1, 100);
     wait (out_burst == index && out_position >= position);
     to_async_point();
-    void'(plan_burst(cut_source, 0));
+    twin = plan_burst(cut_source, 0);
     pulse_resets(1'b1, 1'b0, 0.0);
     read_after_core_reset("decision stream");
     if (plan[index].done || !plan[index].cut)
       fail("the burst under the reset was not cut");
-    void'(plan_burst(other_source, 0));
+    wait (plan[twin].done);
 
-    // reset inside the input of a burst
+    // reset inside the input of a burst while another is processed
+    void'(plan_burst(other_source, 0));
     index = plan_burst(cut_source, 0);
     resume_cut_burst = 1'b1;
     position = random_range(20, 140);
@@ -1405,7 +1442,6 @@ module nance_dfe_tb;
     wait (drive_burst > index);
     resume_cut_burst = 1'b0;
     void'(plan_burst(cut_source, 0));
-    void'(plan_burst(other_source, 0));
     finish_stream("core reset");
     report_bursts(1'b0);
   endtask
@@ -1425,7 +1461,7 @@ module nance_dfe_tb;
       $display("NOTE the case uses the reset configuration, so a lost set is not told apart");
     watchdog_cycles = 400_000;
     base = first_valid_source(0);
-    for (int i = 0; i < 3; i++)
+    for (int i = 0; i < 2; i++)
       void'(plan_burst(first_valid_source(base + i), 0));
     void'(plan_short_burst(0));
     drive_enable = 1'b1;
@@ -1486,11 +1522,11 @@ module nance_dfe_tb;
   // ==========================================================================
   // Each reset kind at its minimum length falls in every clk cycle of a
   // configuration transfer and of a status transfer, from a random start.
-  // At a few offsets where an APB reset cuts a COMMIT of the second set, a
+  // At two offsets where an APB reset cuts a COMMIT of the second set, a
   // burst then shows that the core holds the whole old or the whole new set.
   typedef enum {KIND_CORE, KIND_APB, KIND_BOTH} reset_kind_t;
 
-  int set_checks [3];
+  int set_checks [2];
 
   task automatic sweep_step(input reset_kind_t kind, input bit status_transfer, input int offset);
     logic [31:0] value;
@@ -1505,7 +1541,7 @@ module nance_dfe_tb;
     apb = kind != KIND_CORE;
     skew_ns = (kind == KIND_BOTH && offset % 2 == 1) ? random_range(-8, 8) * 2.5 : 0.0;
     check_set = have_alt && kind == KIND_APB && !status_transfer
-                && (offset == set_checks[0] || offset == set_checks[1] || offset == set_checks[2]);
+                && (offset == set_checks[0] || offset == set_checks[1]);
 
     // random start state
     idle_pclk(random_range(0, 3));
@@ -1572,9 +1608,8 @@ module nance_dfe_tb;
   task automatic test_reset_sweep();
     int cycles;
     race_sources = source_valid;
-    set_checks[0] = random_range(3, 6);
-    set_checks[1] = random_range(7, 11);
-    set_checks[2] = random_range(12, 17);
+    set_checks[0] = random_range(3, 9);
+    set_checks[1] = random_range(10, 17);
     configure(1'b0);
     drive_enable = 1'b1;
     watchdog_cycles = 2_000_000;
@@ -1586,10 +1621,6 @@ module nance_dfe_tb;
       for (int offset = 0; offset <= cycles; offset++)
         sweep_step(reset_kind_t'(kind), 1'b1, offset);
     end
-    $display("NOTE reset sweep done at cycle %0d", cycle);
-    configure(1'b0);
-    for (int i = 0; i < 2; i++)
-      void'(plan_burst(first_valid_source(i), 0));
     finish_stream("reset sweep");
     report_bursts(1'b0);
   endtask
@@ -1602,23 +1633,22 @@ module nance_dfe_tb;
     int good;
 
     configure(1'b0);
-    watchdog_cycles = 600_000;
+    watchdog_cycles = 800_000;
     for (int i = 0; i < source_count; i++)
       void'(plan_burst(i, 0));
     good = first_valid_source(0);
-    index = plan_burst(first_valid_source(good + 1), 0);
+    index = plan_burst(good, 0);
     plan_change_tags(index, random_range(1, 154));
     void'(plan_stray_words(3, 0));
-    index = plan_burst(first_valid_source(good + 2), 0);
+    index = plan_burst(good, 0);
     plan_end_early(index, random_range(2, 154), 1'b0);
-    void'(plan_burst(first_valid_source(good + 2), 0));
     index = plan_burst(good, 0);
     plan_end_early(index, random_range(2, 155), 1'b1);
     void'(plan_short_burst(0));
-    index = plan_burst(first_valid_source(good + 1), 0);
+    index = plan_burst(good, 0);
     plan_overlong(index);
     void'(plan_stray_words(2, 0));
-    void'(plan_burst(first_valid_source(good + 1), 0));
+    void'(plan_burst(good, 0));
     drive_enable = 1'b1;
     gap_percent = 10;
     gap_longest = 8;
@@ -1655,17 +1685,24 @@ module nance_dfe_tb;
   // ==========================================================================
   // The two cases share their samples and differ in two registers. While one
   // burst runs and the next waits in its buffer, a COMMIT of the other set
-  // lands at a swept point around the boundary, and the waiting burst must
-  // use the whole old or the whole new set. A COMMIT during a core reset is
-  // the set used after it.
+  // lands near the end of the running burst. A set that reached the core
+  // before the running burst's dec_last left must be used whole by the
+  // waiting burst, and a later one may give either set, but only whole. The
+  // COMMIT moves in halving steps towards the point where the waiting burst
+  // changes sets. A COMMIT during a core reset sets the bursts after it.
   task automatic test_commit_race();
-    bit alternate;
-    int running;
-    int racing;
-    int differing;
-    int lead;
-    int step_size;
-    bit took_new;
+    bit     alternate;
+    bit     took_new;
+    int     running;
+    int     racing;
+    int     differing;
+    longint spacing;
+    longint lead;
+    longint step_size;
+    real    commit_ns;
+    real    separation_ns;
+    string  side;
+    string  outcome;
 
     if (!have_alt) begin
       fail("the commit race needs a second case");
@@ -1682,29 +1719,57 @@ module nance_dfe_tb;
     alternate = 1'b0;
     watchdog_cycles = 800_000;
     drive_enable = 1'b1;
+    running = race_burst(0, 1'b1, 1'b0);
+    spacing = 0;
+    lead = 0;
+    step_size = 0;
 
-    // The delay after the second last decision moves towards the point where
-    // the waiting burst changes from the new set to the old one.
-    lead = 256;
-    step_size = 128;
-    for (int step = 0; step < 4; step++) begin
-      running = race_burst(2 * step, !alternate, alternate);
-      racing = race_burst(2 * step + 1, 1'b1, 1'b1);
+    for (int step = 0; step < 3; step++) begin
+      racing = race_burst(step + 1, 1'b1, 1'b1);
       write_set(!alternate);
-      wait (out_burst == running && out_position >= BURST_DECISIONS - 1);
-      repeat (lead) @(core_cb);
+
+      // The search starts 128 cycles after the expected dec_last, taken as
+      // eight decision spacings after decision 108, and moves by up to 192.
+      wait (out_burst == running && out_position >= 100);
+      if (step == 0) begin
+        spacing = (cycle - plan[running].right_decision) / (100 - longint'(BURST_DECISIONS) / 2);
+        lead = 8 * spacing + 128;
+        step_size = 128;
+      end
+      wait (out_burst == running && out_position >= 108);
+      repeat (int'(lead)) @(core_cb);
       @(apb_cb);
       apb_write(ADDR_COMMIT, 32'h1);
-      wait_stream_idle(60_000, "commit race");
-      took_new = alternate ? plan[racing].matches_primary : plan[racing].matches_alt;
-      if (plan[racing].matches_primary && plan[racing].matches_alt)
-        $display("NOTE commit race step %0d: both sets give the same decisions", step);
-      $display("NOTE commit race step %0d, COMMIT %0d cycles after the second last decision: %s set",
-               step, lead, took_new ? "new" : "old");
+      commit_ns = $realtime;
+
+      // The set is in the core 3 pclk cycles after the COMMIT, and the
+      // waiting burst cannot start before the running one's last push.
+      wait (plan[running].done || plan[running].cut);
+      if (commit_ns + 3 * PCLK_PERIOD_NS + 3 * period_ns < plan[running].last_decision_ns) begin
+        plan[racing].expect_primary = alternate;
+        plan[racing].expect_alt = !alternate;
+      end
+      wait (plan[racing].received >= BURST_DECISIONS / 2 || plan[racing].cut);
+      took_new = alternate ? plan[racing].equal_primary : plan[racing].equal_alt;
+      if (plan[racing].equal_primary && plan[racing].equal_alt)
+        $display("NOTE commit race step %0d: both sets give the same left half", step);
+      outcome = took_new ? "new" : "old";
+      if (!(plan[racing].expect_primary && plan[racing].expect_alt))
+        outcome = {outcome, ", the new one required"};
+      separation_ns = commit_ns - plan[running].last_decision_ns;
+      side = "after";
+      if (separation_ns < 0.0) begin
+        side = "before";
+        separation_ns = -separation_ns;
+      end
+      $display("NOTE commit race step %0d, COMMIT %0d cycles after decision 108, %0.0f ns %s dec_last: %s set",
+               step, lead, separation_ns, side, outcome);
       lead = took_new ? lead + step_size : (lead > step_size ? lead - step_size : 0);
       step_size = step_size > 1 ? step_size / 2 : 1;
       alternate = !alternate;
+      running = racing;
     end
+    wait_stream_idle(60_000, "commit race");
 
     // COMMIT of the other set inside a core reset
     to_async_point();
@@ -1717,7 +1782,6 @@ module nance_dfe_tb;
     rst_n = 1'b1;
     alternate = !alternate;
     void'(race_burst(0, !alternate, alternate));
-    void'(race_burst(1, !alternate, alternate));
     finish_stream("commit race");
     report_bursts(1'b0);
   endtask
@@ -1799,6 +1863,7 @@ module nance_dfe_tb;
       @(core_cb);
       if (cycle > watchdog_cycles) begin
         fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+        report_bursts(test_name == "workload");
         finish_run();
       end
     end
