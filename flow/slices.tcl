@@ -86,19 +86,16 @@ proc place_slice {flops left right y direction} {
     dict for {bit inst} $flops {
         set width [expr {max($width, [ord::dbu_to_microns [[$inst getMaster] getWidth]])}]
     }
-    set span [expr {$right - $left}]
-    set rows [expr {max(1, int(ceil($count * $width / $span)))}]
+    # Flop centres stay half a flop inside the span, whose right end can be
+    # the end of the row, and flops sharing a row keep a site between them
+    # after snapping
+    set span [expr {$right - $left - $width}]
+    set rows [expr {max(1, int(ceil($count * ($width + $::site_width) / $span)))}]
     dict for {bit inst} $flops {
         lassign [find_row [expr {$y + $direction * ($bit % $rows) * $::row_height}] $left $right] row row_y
         set origin [ord::dbu_to_microns [[$row getBBox] xMin]]
-        set center [expr {$left + ($bit + 0.5) * $span / $count}]
-        set x [expr {$origin + round(($center - $width / 2 - $origin) / $::site_width) * $::site_width}]
-
-        # Keep the last bits of a dense register inside the span, whose right
-        # end can be the end of the row
-        if {$x + $width > $right} {
-            set x [expr {$origin + floor(($right - $width - $origin) / $::site_width) * $::site_width}]
-        }
+        set center [expr {$left + $width / 2 + ($bit + 0.5) * $span / $count}]
+        set x [expr {$origin + floor(($center - $width / 2 - $origin) / $::site_width) * $::site_width}]
         $inst setOrient [$row getOrient]
         $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $row_y]
         $inst setPlacementStatus LOCKED
