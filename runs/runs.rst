@@ -38,3 +38,12 @@ each run is in the file that the first column names.
      - not routed
      - not routed
      - 1,827,691
+   * - place3
+     - 0327d32
+     - detailed placement (CI flow)
+     - -2.93
+     - -2,692
+     - not repaired
+     - not routed
+     - not routed
+     - 1,915,339

@@ -20,13 +20,14 @@ other cells in grey.
 ## Targets and results
 
 The following table gives the specification's targets against the figures measured so far. Figures
-come from the runs named, made on the RTL of commit f2e408f (run trial2 used an earlier output of
-the microcode generator, one word shorter, and run trial1 a random ROM of the same width).
+come from the runs named in runs/runs.rst. Run place3 is commit 0327d32, the commit of this
+README's figures for placement and the bench. Runs trial1 and trial2 and the cell count were made on
+the RTL of commit f2e408f, before the RTL was aligned with the generated program.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns | WNS -1.86 ns, TNS -1,537 ns after placement | trial2 |
-| Placement timing bar for this stage | WNS no worse than -0.375 ns | missed by 1.49 ns (scalar unit) | trial2 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns | WNS -2.93 ns, TNS -2,692 ns after placement | place3 |
+| Placement timing bar for this stage | WNS no worse than -0.375 ns | missed by 2.56 ns | place3 |
 | Cells (planned) | 31,000 | 74,353 without buffers, by hierarchical synthesis | count_cells |
 | Utilization at floorplan | 52% | 52.1% (core 2120.6 x 1409.9 um) | trial2 |
 | Outline | 3:2 | 1.504 | trial2 |
@@ -66,8 +67,10 @@ Open:
   cycle-exact model running the same ROM (model/make_cases.py).
 - The decision output has a one-bit dec_space, so the sequencer waits for each push to land before
   the next C_WAITDEC, which adds about 360 cycles a burst over the model's count.
-- Placement timing: the scalar unit's normalization stage misses 7.5 ns by 1.9 ns, the reciprocal
-  by 0.8 ns and the slicer path into the feedback line by 0.6 ns.
+- Placement timing: WNS -2.93 ns in place3. In trial2 the scalar unit's normalization stage missed
+  7.5 ns by 1.9 ns, the reciprocal by 0.8 ns and the slicer path into the feedback line by 0.6 ns.
+  The alignment with the generated program (kept accumulators, 24 float registers, the exponent
+  adjust) made it worse, and its paths are not yet read.
 - Mutants, coverage, clock tree, routing and the whole sign-off run.
 
 ## Use
