@@ -35,7 +35,7 @@ The following table compares this run with trial2.
 ==========================  ===============  ===============
 Figure                      trial2           place3
 ==========================  ===============  ===============
-Sliced flops                1,208            1,130
+Sliced flops                not recorded     1,130
 Cell area after repair      1,827,691 um²    1,915,339 um²
 Utilization after repair    61%              61%
 WNS at slow, placed         -1.86 ns         -2.93 ns
