@@ -75,8 +75,11 @@ Port               Dir  Width  Clock  Reset   External  Description
 =================  ===  =====  =====  ======  ========  ==========================================
 
 The scan ports are listed in the following table. In functional mode
-``scan_en`` and ``scan_mode`` must be 0. The RTL ties ``scan_out`` low and
-leaves ``scan_in`` unused, and the flow connects both to the scan chains.
+``scan_en`` and ``scan_mode`` must be 0. In test, ``scan_mode`` is set at least five cycles
+of each clock before the first shift and held until the test ends, because
+the implementation times it as a five-cycle path. The RTL ties ``scan_out``
+low and leaves ``scan_in`` unused, and the flow connects both to the scan
+chains.
 
 =================  ===  =====  ==========================================================
 Port               Dir  Width  Description

@@ -9,10 +9,11 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-# Setup repair is held to the worst paths and a fixed number of passes, so
-# that a run on an RTL that misses the period still ends. Hold is repaired
-# in full at both corners.
-repair_timing -setup -repair_tns 0 -max_passes 20 -skip_last_gasp -verbose
+# Setup is repaired over every failing endpoint, with a margin for the
+# global-route estimate, which reads worse than the tree's. The pass count
+# bounds the run where the RTL misses the period. Hold is repaired in full
+# at both corners.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Repair buffers come without supply connections
