@@ -173,3 +173,30 @@ each run is in the file that the first column names.
      - not routed
      - not routed
      - 1,925,222
+   * - route1
+     - 5d51a10, tree stage, old layer reserves
+     - global route
+     - not read
+     - not read
+     - repaired after the tree
+     - 0
+     - not routed
+     - 2,042,784
+   * - route2
+     - 5d51a10 with the reserves of c3a781b
+     - global route, then detailed route (see record)
+     - not read
+     - not read
+     - repaired after the tree
+     - 0
+     - see record
+     - 2,042,784
+   * - cts1
+     - c96de89 on the placement of 5d51a10
+     - clock tree
+     - -0.15
+     - -0.66
+     - repaired, +0.05 ns margin
+     - not routed
+     - not routed
+     - 2,043,147
