@@ -99,9 +99,9 @@ export HOLD_SLACK_MARGIN      = 0.05
 # Global routing reads the layer settings itself, clock layers included
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 
-# Repair is done once, after the tree, which bounds the run while setup is
-# open. Global routing goes straight to antenna repair.
-export SKIP_INCREMENTAL_REPAIR      = 1
+# Placement parasitics miss the detours of nets that cross a macro row, so
+# timing is repaired again with the global routes before antenna repair.
+export SKIP_INCREMENTAL_REPAIR      = 0
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export DETAILED_ROUTE_END_ITERATION = 30
