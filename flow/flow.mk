@@ -14,7 +14,7 @@ RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nance_dfe/$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place cts route finish check-floorplan
 .PHONY: redo-synth redo-floorplan redo-place redo-cts redo-route redo-finish
-.PHONY: views clock-tree slices
+.PHONY: views eco clock-tree slices
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -44,9 +44,9 @@ check-floorplan: place
 # Hand-off views
 # ============================================================================
 
-# GDS, final netlist and SDC come from the finish stage. Parasitics, timing
-# views and the abstract are written one corner a session.
-views: finish $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef \
+# GDS, final netlist and SDC come from the finish stage, or from the ECO.
+# Parasitics, timing views and the abstract are written one corner a session.
+views: $(RESULTS)/6_final_slow.spef $(RESULTS)/6_final_fast.spef \
        $(RESULTS)/nance_dfe_slow.lib $(RESULTS)/nance_dfe_fast.lib $(RESULTS)/nance_dfe.lef
 
 $(RESULTS)/6_final_%.spef: $(RESULTS)/6_final.odb
@@ -56,6 +56,31 @@ $(RESULTS)/nance_dfe_%.lib: $(RESULTS)/6_final_%.spef
 	VIEW_CORNER=$* RESULTS_DIR=$(RESULTS) PROJECT_ROOT=$(CURDIR) $(OPENROAD) flow/views.tcl
 
 $(RESULTS)/nance_dfe.lef: $(RESULTS)/nance_dfe_slow.lib
+
+# ============================================================================
+# ECO on the routed block
+# ============================================================================
+
+# The ECO variant starts from the routed base and its extracted parasitics,
+# repairs timing in place and goes through the final report and GDS again.
+BASE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nance_dfe/base
+ECO_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/nance_dfe/eco
+ECO_KEPT     = 1_2_yosys.v 2_1_floorplan.odb scan_chains.txt slice_sites.txt 5_route.sdc
+
+ORFS_ECO = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
+	FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+
+eco:
+	$(MAKE) FLOW_VARIANT=base views
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
+	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
+	cp $(addprefix $(BASE_RESULTS)/,$(ECO_KEPT)) $(ECO_RESULTS)/
+	ECO_SOURCE=$(BASE_RESULTS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
 
 # ============================================================================
 # Clock tree and slice targets

@@ -8,10 +8,14 @@ patience = 3
 # ----------------------------------------------------------------------------
 # Built views
 # ----------------------------------------------------------------------------
+# The flow variant under judgement; -D variant=eco judges the ECO database
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/nance_dfe/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/nance_dfe/base/6_final.odb"
-gds   = "build/flow/results/ihp-sg13g2/nance_dfe/base/6_final.gds"
+odb   = "build/flow/results/ihp-sg13g2/nance_dfe/$variant/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/nance_dfe/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros

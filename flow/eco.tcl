@@ -1,0 +1,130 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed block
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_eco.odb 6_0_eco.sdc
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+set source $::env(ECO_SOURCE)
+
+# Routed parasitics of each corner
+read_spef -corner slow $source/6_final_slow.spef
+read_spef -corner fast $source/6_final_fast.spef
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Cells before the repair
+proc instance_state {inst} {
+    set location [$inst getLocation]
+    return [list [[$inst getMaster] getName] [lindex $location 0] [lindex $location 1]]
+}
+
+proc signal_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets [$net getName]
+        }
+    }
+    return $nets
+}
+
+set before [dict create]
+set before_nets [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [instance_state $inst]
+    dict set before_nets [$inst getName] [signal_nets $inst]
+}
+
+# Plain fill only; the decaps stay where the router saw them
+set fillers 0
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        incr fillers
+    }
+}
+puts "Removed $fillers fill cells"
+
+# Repair. On the routed block, new buffers on setup paths and removed
+# buffers stop the incremental router (RSZ-0074, GRT-0703), so setup is
+# repaired by sizing and pin swaps, and only hold repair adds cells.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -max_passes 100 -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_connect
+
+# Only new and resized cells move during legalization
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [instance_state $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [instance_state $inst]} {
+        foreach net [signal_nets $inst] {
+            dict set touched $net 1
+        }
+    }
+}
+foreach name [dict keys $before_nets] {
+    if {[$block findInst $name] eq "NULL"} {
+        foreach net [dict get $before_nets $name] {
+            dict set touched $net 1
+        }
+    }
+}
+set rerouted 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "Cleared the wires of $rerouted nets"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# The new wires may break the antenna rule like any other
+if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+if {![design_is_routed]} {
+    error "ECO left unrouted nets"
+}
+
+# Fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
