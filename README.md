@@ -92,7 +92,7 @@ NumPy. `make schedule` also needs OR-Tools.
 | Command | Result |
 |---|---|
 | `make ci` | the test command: lock, design and bench checks, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
-| `make bench` | `signoff run signoff/nance_dfe.toml --only lock,design,bench` |
+| `make bench` | `signoff run signoff/nance_dfe.toml --only lock,design,bench,coverage` |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | flow stages into build/flow |
 | `make views` | GDS, LEF, slow and fast Liberty, netlist, SPEF and SDC from the final database |
 | `make signoff` | the flow to GDS, the views, the whole sign-off run and the project's own checks |
