@@ -189,3 +189,20 @@ At a target density of 0.60 the placer spread part of the pair W lanes into the 
 about 50 nets crossed bank W, where the SRAM blocks both upright routing layers, so global routing
 overflowed. A density of 0.70 packs the lane logic around its slices and routed globally without
 overflow (run backend3), at the cost of setup at placement.
+
+10 Routing reserves
+===================
+
+The global router keeps a share of each layer's tracks free for the detailed router. The shares are
+given in the following table. Metal2 takes the cells' pin escapes, and crowding it slows detailed
+routing most, so Metal2 and Metal3 keep the largest shares. With these shares about a sixth of the
+Metal2 and Metal3 demand moved to Metal4 and Metal5, without overflow (runs route1 and route2).
+
+========  ===========  ===================================================
+Layer     Reserve      Use
+========  ===========  ===================================================
+Metal2    0.65         Vertical, pin escapes from Metal1
+Metal3    0.50         Horizontal, blocked over the SRAMs
+Metal4    0.15         Vertical, clock nets with Metal5
+Metal5    0.15         Horizontal, crosses the macro rows
+========  ===========  ===================================================

@@ -42,9 +42,26 @@ Wire length                 6,651,295 um         6,885,943 um
 Global route time           155 s                208 s
 ==========================  ===================  ===================
 
-4 Not checked
+4 Detailed routing of route2
+============================
+
+route2 went on into detailed routing as a look-ahead, on seven threads. The first pass left 25,673
+violations and the fifth none, after 3,754 s. The antenna check then found 14 nets over the ratio,
+and after their repair a second detailed route went from 338 violations to none in about 20 minutes.
+The router reported::
+
+    [INFO DRT-0199]   Number of violations = 25673.
+    [INFO DRT-0199]   Number of violations = 6162.
+    [INFO DRT-0199]   Number of violations = 5368.
+    [INFO DRT-0199]   Number of violations = 126.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    Took 3754 seconds: detailed_route ...
+    [INFO GRT-0012] Found 14 antenna violations.
+
+5 Not checked
 =============
 
-route1 was stopped after global routing. route2 went on into detailed routing as a look-ahead on
-the tree of 5d51a10; its outcome is added here when it ends. Timing was not read at global route in
-either run.
+route1 was stopped after global routing. Timing was not read at global route in either run. route2
+carries the tree repair of 5d51a10, before the scan mode change of cts1, so its routed database was
+used only to try the ECO stage and is not a result of any commit.

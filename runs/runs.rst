@@ -184,12 +184,12 @@ each run is in the file that the first column names.
      - 2,042,784
    * - route2
      - 5d51a10 with the reserves of c3a781b
-     - global route, then detailed route (see record)
+     - detailed route
      - not read
      - not read
      - repaired after the tree
      - 0
-     - see record
+     - 0 (router)
      - 2,042,784
    * - cts1
      - c96de89 on the placement of 5d51a10
