@@ -153,15 +153,18 @@ plan and to the records under runs/.
 
    * - L1
      - Logic placed in the south channel connects through the middle SRAM row, which blocks Metal2
-       to Metal4. In run full1, 717 nets routed at least 400 um longer than their pin spread, and
-       345 at least 1,000 um longer, mostly between the south channel and the lane channel at the
+       to Metal4. In run full1, the global route guides of 717 nets were at least 400 um longer
+       than the spread of their pins, and of 345 at least 1,000 um longer, mostly between the south channel and the lane channel at the
        K and W banks. Setup read -0.78 ns after the tree with placement parasitics, -3.79 ns at
        global routing and -8.18 ns at sign-off. Clock leaves that straddle the row had up to
        597 fF, and the chain neighbours on either side of it missed hold by 1.28 ns.
      - High
      - Timing is now repaired again with the global routes (run grt1: -3.79 ns to -0.58 ns at
-       global routing). The floorplan itself still splits the logic, so a placement of the middle
-       row that leaves the centre open is under trial. Open.
+       global routing). The floorplan itself still splits the logic. A trial with bank K at the
+       west core edge and the centre of the middle row open (run fp2) reached -0.001 ns at global
+       routing, but its review found that the clock trunk then crosses bank K, that the reciprocal,
+       regressor and pair controls still sit south of the row, and that the K operand paths grow
+       by about 740 um, so it was not adopted. Open.
      - Runs full1 and grt1.
 
 3 Recursion status

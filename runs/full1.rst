@@ -29,8 +29,9 @@ Final report and GDS   7 min 43 s  WNS -6.70 ns, TNS -1,275 ns (nominal extracti
 3 Diagnosis
 ===========
 
-Setup fell from -0.78 ns after the tree to -3.79 ns at global routing. The global routes of 717 nets
-were at least 400 um longer than their pins' spread, and 345 at least 1,000 um longer. Most run
+Setup fell from -0.78 ns after the tree to -3.79 ns at global routing. For 717 nets the global route
+guides, summed box by box, were at least 400 um longer than the spread of the net's pins, and for
+345 at least 1,000 um longer. Most run
 between the south channel and the lane channel at the K and W banks, where the middle SRAM row
 blocks Metal2 to Metal4, so they go round the row's west end. One net of three pins spread over
 200 um (``_055513_`` in the look-ahead run route2) was routed over 2,300 um with 0.5 pF. The placer

@@ -200,3 +200,21 @@ each run is in the file that the first column names.
      - not routed
      - not routed
      - 2,043,147
+   * - full1
+     - c3a781b, make signoff at 8 threads
+     - GDS and whole sign-off run
+     - -8.18 (sign-off, slow)
+     - -2,046 (sign-off, slow)
+     - -1.28 at slow, -1.00 at fast
+     - 0
+     - 0 (router); deck in record
+     - 2,047,776
+   * - eco1
+     - 09bc80e on the database of route2
+     - ECO, stopped in detailed route
+     - -5.42 (ECO estimate)
+     - not read
+     - repaired, +0.05 ns margin
+     - not read
+     - not reached
+     - not read
