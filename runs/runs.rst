@@ -218,3 +218,21 @@ each run is in the file that the first column names.
      - not read
      - not reached
      - not read
+   * - grt1
+     - 365abb5 on the tree of full1
+     - global route with repair
+     - -0.58
+     - -18.6
+     - repaired, +0.05 ns margin
+     - 0
+     - not routed
+     - 2,078,437
+   * - fp2
+     - c3a781b with bank K at the west edge, repair at global routing
+     - global route with repair
+     - -0.12
+     - -1.34
+     - repaired, +0.05 ns margin
+     - 0
+     - not routed
+     - not read
