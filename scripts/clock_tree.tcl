@@ -36,9 +36,16 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    # The timer reads extracted parasitics only through SPEF. The kit's
+    # rules are nominal, so the slow corner takes them 12% high, as sign-off
+    # does.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set parasitics "extracted"
+    adjust_rc -res_factor 1.12 -cc_factor 1.12 -gndc_factor 1.12
+    set spef [file rootname $::env(CLOCK_ODB)]_clock_tree.spef
+    write_spef $spef
+    read_spef $spef
+    set parasitics "extracted, 12% high"
 } else {
     # Clock nets are routed on Metal4 and Metal5
     set_wire_rc -clock -layers {Metal4 Metal5}
