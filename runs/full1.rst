@@ -88,7 +88,30 @@ lvs           PASS
 drc           see 5
 ============  =======  ============================================================================
 
-5 Not checked
+5 Own checks
+============
+
+The project's own checks were run on the same build with ``make -k own-checks``, because the
+sign-off command had not ended when this record was written. Their results are given in the
+following table.
+
+=================  =======  =====================================================================
+Check              Result   Figure
+=================  =======  =====================================================================
+scan-shift         pass     8 chains, 8,785 flops, 2,452 shift cycles on the final netlist
+four-state         pass     39,619 clk and 11,881 pclk samples, 0 unknown
+utilization        pass     52.16% at floorplan, 64.61% routed with fill excluded
+floorplan-final    pass     every target, on the routed database
+slices             pass     0 of 1,130 sliced flops more than 10 um from their site
+clock-tree         fail     insertion 5.225 ns, skew 2.967 ns (limits 2.7 ns and 0.6 ns)
+=================  =======  =====================================================================
+
+The clock tree check first passed here with 1.958 ns and 0.486 ns. It extracted the routed database
+but never read the result into the timer, so the clock nets had no wire load. With the SPEF read
+(commit 58081cc) it fails as above, in line with the 4.21 ns clock arrival in the sign-off hold
+report.
+
+6 Not checked
 =============
 
 Power and IR drop were not measured by the command, because its workload run fails on the final

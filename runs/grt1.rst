@@ -32,8 +32,33 @@ Overflow                      0                0
 Design area                   2,047,683 um²    2,078,437 um²
 ============================  ===============  ===============
 
-3 Not checked
+3 Routed block
+==============
+
+The run went on through detailed routing (no violations after antenna repair), fill and GDS, and the
+sign-off command's timing checks were run on it (``--only slack,electrical,clocks``). The following
+table compares it with full1.
+
+============================  ===============  ===============
+Figure                        full1            grt1
+============================  ===============  ===============
+Setup at slow (sign-off)      -8.18 ns         -3.24 ns
+Failing setup endpoints       1,447            733
+Setup TNS at slow             -2,046 ns        -476.5 ns
+Recovery at slow              -6.43 ns         met
+Hold at slow / fast           -1.28 / -1.00    -0.04 / -0.52
+Slew, capacitance at slow     848, 251 pins    233, 113 pins
+Fanout                        27 pins          27 pins
+Clock tree (own check)        5.225 / 2.967    5.327 / 3.062
+VDD drop, flow estimate       6.12%            6.15%
+============================  ===============  ===============
+
+The clock tree figures are the insertion delay and skew in ns from scripts/clock_tree.tcl.
+
+4 Not checked
 =============
 
 The repair does not remove the detours round the middle SRAM row (review finding L1), and the clock
-tree is unchanged, so the clock leaves that straddle the row remain.
+tree is unchanged, so the clock leaves that straddle the row remain and the 27 gated-tree root
+buffers still drive 16 or 32 sinks. The rest of the sign-off checks (DRC, LVS, equivalence, power)
+were not run on this database.

@@ -220,12 +220,12 @@ each run is in the file that the first column names.
      - not read
    * - grt1
      - 365abb5 on the tree of full1
-     - global route with repair
-     - -0.58
-     - -18.6
-     - repaired, +0.05 ns margin
+     - GDS, sign-off timing checks
+     - -3.24 (sign-off, slow)
+     - -476.5 (sign-off, slow)
+     - -0.04 at slow, -0.52 at fast
      - 0
-     - not routed
+     - 0 (router)
      - 2,078,437
    * - fp2
      - c3a781b with bank K at the west edge, repair at global routing

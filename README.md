@@ -28,12 +28,15 @@ bench and schedule figures from commit 5d51a10, whose RTL and bench are unchange
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | setup -8.18 ns over 1,447 endpoints, hold -1.28 ns, recovery -6.43 ns after extraction | full1 |
-| Hold at fast | met | -1.00 ns over 929 endpoints, output hold -0.17 ns | full1 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | setup -8.18 ns over 1,447 endpoints, hold -1.28 ns, recovery -6.43 ns after extraction; with repair at global routing setup -3.24 ns over 733 endpoints, hold -0.04 ns, recovery met | full1, grt1 |
+| Hold at fast | met | -1.00 ns over 929 endpoints, output hold -0.17 ns; -0.52 ns over 499 endpoints with repair at global routing | full1, grt1 |
 | Placement timing bar | WNS no worse than -0.375 ns | -0.23 ns, TNS -4.26 ns with placement parasitics | full1 |
-| Timing at global routing | | -3.79 ns without repair; -0.58 ns with the repair now in the flow | full1, grt1 |
+| Timing at global routing and routed | | -3.79 ns at global routing and -6.70 ns routed without repair; -0.58 ns and -2.36 ns with the repair now in the flow (flow report, nominal extraction) | full1, grt1 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 848, 251 and 27 pins over at slow | full1 |
 | Port skew, clock slew | 0.5 ns, 150 ps | 0.617 ns, 292 ps | full1 |
+| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | 5.225 ns and 2.967 ns on the routed tree (scripts/clock_tree.tcl) | full1 |
+| Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | full1 |
+| No unknown control output after reset | four-state simulation | passes (39,619 clk samples, 0 unknown) | full1 |
 | Burst cycles | at most 14,500 | 32,170 (bench FIGURE burst_cycles; the generator gives 31,803) | bench |
 | Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 52 to 77% in the six runs whose reference is under 5% symbol errors | bench |
 | Testbench | BENCH PASS on every run | 9 of 15 items pass; six runs fail on the decision limit, the workload run also on timeslot overrun | full1 |
@@ -45,7 +48,7 @@ bench and schedule figures from commit 5d51a10, whose RTL and bench are unchange
 | DRC | clean | see run full1 | full1 |
 | Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit | full1 |
 | Static IR drop | 3% per rail | not measured by the command (its workload run fails); the flow's estimate reads 6.12% on VDD | full1 |
-| Scan | full scan, eight chains | all 8,720 scan flops in seven clk chains and one pclk chain; shift simulation on the placed netlist passes | scan1 |
+| Scan | full scan, eight chains | all 8,785 scan flops in seven clk chains and one pclk chain; the shift simulation passes on the final netlist | full1 |
 | Coverage | 90% of lines and branches | not judged while runs fail; 98.1% and 98.3% on a copy whose failing checks only print | bench copy |
 | Mutants | sign-off bars | not judged while runs fail; 29 of 30 and 16 of 20 on the same copy | bench copy |
 
