@@ -49,6 +49,8 @@ Recovery at slow              -6.43 ns         met
 Hold at slow / fast           -1.28 / -1.00    -0.04 / -0.52
 Slew, capacitance at slow     848, 251 pins    233, 113 pins
 Fanout                        27 pins          27 pins
+Port skew at slow             0.617 ns         0.626 ns
+Clock slew at typical         292 ps           279 ps
 Clock tree (own check)        5.225 / 2.967    5.327 / 3.062
 VDD drop, flow estimate       6.12%            6.15%
 ============================  ===============  ===============
