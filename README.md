@@ -23,8 +23,9 @@ other cells in grey.
 ## Targets and results
 
 The following table gives the specification's targets against the figures measured so far. Each
-figure names its run in runs/runs.rst. The routed figures are from run full1 on commit c3a781b, the
-bench and schedule figures from commit 5d51a10, whose RTL and bench are unchanged since.
+figure names its run in runs/runs.rst. The routed figures are from run full1 on commit c3a781b and
+from run grt1, which repeats full1's route stage with the repair of commit 365abb5. The bench and
+schedule figures are from commit 5d51a10, whose RTL and bench are unchanged since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
