@@ -14,17 +14,17 @@ check its first figure.
 
 The flow ran from synthesis to GDS in 2 h 17 min. The stage times are given in the following table.
 
-=====================  ==========  ================================================
-Stage                  Time        Outcome
-=====================  ==========  ================================================
-Synthesis              2 min 53 s  164,640 cells with ABC buffers (size check passes)
-Floorplan              1 min 41 s  grid, macros, rows
-Placement              17 min      WNS -0.23 ns, TNS -4.26 ns (placement parasitics)
-Clock tree             8 min 12 s  setup repaired to +0.10 ns, 333 hold buffers
-Global route           13 min 54 s no overflow, WNS -3.79 ns, TNS -825 ns
-Detailed route         1 h 20 min  0 violations, 12 antenna nets repaired and rerouted
-Final report and GDS   7 min 43 s  WNS -6.70 ns, TNS -1,275 ns (nominal extraction)
-=====================  ==========  ================================================
+======================  ============  ====================================================
+Stage                   Time          Outcome
+======================  ============  ====================================================
+Synthesis               2 min 53 s    164,640 cells with ABC buffers (size check passes)
+Floorplan               1 min 41 s    grid, macros, rows
+Placement               17 min        WNS -0.23 ns, TNS -4.26 ns (placement parasitics)
+Clock tree              8 min 12 s    setup repaired to +0.10 ns, 333 hold buffers
+Global route            13 min 54 s   no overflow, WNS -3.79 ns, TNS -825 ns
+Detailed route          1 h 20 min    0 violations, 12 antenna nets repaired and rerouted
+Final report and GDS    7 min 43 s    WNS -6.70 ns, TNS -1,275 ns (nominal extraction)
+======================  ============  ====================================================
 
 3 Diagnosis
 ===========
@@ -85,7 +85,8 @@ clocks        FAIL     port skew 0.617 ns (limit 0.5), clock slew 292 ps at typi
 power         ERROR    the workload run fails on the final netlist (timeslot overrun)
 ir            ERROR    the same
 lvs           PASS
-drc           see 5
+drc           none     main rule tables and five of six extra rule sets ran with 0 markers;
+                       the sixth had not ended after 3 h, see 6
 ============  =======  ============================================================================
 
 5 Own checks
@@ -113,6 +114,11 @@ report.
 
 6 Not checked
 =============
+
+The DRC check had not ended when the session closed, so the command gave no verdict on this run.
+Its main rule tables (front end, back end and wells, about 15 minutes each) and five of the six
+extra rule sets finished with no marker. The sixth extra set was still running after three hours
+and was stopped.
 
 Power and IR drop were not measured by the command, because its workload run fails on the final
 netlist. The flow's final report, with its default activity and every TopMetal1 strap fed, read a

@@ -46,7 +46,7 @@ schedule figures are from commit 5d51a10, whose RTL and bench are unchanged sinc
 | Detailed routing | no violation | 0 after 1 h 20 min at eight threads, 12 antenna nets repaired | full1 |
 | Routing, antenna, grid, macros, placement | sign-off checks | pass | full1 |
 | LVS | clean | pass | full1 |
-| DRC | clean | see run full1 | full1 |
+| DRC | clean | main rule tables and five of six extra rule sets found no marker; the sixth had not ended after 3 h, so no verdict | full1 |
 | Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit | full1 |
 | Static IR drop | 3% per rail | not measured by the command (its workload run fails); the flow's estimate reads 6.12% on VDD | full1 |
 | Scan | full scan, eight chains | all 8,785 scan flops in seven clk chains and one pclk chain; the shift simulation passes on the final netlist | full1 |
