@@ -11,7 +11,7 @@ four two-port 256x32 SRAM banks, and two 256x64 SRAMs buffer the bursts.
 matches the bit-exact model word for word on every burst that the bench completes. Its recursion is
 exact in double precision but diverges in the 16-bit words that the requirements fix, so its decisions
 are far from exact RLS, and a burst takes 32,170 cycles against 14,500 (see Status). The block has
-been routed to GDS and through a whole sign-off run (run full1): routing, LVS and the constraint
+been routed to GDS and through the sign-off checks (run full1): routing, LVS and the constraint
 checks pass, but setup, hold, slew and clock skew fail, because nets between the south channel and
 the lane channel detour round the middle SRAM row.
 
@@ -70,8 +70,9 @@ Closed in this revision:
 - Mode constraints; the flow from synthesis to GDS with scan chains stitched by location, the clock
   trunk and taps, repair after the tree and at global routing, antenna repair, decaps, fill and the
   hand-off views (run full1).
-- A whole sign-off run on the routed block (run full1), and the project's own checks: floorplan,
-  clock tree, slices, scan shift, four-state and utilization.
+- A run of every sign-off check on the routed block (run full1), each reaching a verdict but DRC,
+  whose last extra rule set had not ended after three hours, and the project's own checks:
+  floorplan, clock tree, slices, scan shift, four-state and utilization.
 - The coverage check runs in the test command.
 
 Open:
