@@ -85,8 +85,9 @@ clocks        FAIL     port skew 0.617 ns (limit 0.5), clock slew 292 ps at typi
 power         ERROR    the workload run fails on the final netlist (timeslot overrun)
 ir            ERROR    the same
 lvs           PASS
-drc           none     main rule tables and five of six extra rule sets ran with 0 markers;
-
+drc           PASS     3 of 3 items after 3 h 6 min, main and extra rules, density not checked
+goals         OPEN     no burst_cycles figure from a passing workload run
+record        ERROR    runs/signoff.csv has no row yet (the run was made without --record)
 ============  =======  ============================================================================
 
 5 Own checks
