@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
     } elseif {[string match clock_tap_* $name]} {
         foreach iterm [[[$inst findITerm X] getNet] getITerms] {
             set load [$iterm getInst]
-            if {[$iterm isInputSignal] && [string match clkbuf_regs_* [$load getName]]} {
+            if {[$iterm isInputSignal] && [is_buffer $load]} {
                 lappend tops [list tree $load]
             }
         }
@@ -119,6 +119,71 @@ proc add_stage {top} {
     $stage setLocation $x $y
     $stage setPlacementStatus PLACED
 }
+
+# ============================================================================
+# Fanout
+# ============================================================================
+
+# The tree builder gives a small gated net one root buffer for all of its
+# registers (32 on the configuration registers), over the kit's fanout
+# limit of 8. Such a net is split here into groups of eight neighbouring
+# loads, each behind a buffer of its own, before the trees are measured.
+set ::clock_fanout_limit 8
+set ::split_buffers 0
+
+proc split_clock_net {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $::clock_fanout_limit} return
+
+    # Loads in columns, so that each group is compact
+    set loads [lsort -integer -index 1 $loads]
+    set block [ord::get_db_block]
+    for {set first 0} {$first < [llength $loads]} {incr first $::clock_fanout_limit} {
+        set group [lrange $loads $first [expr {$first + $::clock_fanout_limit - 1}]]
+        set index [incr ::split_buffers]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_split_$index]
+        set branch [odb::dbNet_create $block clock_split_net_$index]
+        $branch setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load iterm x y
+            $iterm disconnect
+            $iterm connect $branch
+            incr sum_x $x
+            incr sum_y $y
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+    }
+
+    # A net with more than 64 loads needs a second level
+    split_clock_net $net
+}
+
+set drivers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1"} {
+        lappend drivers [$inst findITerm GCLK]
+    } elseif {[string match sg13g2_buf_* $master] && [string match clk* [$inst getName]]} {
+        lappend drivers [$inst findITerm X]
+    }
+}
+foreach driver $drivers {
+    set net [$driver getNet]
+    if {$net ne "NULL"} { split_clock_net $net }
+}
+puts [format "Clock fanout: %d buffers added to hold every clock net to %d loads" \
+    $::split_buffers $::clock_fanout_limit]
 
 # ============================================================================
 # Balancing

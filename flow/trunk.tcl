@@ -17,27 +17,30 @@ set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHe
 set_wire_rc -clock -layers {Metal4 Metal5}
 
 # ============================================================================
-# Figures
+# Regions
 # ============================================================================
 
-# The trunk climbs the west strip from the clock pin to the middle of the
-# lane channel and runs east along it to the core centre, where it splits.
+# The middle SRAM row blocks Metal4, the vertical clock layer, between the
+# west strip and the east core edge, so no tap feeds sinks on both sides of
+# it. The sinks fall into three regions: the south channel below the middle
+# row, the west strip beside the middle and north rows, and the lane
+# channel between those rows.
+lassign [macro_box [find_macro $::bank_master *u_bank_k*]] strip_right middle_bottom
+lassign [macro_box [find_macro $::buffer_master *u_buf0*]] - - - south_top
+
+proc sink_region {x y middle_bottom strip_right} {
+    if {$y < $middle_bottom} { return south }
+    if {$x < $strip_right} { return west }
+    return lane
+}
+
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
 lassign [box_microns [[lindex [$clock_port getBPins] 0] getBBox]] pin_left - pin_right
 set trunk_x   [expr {max(($pin_left + $pin_right) / 2, $core_left + 5.0)}]
+set south_y   [expr {($south_top + $middle_bottom) / 2}]
 set channel_y [expr {($middle_top + $north_bottom) / 2}]
-set center_x  [expr {($core_left + $core_right) / 2}]
-
-# Stage length of the trunk in um. A buf_16 stage costs about 145 ps at
-# slow, nearly all of it in the cell while the wire is on Metal4 and Metal5,
-# so the stages are long.
-set stage 1000.0
-
-# The four taps sit a quarter core width either side of the split and a
-# quarter channel above and below it, all at one distance from the split.
-set arm        [expr {($core_right - $core_left) / 4}]
-set tap_offset [expr {($north_bottom - $middle_top) / 4}]
+set strip_x   [expr {($core_left + $strip_right) / 2}]
 
 # ============================================================================
 # Helpers
@@ -62,8 +65,10 @@ proc add_buffer {name x y input_net} {
     [$inst findITerm X] connect $net
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus PLACED
+    lappend ::trunk_cells [list $inst $x $y]
     return $net
 }
+set ::trunk_cells {}
 
 # ============================================================================
 # Sinks of the clock port
@@ -76,56 +81,103 @@ foreach iterm [$clock_net getITerms] {
 if {[llength $sinks] == 0} { error "clock port clk drives no sink" }
 
 # ============================================================================
-# Trunk
+# Trunk and spines
 # ============================================================================
 
-set rise [expr {$channel_y - $core_bottom}]
-set run  [expr {$center_x - $trunk_x}]
-set length [expr {$rise + $run}]
-set stages [expr {int(ceil($length / $stage))}]
+# A buf_16 stage costs about 145 ps at slow with its wire on Metal4 and
+# Metal5, so stages run up to about 900 um. The trunk climbs the west side
+# from the clock pin, with one spine east along the south channel and one
+# along the centre of the lane channel. The lane channel is the farthest
+# region, so its spine starts at the trunk's top with no extra stage.
+set root [add_buffer clock_trunk_0 $trunk_x [expr {$core_bottom + $row_height}] $clock_net]
+set south_root [add_buffer clock_trunk_1 $trunk_x $south_y $root]
+set lane_root [add_buffer clock_trunk_2 $trunk_x $channel_y $south_root]
 
-set net $clock_net
-for {set index 0} {$index <= $stages} {incr index} {
-    set distance [expr {$length * $index / $stages}]
-    if {$distance <= $rise} {
-        set x $trunk_x
-        set y [expr {$core_bottom + max($distance, $row_height)}]
-    } else {
-        set x [expr {$trunk_x + $distance - $rise}]
-        set y $channel_y
-    }
-    set net [add_buffer clock_trunk_$index $x $y $net]
+set width [expr {$core_right - $core_left}]
+set lane_width [expr {$core_right - $strip_right}]
+set channel_quarter [expr {($north_bottom - $middle_top) / 4}]
+
+# Taps by region, each with its site: three along the south channel, two in
+# the west strip and eight in the lane channel, one for each half of the
+# channel under each quarter of its length
+set tap_sites [dict create]
+foreach k {0 1 2} {
+    dict set tap_sites south_$k [list [expr {$core_left + $width * (2 * $k + 1) / 6}] $south_y]
 }
-set split $net
+dict set tap_sites west_0 [list $strip_x [expr {$middle_bottom + ($channel_y - $middle_bottom) / 2}]]
+dict set tap_sites west_1 [list $strip_x [expr {$channel_y + ($core_top - $channel_y) / 2}]]
+foreach k {0 1 2 3} {
+    set x [expr {$strip_right + $lane_width * (2 * $k + 1) / 8}]
+    dict set tap_sites lane_${k}_south [list $x [expr {$middle_top + $channel_quarter}]]
+    dict set tap_sites lane_${k}_north [list $x [expr {$north_bottom - $channel_quarter}]]
+}
 
-# ============================================================================
-# Taps
-# ============================================================================
+# Spine buffers between the taps of a pair of quarters or thirds
+set south_spine [add_buffer clock_south_0 [lindex [dict get $tap_sites south_0] 0] $south_y $south_root]
+set south_east [add_buffer clock_south_1 \
+    [expr {([lindex [dict get $tap_sites south_1] 0] + [lindex [dict get $tap_sites south_2] 0]) / 2}] \
+    $south_y $south_spine]
+set lane_west [add_buffer clock_lane_0 \
+    [expr {$strip_right + $lane_width / 4}] $channel_y $lane_root]
+set lane_east [add_buffer clock_lane_1 \
+    [expr {$strip_right + $lane_width * 3 / 4}] $channel_y $lane_west]
+
+set feeds [dict create \
+    south_0 $south_spine south_1 $south_east south_2 $south_east \
+    west_0 $lane_root west_1 $lane_root \
+    lane_0_south $lane_west lane_0_north $lane_west lane_1_south $lane_west lane_1_north $lane_west \
+    lane_2_south $lane_east lane_2_north $lane_east lane_3_south $lane_east lane_3_north $lane_east]
 
 set taps [dict create]
-foreach {side sign} {west -1 east 1} {
-    set x [expr {$center_x + $sign * $arm}]
-    foreach {half offset} {south -1 north 1} {
-        set y [expr {$channel_y + $offset * $tap_offset}]
-        dict set taps ${side}_$half [add_buffer clock_tap_${side}_$half $x $y $split]
-    }
+dict for {tap site} $tap_sites {
+    lassign $site x y
+    dict set taps $tap [add_buffer clock_tap_$tap $x $y [dict get $feeds $tap]]
 }
 
-# Each sink moves to the tap of its quadrant around the split
+# ============================================================================
+# Sinks to taps
+# ============================================================================
+
+# Each sink takes the nearest tap of its own region, judged at its clock
+# pin, because an SRAM's pins face the channel beside it
 set counts [dict create]
 foreach iterm $sinks {
-    lassign [box_microns [[$iterm getInst] getBBox]] x0 y0 x1 y1
-    set side [expr {($x0 + $x1) / 2 < $center_x ? "west" : "east"}]
-    set half [expr {($y0 + $y1) / 2 < $channel_y ? "south" : "north"}]
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    set region [sink_region $x $y $middle_bottom $strip_right]
+    set best ""
+    dict for {tap site} $tap_sites {
+        if {![string match ${region}_* $tap]} continue
+        set distance [expr {abs($x - [lindex $site 0]) + abs($y - [lindex $site 1])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $tap
+            set best_distance $distance
+        }
+    }
     $iterm disconnect
-    $iterm connect [dict get $taps ${side}_$half]
-    dict incr counts ${side}_$half
+    $iterm connect [dict get $taps $best]
+    dict incr counts $best
 }
 dict for {tap count} $counts {
-    puts [format "Clock tap %-11s %5d sinks" $tap $count]
+    puts [format "Clock tap %-13s %5d sinks" $tap $count]
 }
-puts [format "Clock trunk: %d stages over %.0f um, split at x %.1f y %.1f" \
-    [expr {$stages + 1}] $length $center_x $channel_y]
+
+# The trunk cells are legalized now and then fixed, so that later
+# legalization leaves them where the tree was built from
+detailed_placement
+foreach cell $::trunk_cells {
+    lassign $cell inst x y
+    lassign [$inst getLocation] px py
+    set moved [expr {abs([ord::dbu_to_microns $px] - $x) + abs([ord::dbu_to_microns $py] - $y)}]
+    if {$moved > 20.0} {
+        puts [format "Warning: trunk cell %s moved %.1f um in legalization" [$inst getName] $moved]
+    }
+    $inst setPlacementStatus FIRM
+}
+puts [format "Clock trunk: %d cells, spines at y %.1f and %.1f" \
+    [llength $::trunk_cells] $south_y $channel_y]
 
 # ============================================================================
 # Tree below the taps
@@ -154,6 +206,6 @@ puts "Clock nets below the taps: [llength $tree_nets]"
 set ::env(CTS_ARGS) [list \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
-    -distance_between_buffers 400 \
+    -distance_between_buffers 200 \
     -repair_clock_nets \
     -clk_nets [join $tree_nets]]
