@@ -100,7 +100,7 @@ Layer                  Width    Pitch     Placement
 Metal1 rails           0.44 um  3.78 um   on every row edge
 Metal5 straps          1.60 um  75.60 um  20 rows, midway between two rails, VDD and VSS
                                           37.8 um apart
-TopMetal1 straps       2.20 um  75.60 um  VDD and VSS 37.8 um apart, joined to the rails
+TopMetal1 straps       2.20 um  37.80 um  VDD and VSS 18.9 um apart, joined to the rails
                                           and the Metal5 straps by via stacks
 Metal5 over each SRAM  2.00 um  20.00 um  VSS 5 um and VDD 15 um from the macro's edge
 =====================  =======  ========  ==================================================
@@ -110,6 +110,13 @@ rails to TopMetal1 never pass through a strap of the other net. The SRAM supply 
 and VSS! run upright on Metal4, and VDD! covers only the third of each column next to the pin edge.
 The 20 um stripes cross that part at least twice and VDDARRAY! at least three times in either
 orientation.
+
+The Metal5 straps run parallel to the rails and do not join them, so each rail reaches TopMetal1 only
+through the via stacks where the straps of its net cross it, and the drop is mostly along the rails
+between two stacks. It grows with the square of the stack spacing. On the placed block of run full1,
+with the flow's default activity and every strap fed, the worst drop was 40 mV on VDD (3.7%) with a
+TopMetal1 pitch of 75.6 um and 10 mV (0.9%) with 37.8 um, so the pitch is 37.8 um. The static drop
+limit is 3% on each rail.
 
 6 Bit slices
 ============
@@ -139,17 +146,37 @@ database (properties slice_x and slice_y), from which its drift after routing is
 ============
 
 The clock pin of clk sits at the southwest corner, so the tree must cross most of the block to reach
-the lanes and banks. A trunk of sg13g2_buf_16 stages climbs the west strip from the pin to the middle of
-the lane channel and runs east along it to the centre of the core. A stage costs about 145 ps at the
-slow corner, nearly all of it in the cell while the wire stays on Metal4 and Metal5, so the stages are
-1000 um long. At the centre the trunk drives four taps, a quarter of the core width to either side and a
-quarter of the channel above and below, all at one distance from the split. Each register and SRAM
-clock pin is moved to the tap of its quadrant, and the tree builder builds the tree below the taps only,
-with clusters of at most 8 sinks, the kit's fanout limit.
+the lanes and banks. The middle SRAM row blocks Metal4, the vertical clock layer, from the west strip to
+the east core edge, so no branch of the tree serves sinks on both sides of it. The sinks fall into three
+regions: the south channel below the middle row, the west strip beside the middle and north rows, and
+the lane channel between those rows. Each register and SRAM clock pin is judged at the pin, since an
+SRAM's pins face the channel beside it.
 
-The tree builder does not balance the trees below the clock gates against the free ones. After the
-tree each gated tree is therefore delayed at its top by whole buffer stages until its latest register
-is within half a stage of the latest register of clk. The SRAM clock pins are brought to a lead of
+A trunk of sg13g2_buf_16 stages climbs the west side from the pin. At the height of the south channel
+it starts a spine east along the channel, and at the middle of the lane channel a second spine runs east
+along the channel's centre. A stage costs about 145 ps at the slow corner, nearly all of it in the cell
+while the wire stays on Metal4 and Metal5, so stages run up to about 900 um. The spines and the top of
+the trunk drive 13 taps, listed in the following table. Each sink is moved to the nearest tap of its
+region, and the tree builder builds the tree below the taps only, with clusters of at most 8 sinks, the
+kit's fanout limit. The trunk cells are legalized and fixed before the tree is built.
+
+===============  =====  ===========================================================
+Region           Taps   Sites
+===============  =====  ===========================================================
+South channel    3      middle of the channel, at one sixth, one half and five
+                        sixths of the core width
+West strip       2      middle of the strip, beside the middle row and the north row
+Lane channel     8      one for each half of the channel under each quarter of its
+                        length
+===============  =====  ===========================================================
+
+The tree builder gives a small gated net a single root buffer for all of its registers, up to 32, so
+every clock net with more than 8 loads is split after the tree into groups of 8 neighbouring loads,
+each behind an sg13g2_buf_8.
+
+The tree builder does not balance the trees below the clock gates, or those below different taps,
+against each other. After the tree each such tree is therefore delayed at its top by whole buffer
+stages until its latest register is within half a stage of the latest register of clk. The SRAM clock pins are brought to a lead of
 0.2 ns on the registers, which relieves the bank read path, because the SRAM inputs have setup to spare.
 Clock nets are routed on Metal4 and Metal5 only. The limits are 2.7 ns of insertion delay and 0.6 ns of
 skew at the slow corner, measured over every register and SRAM clock pin of clk by

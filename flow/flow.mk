@@ -14,7 +14,7 @@ RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nance_dfe/$(FLOW_VARIANT)
 
 .PHONY: synth floorplan place cts route finish check-floorplan
 .PHONY: redo-synth redo-floorplan redo-place redo-cts redo-route redo-finish
-.PHONY: views eco clock-tree slices
+.PHONY: views eco clock-tree slices power-sources
 
 OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 
@@ -89,6 +89,12 @@ eco:
 CLOCK_ODB   ?= $(RESULTS)/6_final.odb
 SLICE_ODB   ?= $(RESULTS)/6_final.odb
 SLICE_SITES ?= $(RESULTS)/slice_sites.txt
+
+# Feed points of the [power] table in the sign-off configuration
+POWER_ODB ?= $(RESULTS)/2_floorplan.odb
+
+power-sources:
+	POWER_ODB=$(POWER_ODB) $(OPENROAD) scripts/power_sources.tcl
 
 clock-tree:
 	CLOCK_ODB=$(CLOCK_ODB) $(OPENROAD) scripts/clock_tree.tcl

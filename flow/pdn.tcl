@@ -20,7 +20,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer Metal5    -width 1.60 -pitch 75.60 -offset 1.89
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 18.90
+# The Metal1 rails reach TopMetal1 only through the via stacks where the
+# straps cross them, so the strap pitch sets the length of rail that each
+# stack feeds. At 75.60 um the drop along the rails was 40 mV (3.7%) on the
+# placed block of run full1 with default activity, and at 37.80 um 10 mV.
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.20 -pitch 37.80 -offset 18.90
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
