@@ -96,15 +96,24 @@ foreach name [dict keys $before_nets] {
         }
     }
 }
-set rerouted 0
+# The resizer already drops the wires of the nets it changes while the
+# incremental router is open, so most touched nets arrive here unrouted.
+set cleared 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
+        incr cleared
     }
 }
-puts "Cleared the wires of $rerouted nets"
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
+puts [format "ECO: %d touched nets, %d of them cleared here, %d signal nets without wires" \
+    [dict size $touched] $cleared $unrouted]
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
