@@ -236,3 +236,12 @@ each run is in the file that the first column names.
      - 0
      - not routed
      - not read
+   * - tree1
+     - ef098e0 taps on the placement of full1, repair at global routing
+     - global route with repair
+     - -0.15
+     - -1.23
+     - repaired, +0.05 ns margin
+     - 0
+     - not routed
+     - 2,060,232
