@@ -26,7 +26,9 @@ foreach pin $clock_pins {
     dict set ::register_pins [sta::sta_to_db_pin $pin] $pin
 }
 
-# Register clock pins below a net, through buffers
+# Register clock pins below a net, through buffers. The timer counts the
+# burst buffer SRAM's clock pin as a register too, but the SRAM pins are
+# balanced on their own, with a lead.
 proc tree_pins {net} {
     set pins {}
     set nets [list $net]
@@ -38,7 +40,7 @@ proc tree_pins {net} {
             if {[is_buffer $inst]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} { lappend nets $output }
-            } elseif {[dict exists $::register_pins $iterm]} {
+            } elseif {![[$inst getMaster] isBlock] && [dict exists $::register_pins $iterm]} {
                 lappend pins [dict get $::register_pins $iterm]
             }
         }
