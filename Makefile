@@ -51,12 +51,15 @@ early: place
 # target fails if any of them does.
 OWN_CHECKS = scan-shift four-state utilization floorplan-final clock-tree slices
 
+# The routed base goes through the ECO stage, and the ECO database is the
+# one judged and handed off.
 signoff:
 	$(MAKE) finish
-	$(MAKE) views
+	$(MAKE) eco
+	$(MAKE) FLOW_VARIANT=eco views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco || status=1; \
+	$(MAKE) -k FLOW_VARIANT=eco own-checks || status=1; \
 	if [ $$status -ne 0 ]; then echo "FAIL signoff: the command or an own check failed"; fi; \
 	exit $$status
 

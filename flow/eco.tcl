@@ -56,8 +56,11 @@ puts "Removed $fillers fill cells"
 
 # Repair. On the routed block, new buffers on setup paths and removed
 # buffers stop the incremental router (RSZ-0074, GRT-0703), so setup is
-# repaired by sizing and pin swaps, and only hold repair adds cells.
-global_route -start_incremental
+# repaired by sizing and pin swaps, and only hold repair adds cells. The
+# incremental router stopped on the first hold buffers of grt1's block with
+# GRT-0232 (congestion too high) under the flow's layer reserves, so it may
+# leave local overflow to the detailed router.
+global_route -start_incremental -allow_congestion
 repair_timing -setup -repair_tns 100 -max_passes 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
@@ -119,8 +122,9 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
-# The new wires may break the antenna rule like any other
-if {[check_antennas]} {
+# The new wires may break the antenna rule like any other. On grt1's block
+# one round of diodes left 2 of 41 nets, so up to three rounds are run.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
         -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1

@@ -63,6 +63,10 @@ $(RESULTS)/nance_dfe.lef: $(RESULTS)/nance_dfe_slow.lib
 
 # The ECO variant starts from the routed base and its extracted parasitics,
 # repairs timing in place and goes through the final report and GDS again.
+# It loads the synthesis SDC, which the ECO script replaces with the flow's
+# constraints after the tree: reading those over the final SDC, whose input
+# delays name reference pins, crashed the timer (signal 11 in
+# enqueueRefPinInputDelays).
 BASE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nance_dfe/base
 ECO_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/nance_dfe/eco
 ECO_KEPT     = 1_2_yosys.v 2_1_floorplan.odb scan_chains.txt slice_sites.txt 5_route.sdc
@@ -76,7 +80,7 @@ eco:
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
-	cp $(BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc
+	cp $(BASE_RESULTS)/1_synth.sdc $(ECO_RESULTS)/6_0_eco.sdc
 	cp $(addprefix $(BASE_RESULTS)/,$(ECO_KEPT)) $(ECO_RESULTS)/
 	ECO_SOURCE=$(BASE_RESULTS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -f $(ECO_RESULTS)/6_1_fill.odb
