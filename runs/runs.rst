@@ -245,3 +245,12 @@ each run is in the file that the first column names.
      - 0
      - not routed
      - 2,060,232
+   * - eco2
+     - ECO stage of eadd698 with one antenna round, on the routed block of grt1
+     - ECO to GDS, sign-off timing checks
+     - -0.65 (sign-off, slow)
+     - -13.7 (sign-off, slow)
+     - met at slow, -0.31 at fast
+     - not read
+     - 0 (router), 2 antenna nets
+     - not read
