@@ -167,6 +167,19 @@ plan and to the records under runs/.
        by about 740 um, so it was not adopted. Open.
      - Runs full1 and grt1.
 
+   * - L2
+     - Each of the four quadrant clock taps fed sinks on both sides of the middle SRAM row, which
+       blocks Metal4, the vertical clock layer, over 1,446 um. Their trees detoured round the row,
+       and on the routed block of run full1 the latest register clock pin arrived at 5.225 ns with
+       2.967 ns of skew, against limits of 2.7 and 0.6 ns. The tree builder also gave 27 small gated
+       nets one root buffer for up to 32 registers, over the fanout limit of 8.
+     - High
+     - Thirteen taps in three regions (south channel, west strip, lane channel), each sink on the
+       nearest tap of its region, clock nets split to eight loads, and every tap's register tree
+       balanced (floorplan, section 7). Run full2: insertion 2.724 ns and skew 0.533 ns on the
+       routed block, no fanout violation. Insertion still misses by 24 ps. Open.
+     - scripts/clock_tree.tcl and the sign-off fanout items on run full2.
+
 3 Recursion status
 ==================
 

@@ -254,3 +254,12 @@ each run is in the file that the first column names.
      - not read
      - 0 (router), 2 antenna nets
      - not read
+   * - full2
+     - 8b4c81d grid, tree and route on the placement of full1
+     - GDS, sign-off without drc
+     - -2.38 (sign-off, slow)
+     - -255 (sign-off, slow)
+     - met at slow, -0.09 at fast
+     - 0
+     - 0 (router)
+     - 2,061,594

@@ -11,45 +11,49 @@ four two-port 256x32 SRAM banks, and two 256x64 SRAMs buffer the bursts.
 matches the bit-exact model word for word on every burst that the bench completes. Its recursion is
 exact in double precision but diverges in the 16-bit words that the requirements fix, so its decisions
 are far from exact RLS, and a burst takes 32,170 cycles against 14,500 (see Status). The block has
-been routed to GDS and through a whole sign-off run (run full1): routing, DRC, LVS and the
-constraint checks pass, but setup, hold, slew and clock skew fail, because nets between the south channel and
-the lane channel detour round the middle SRAM row.
+been routed to GDS and judged by the sign-off command. In run full2 (clock taps by region, TopMetal1
+straps at 37.8 um) lock, design, size, equivalence, structure, crossings, placement, macros, grid,
+antenna, parasitics, corners and the constraint checks pass, fanout and port skew now pass, and setup,
+recovery, hold at fast, slew, capacitance and clock slew still fail. DRC was last run on full1.
 
-![Routed block, run full1](doc/images/routed.png)
+![Routed block, run full2](doc/images/routed.png)
 
-The picture shows the routed block of run full1: SRAMs in blue, lane slices in red, flops in green,
+The picture shows the routed block of run full2: SRAMs in blue, lane slices in red, flops in green,
 other cells in grey.
 
 ## Targets and results
 
 The following table gives the specification's targets against the figures measured so far. Each
-figure names its run in runs/runs.rst. The routed figures are from run full1 on commit c3a781b and
-from run grt1, which repeats full1's route stage with the repair of commit 365abb5. The bench and
-schedule figures are from commit 5d51a10, whose RTL and bench are unchanged since.
+figure names its run in runs/runs.rst. The routed figures are from run full2, made from the
+placement of full1 (commit c3a781b, whose RTL and synthesis are unchanged since) with the grid, tree
+and route stages of commit 8b4c81d, and judged by the sign-off command at commit 5979b33. Run eco2 is
+the ECO stage on the earlier block of run grt1. The bench and schedule figures are from commit
+5d51a10, whose RTL and bench are unchanged since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | setup -8.18 ns over 1,447 endpoints, hold -1.28 ns, recovery -6.43 ns after extraction; with repair at global routing setup -3.24 ns over 733 endpoints, hold -0.04 ns, recovery met | full1, grt1 |
-| Hold at fast | met | -1.00 ns over 929 endpoints, output hold -0.17 ns; -0.52 ns over 499 endpoints with repair at global routing | full1, grt1 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | setup -2.38 ns over 540 endpoints, recovery -1.22 ns, hold met (full1: -8.18 ns, recovery -6.43 ns, hold -1.28 ns) | full2 |
+| Hold at fast | met | -0.09 ns over 10 endpoints (full1: -1.00 ns over 929) | full2 |
+| ECO stage on a routed block | | setup -3.24 ns to -0.65 ns, hold at fast -0.52 ns to -0.31 ns, on grt1's block | eco2 |
 | Placement timing bar | WNS no worse than -0.375 ns | -0.23 ns, TNS -4.26 ns with placement parasitics | full1 |
-| Timing at global routing and routed | | -3.79 ns at global routing and -6.70 ns routed without repair; -0.58 ns and -2.36 ns with the repair now in the flow (flow report, nominal extraction) | full1, grt1 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 848, 251 and 27 pins over at slow | full1 |
-| Port skew, clock slew | 0.5 ns, 150 ps | 0.617 ns, 292 ps | full1 |
-| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | 5.225 ns and 2.967 ns on the routed tree (scripts/clock_tree.tcl) | full1 |
-| Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | full1 |
-| No unknown control output after reset | four-state simulation | passes (39,619 clk samples, 0 unknown) | full1 |
+| Timing at global routing and routed | | -0.39 ns at global routing and -1.71 ns routed (flow report, nominal extraction) | full2 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 236 and 117 pins over at slow, fanout met | full2 |
+| Port skew, clock slew | 0.5 ns, 150 ps | port skew met, clock slew 328 ps on 6 of 8,785 pins at typical | full2 |
+| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | 2.724 ns and 0.533 ns on the routed tree (scripts/clock_tree.tcl); full1 had 5.225 and 2.967 ns | full2 |
+| Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | full2 |
+| No unknown control output after reset | four-state simulation | passes (39,619 clk samples, 0 unknown) | full2 |
 | Burst cycles | at most 14,500 | 32,170 (bench FIGURE burst_cycles; the generator gives 31,803) | bench |
 | Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 52 to 77% in the six runs whose reference is under 5% symbol errors | bench |
-| Testbench | BENCH PASS on every run | 9 of 15 items pass; six runs fail on the decision limit, the workload run also on timeslot overrun | full1 |
+| Testbench | BENCH PASS on every run | 9 of 15 items pass; six runs fail on the decision limit, the workload run also on timeslot overrun | full2 |
 | Cells (planned) | 31,000 | 74,353 without buffers, by hierarchical synthesis of commit f2e408f | trial2 |
 | Utilization at floorplan | 52% | 52.13%, aspect 1.503 | backend2 |
-| Detailed routing | no violation | 0 after 1 h 20 min at eight threads, 12 antenna nets repaired | full1 |
-| Routing, antenna, grid, macros, placement | sign-off checks | pass | full1 |
+| Detailed routing | no violation | 0, with 13 antenna nets repaired | full2 |
+| Routing, antenna, grid, macros, placement | sign-off checks | pass | full2 |
 | LVS | clean | pass | full1 |
-| DRC | clean | pass, main and extra rules (density not checked) | full1 |
-| Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit | full1 |
-| Static IR drop | 3% per rail | not measured by the command (its workload run fails); the flow's estimate reads 6.12% on VDD | full1 |
-| Scan | full scan, eight chains | all 8,785 scan flops in seven clk chains and one pclk chain; the shift simulation passes on the final netlist | full1 |
+| DRC | clean | pass, main and extra rules (density not checked); not run on full2 | full1 |
+| Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit | full2, full1 |
+| Static IR drop | 3% per rail | not measured by the command (its workload run fails); the flow's analysis with default activity reads 5.0% on VDD, confined to 47 nodes of two rails at the east core edge, and 1.0% on VSS | full2 |
+| Scan | full scan, eight chains | all 8,785 scan flops in seven clk chains and one pclk chain; the shift simulation passes on the final netlist | full2 |
 | Coverage | 90% of lines and branches | not judged while runs fail; 98.1% and 98.3% on a copy whose failing checks only print | bench copy |
 | Mutants | sign-off bars | not judged while runs fail; 29 of 30 and 16 of 20 on the same copy | bench copy |
 
@@ -73,6 +77,12 @@ Closed in this revision:
 - A whole sign-off run on the routed block (run full1: 18 checks pass, SIGNOFF FAIL), and the
   project's own checks: floorplan, clock tree, slices, scan shift, four-state and utilization.
 - The coverage check runs in the test command.
+- Clock tree by region (review finding L2): 13 taps in the south channel, the west strip and the lane
+  channel, none feeding both sides of the middle SRAM row, with every clock net held to 8 loads. Run
+  full2: skew 0.533 ns, fanout and port skew met.
+- Power grid: TopMetal1 straps at 37.8 um, and the sign-off feed points generated from the floorplan
+  database for the present die (`make power-sources`).
+- The ECO stage (flow/eco.tcl) runs to GDS and is part of `make signoff` (run eco2).
 
 Open:
 - The recursion. The three-channel fast transversal form diverges once its vectors are rounded to
@@ -82,18 +92,24 @@ Open:
   that requirement is settled (review finding P1).
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
-- Floorplan (review finding L1). The middle SRAM row splits the logic, and the routed block misses
-  setup, hold, slew and clock skew because of the detours round it. Repair at global routing is in
-  the flow (run grt1). A middle row with an open centre reached -0.12 ns at global routing (run
-  fp2), but its review found the clock trunk crossing bank K and the reciprocal and regressor still
-  south of the row, so it is not adopted yet.
-- Power grid. The flow's drop estimate is twice the 3% limit, with the worst spots midway between
-  TopMetal1 straps.
-- The ECO stage (flow/eco.tcl, `make eco`) has been tried once and stopped in detailed routing
-  (run eco1); it is not yet part of `make signoff`.
+- Floorplan (review finding L1). The middle SRAM row splits the logic, and the routed block of
+  full2 still misses setup by 2.38 ns, worst from the sequencer in the west strip to bank B at the
+  northeast corner. A middle row with an open centre reached -0.12 ns at global routing (run fp2),
+  but its review found the reciprocal and regressor still south of the row, so it is not adopted.
+- Clock tree. Insertion is 2.724 ns against 2.7 ns, and six lane 1 result registers see 328 ps of
+  clock slew at typical against 150 ps (run full2).
+- Power grid. The flow's analysis of full2 reads 5.0% on VDD at 47 nodes of two rails within 50 um of
+  the east core edge (y 922 to 945 um), and under 2% elsewhere; the cause was not found. The
+  command's own IR check cannot run while the workload run fails.
+- Slew and capacitance: 236 and 117 pins at slow on full2, mostly long nets that antenna repair or
+  the detailed router lengthened after the last repair. The ECO stage has not yet been run on full2,
+  and its hold repair added only 3 buffers for 557 failing endpoints on grt1's block.
+- DRC and LVS were not run on full2; the last whole run with them is full1.
 - Bench: six runs fail and are listed in signoff/pending, so coverage, mutants, gatesim, power and
   IR drop are not judged by the sign-off command.
 - RTL freeze is not declared, because the recursion change is pending.
+- runs/signoff.csv holds the figures of full2's sign-off run (every check but drc and record, with
+  --record); no whole run has compared against it yet.
 
 ## Use
 
@@ -107,8 +123,9 @@ NumPy. `make schedule` also needs OR-Tools.
 | `make bench` | `signoff run signoff/nance_dfe.toml --only lock,design,bench,coverage` |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | flow stages into build/flow |
 | `make views` | LEF, slow and fast Liberty and SPEF from the final database, beside its GDS, netlist and SDC |
-| `make eco` | the ECO stage on the routed base, into the flow variant eco (tried once, see run eco1) |
-| `make signoff NUM_CORES=8` | the flow to GDS, the views, the whole sign-off run and the project's own checks (run full1 used eight threads) |
+| `make eco` | the ECO stage on the routed base, into the flow variant eco (run eco2) |
+| `make signoff NUM_CORES=8` | the flow to GDS, the ECO stage, the views, the whole sign-off run on the ECO database and the project's own checks (run full1 used eight threads) |
+| `make power-sources` | prints the TopMetal1 feed points of the sign-off configuration from the floorplan database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make microcode` | regenerates rtl/dfe_microcode.sv from the stored kernel placement and checks it |
 | `make schedule` | searches the kernel placement again |
