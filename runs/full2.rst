@@ -9,8 +9,8 @@ The first routed block with the clock trunk and taps of run tree1, the balance f
 and TopMetal1 straps at 37.8 um (commit 04b8cfd). Synthesis and the floorplan up to the tap cells are
 those of run full1 (commit c3a781b, whose RTL and flow inputs are unchanged since), and the grid,
 placement, tree, route and finish stages were run again at eight threads. The sign-off command then
-judged it at commit 5979b33 with every check but drc and record, writing runs/signoff.csv
-(``--record``), and ``make own-checks`` ran the project's checks.
+judged it at commit 5979b33 with every check but drc, writing runs/signoff.csv (``--record``), and
+``make own-checks`` ran the project's checks.
 
 2 Clock tree
 ============
@@ -59,6 +59,14 @@ Global route WNS, TNS (report)    -3.79, -825      -0.58, -18.6     -0.39, -7.22
 Routed WNS, TNS (report)          -6.70, -1275     -2.36, -170      -1.71, -96.1
 VDD drop, flow analysis           6.12%            6.15%            3.9% (report)
 ================================  ===============  ===============  ===============
+
+The command ended with::
+
+    SIGNOFF FAIL nance_dfe (not signed off): 17 passed; failed: record; open: bench, coverage,
+    mutants, gatesim, rtl, power, ir, slack, clocks, electrical, goals; ... not run: drc
+
+Routing, antenna and LVS pass on this block. The record check failed only because its pending row had
+nothing left to cover once the run wrote runs/signoff.csv, so the row was removed.
 
 The worst setup path runs from the sequencer in the west strip to the bank B write address at the
 northeast corner, and the worst recovery miss runs from the core reset synchronizer to a pair W

@@ -256,7 +256,7 @@ each run is in the file that the first column names.
      - not read
    * - full2
      - 8b4c81d grid, tree and route on the placement of full1
-     - GDS, sign-off without drc
+     - GDS, sign-off without drc, LVS clean
      - -2.38 (sign-off, slow)
      - -255 (sign-off, slow)
      - met at slow, -0.09 at fast

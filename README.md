@@ -12,9 +12,9 @@ matches the bit-exact model word for word on every burst that the bench complete
 exact in double precision but diverges in the 16-bit words that the requirements fix, so its decisions
 are far from exact RLS, and a burst takes 32,170 cycles against 14,500 (see Status). The block has
 been routed to GDS and judged by the sign-off command. In run full2 (clock taps by region, TopMetal1
-straps at 37.8 um) lock, design, size, equivalence, structure, crossings, placement, macros, grid,
-antenna, parasitics, corners and the constraint checks pass, fanout and port skew now pass, and setup,
-recovery, hold at fast, slew, capacitance and clock slew still fail. DRC was last run on full1.
+straps at 37.8 um) 17 checks pass, among them routing, antenna, LVS, equivalence, crossings and the
+constraint checks, fanout and port skew now pass, and setup, recovery, hold at fast, slew,
+capacitance and clock slew still fail. DRC was last run on full1.
 
 ![Routed block, run full2](doc/images/routed.png)
 
@@ -49,7 +49,7 @@ the ECO stage on the earlier block of run grt1. The bench and schedule figures a
 | Utilization at floorplan | 52% | 52.13%, aspect 1.503 | backend2 |
 | Detailed routing | no violation | 0, with 13 antenna nets repaired | full2 |
 | Routing, antenna, grid, macros, placement | sign-off checks | pass | full2 |
-| LVS | clean | pass | full1 |
+| LVS | clean | pass | full2 |
 | DRC | clean | pass, main and extra rules (density not checked); not run on full2 | full1 |
 | Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit | full2, full1 |
 | Static IR drop | 3% per rail | not measured by the command (its workload run fails); the flow's analysis with default activity reads 5.0% on VDD, confined to 47 nodes of two rails at the east core edge, and 1.0% on VSS | full2 |
@@ -104,11 +104,11 @@ Open:
 - Slew and capacitance: 236 and 117 pins at slow on full2, mostly long nets that antenna repair or
   the detailed router lengthened after the last repair. The ECO stage has not yet been run on full2,
   and its hold repair added only 3 buffers for 557 failing endpoints on grt1's block.
-- DRC and LVS were not run on full2; the last whole run with them is full1.
+- DRC was not run on full2; the last run with it is full1.
 - Bench: six runs fail and are listed in signoff/pending, so coverage, mutants, gatesim, power and
   IR drop are not judged by the sign-off command.
 - RTL freeze is not declared, because the recursion change is pending.
-- runs/signoff.csv holds the figures of full2's sign-off run (every check but drc and record, with
+- runs/signoff.csv holds the 13 main figures of full2's sign-off run (every check but drc, with
   --record); no whole run has compared against it yet.
 
 ## Use
