@@ -101,9 +101,10 @@ Open:
 - Power grid. The flow's analysis of full2 reads 5.0% on VDD at 47 nodes of two rails within 50 um of
   the east core edge (y 922 to 945 um), and under 2% elsewhere; the cause was not found. The
   command's own IR check cannot run while the workload run fails.
-- Slew and capacitance: 236 and 117 pins at slow on full2, mostly long nets that antenna repair or
-  the detailed router lengthened after the last repair. The ECO stage has not yet been run on full2,
-  and its hold repair added only 3 buffers for 557 failing endpoints on grt1's block.
+- Slew and capacitance: 236 and 117 pins at slow on full2, worst a scan input net (5.77 ns) and a
+  lane operand register driving 812 fF. The flow repairs them at global routing only. The ECO stage,
+  whose sizing reduced them on grt1's block, has not yet been run on full2, and its hold repair added
+  only 3 buffers for 557 failing endpoints there.
 - DRC was not run on full2; the last run with it is full1.
 - Bench: six runs fail and are listed in signoff/pending, so coverage, mutants, gatesim, power and
   IR drop are not judged by the sign-off command.
