@@ -161,7 +161,7 @@ plan and to the records under runs/.
      - High
      - Timing is now repaired again with the global routes (run grt1: -3.79 ns to -0.58 ns at
        global routing). The floorplan itself still splits the logic. A trial with bank K at the
-       west core edge and the centre of the middle row open (run fp2) reached -0.001 ns at global
+       west core edge and the centre of the middle row open (run fp2) reached -0.12 ns at global
        routing, but its review found that the clock trunk then crosses bank K, that the reciprocal,
        regressor and pair controls still sit south of the row, and that the K operand paths grow
        by about 740 um, so it was not adopted. Open.
