@@ -61,6 +61,63 @@ puts "Removed $fillers fill cells"
 # GRT-0232 (congestion too high) under the flow's layer reserves, so it may
 # leave local overflow to the detailed router.
 global_route -start_incremental -allow_congestion
+
+# Clock pins over the clock-slew limit at the slow corner. The sign-off
+# holds clock-pin slew to 150 ps at typical; the tree is held to it at slow.
+# On full2's block only six pins were over at slow, all lane 1 result
+# registers whose leaf buffers stood some 300 um from them, so such a
+# leaf buffer moves to the centroid of its sinks and both of its nets are
+# routed again. The move comes after the incremental router opens, so that
+# it sees both nets change.
+set clock_slew_limit 0.150
+set far_leaves [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $clock_slew_limit} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL"} {
+            continue
+        }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                dict set far_leaves [[$other getInst] getName] 1
+            }
+        }
+    }
+}
+foreach name [dict keys $far_leaves] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] || [$inst getPlacementStatus] ne "PLACED"} {
+        puts "ECO: clock driver $name ($master, [$inst getPlacementStatus]) not moved"
+        continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set sx 0.0
+    set sy 0.0
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr sinks
+    }
+    lassign [$inst getLocation] x0 y0
+    set x1 [expr {int($sx / $sinks)}]
+    set y1 [expr {int($sy / $sinks)}]
+    $inst setLocation $x1 $y1
+    puts [format "ECO: clock leaf %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, %d sinks" $name \
+        [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+        [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] $sinks]
+}
+
+# Slew, capacitance and fanout on the routed parasitics: the repair after
+# global routing buffers on Steiner estimates and left nets that the routes
+# detour round the macro rows over the limits (full2: 236 slew and 117
+# capacitance pins at slow in the sign-off).
+repair_design -verbose
 repair_timing -setup -repair_tns 100 -max_passes 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
