@@ -85,5 +85,16 @@ moved).
 4 Not checked
 =============
 
-DRC was not run (the last DRC is that of full1), and the ECO stage was not run on this block. The
-command's power and IR checks cannot run while the workload run fails on its timeslot overrun.
+The command's power and IR checks cannot run while the workload run fails on its timeslot overrun.
+
+5 Later checks on this block
+============================
+
+The sign-off command's drc check ran alone on this GDS in a later session (``--only drc``, commit
+5979b33 configuration) and passed, the first DRC of the TopMetal1 grid at 37.8 um::
+
+    PASS  drc          3 of 3 items passed, 10910 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The ECO stage on this block is recorded as runs eco3 and eco4.

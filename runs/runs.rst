@@ -261,5 +261,23 @@ each run is in the file that the first column names.
      - -255 (sign-off, slow)
      - met at slow, -0.09 at fast
      - 0
-     - 0 (router)
+     - 0 (router); deck: pass
      - 2,061,594
+   * - eco3
+     - ECO stage of eadd698 on the routed block of full2
+     - ECO to GDS, sign-off timing, antenna and routing checks
+     - -0.44 (sign-off, slow)
+     - -8.77 (sign-off, slow)
+     - met at slow, -0.031 at fast
+     - not read
+     - 0 (router)
+     - 2,063,265
+   * - eco4
+     - ECO stage of 5a8700f on the routed block of full2
+     - ECO to GDS, sign-off without drc, LVS clean; drc separately
+     - -0.63 (sign-off, slow)
+     - -15.2 (sign-off, slow)
+     - met at every corner
+     - not read
+     - 0 (router); deck: DRC_ECO4
+     - 2,063,626
