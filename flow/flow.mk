@@ -61,30 +61,44 @@ $(RESULTS)/nance_dfe.lef: $(RESULTS)/nance_dfe_slow.lib
 # ECO on the routed block
 # ============================================================================
 
-# The ECO variant starts from the routed base and its extracted parasitics,
-# repairs timing in place and goes through the final report and GDS again.
-# It loads the synthesis SDC, which the ECO script replaces with the flow's
-# constraints after the tree: reading those over the final SDC, whose input
-# delays name reference pins, crashed the timer (signal 11 in
-# enqueueRefPinInputDelays).
-BASE_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nance_dfe/base
-ECO_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/nance_dfe/eco
+# The ECO runs in two passes, each a flow variant of its own. Pass 1 starts
+# from the routed base and its extracted parasitics; pass 2 repeats the stage
+# on pass 1's routed database with parasitics extracted again, since pass 1
+# times the nets that it changes with estimates (run eco4: -0.25 ns estimated,
+# -0.63 ns at sign-off; pass 2 read -0.645 ns before its repair, run eco5).
+# Each pass repairs timing in place and goes through the final report; the
+# last one also writes the GDS. A pass loads the synthesis SDC, which the ECO
+# script replaces with the flow's constraints after the tree: reading those
+# over the final SDC, whose input delays name reference pins, crashed the
+# timer (signal 11 in enqueueRefPinInputDelays).
+FLOW_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/nance_dfe
+BASE_RESULTS = $(FLOW_RESULTS)/base
 ECO_KEPT     = 1_2_yosys.v 2_1_floorplan.odb scan_chains.txt slice_sites.txt 5_route.sdc
 
-ORFS_ECO = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+ORFS_PASS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-	FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES)
+	FLOW_VARIANT=$(ECO_TO) NUM_CORES=$(NUM_CORES)
+
+.PHONY: eco-pass
 
 eco:
 	$(MAKE) FLOW_VARIANT=base views
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	cp $(BASE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb
-	cp $(BASE_RESULTS)/1_synth.sdc $(ECO_RESULTS)/6_0_eco.sdc
-	cp $(addprefix $(BASE_RESULTS)/,$(ECO_KEPT)) $(ECO_RESULTS)/
-	ECO_SOURCE=$(BASE_RESULTS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	test -f $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS_ECO) do-6_final.sdc do-6_report do-gds
+	$(MAKE) eco-pass ECO_FROM=base ECO_TO=eco_1
+	$(MAKE) FLOW_VARIANT=eco_1 $(FLOW_RESULTS)/eco_1/6_final_slow.spef $(FLOW_RESULTS)/eco_1/6_final_fast.spef
+	$(MAKE) eco-pass ECO_FROM=eco_1 ECO_TO=eco
+	$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) do-gds
+
+eco-pass:
+	test -n "$(ECO_FROM)" -a -n "$(ECO_TO)"
+	rm -rf $(FLOW_RESULTS)/$(ECO_TO)
+	mkdir -p $(FLOW_RESULTS)/$(ECO_TO)
+	cp $(FLOW_RESULTS)/$(ECO_FROM)/6_final.odb $(FLOW_RESULTS)/$(ECO_TO)/6_0_eco.odb
+	cp $(BASE_RESULTS)/1_synth.sdc $(FLOW_RESULTS)/$(ECO_TO)/6_0_eco.sdc
+	cp $(addprefix $(BASE_RESULTS)/,$(ECO_KEPT)) $(FLOW_RESULTS)/$(ECO_TO)/
+	ECO_SOURCE=$(FLOW_RESULTS)/$(ECO_FROM) $(ORFS_PASS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	test -f $(FLOW_RESULTS)/$(ECO_TO)/6_1_fill.odb
+	$(ORFS_PASS) do-6_final.sdc do-6_report
 
 # ============================================================================
 # Clock tree and slice targets

@@ -281,3 +281,12 @@ each run is in the file that the first column names.
      - not read
      - 0 (router); deck: DRC_ECO4
      - 2,063,626
+   * - eco5
+     - second pass of the ECO stage of 5a8700f, on the routed database of eco4
+     - ECO to GDS, sign-off timing, antenna and routing checks
+     - -0.547 (sign-off, slow)
+     - -12.97 (sign-off, slow)
+     - met at every corner
+     - not read
+     - 0 (router)
+     - 2,063,913
