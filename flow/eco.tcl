@@ -113,16 +113,13 @@ foreach name [dict keys $far_leaves] {
         [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] $sinks]
 }
 
-# The resizer estimates the nets that it changes from the parasitics source
-# last set. With the routed parasitics alone it had none, and every repair
-# warned "EST-0027 no estimated parasitics. Using wire load models" (run eco4,
-# whose repair estimated -0.25 ns where the sign-off read -0.63 ns). Placement
-# estimates are set as the source and the routed parasitics read over them.
-# This follows the clock-leaf moves, because nets changed after the estimate
-# stop the next repair with EST-0104 (inconsistent parasitics state).
-estimate_parasitics -placement
-read_spef -corner slow $source/6_final_slow.spef
-read_spef -corner fast $source/6_final_fast.spef
+# No parasitics source is set here, so each repair warns EST-0027 (wire load
+# models) for the nets that it changes. Setting placement estimates as the
+# source before reading the routed parasitics (run eco6) removed the warning
+# but made the setup repair stop on paths that the sign-off still failed:
+# -1.94 ns against -0.63 ns without it (run eco4). The likely cause, that
+# the estimates replaced the detoured routed parasitics of the resized
+# cells' nets, was not traced further.
 
 # Slew, capacitance and fanout on the routed parasitics: the repair after
 # global routing buffers on Steiner estimates and left nets that the routes

@@ -63,13 +63,9 @@ bits.
 
 - A second pass on extracted parasitics gains 0.08 ns and 2.2 ns of TNS. ``make eco`` now runs two
   passes.
-- The warning EST-0027 (also in eco4, at each of its three repairs) shows that the resizer timed
-  every net that it changed with wire load models, which this kit does not define, because the
-  stage had set no parasitics source before reading the routed SPEF. That is why each pass's
-  estimate (-0.25 and -0.27 ns) was far from the sign-off's. The stage now sets placement estimates
-  as the source and reads the routed parasitics over them; that change was checked on full2's block
-  through its repair steps (no EST-0027, no EST-0104, setup repair ending at an estimated -0.363 ns
-  against -0.249 ns). Run eco6 takes that change through routing on full2's block.
+- The warning EST-0027 (also in eco4, at each of its three repairs) shows that the stage had set no
+  parasitics source before reading the routed SPEF, so the resizer had no estimate for the nets that
+  it changed. Setting placement estimates as the source was tried in run eco6 and withdrawn.
 
 5 Not checked
 =============

@@ -279,7 +279,7 @@ each run is in the file that the first column names.
      - -15.2 (sign-off, slow)
      - met at every corner
      - not read
-     - 0 (router); deck: DRC_ECO4
+     - 0 (router); deck run not finished
      - 2,063,626
    * - eco5
      - second pass of the ECO stage of 5a8700f, on the routed database of eco4
@@ -290,3 +290,12 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - 2,063,913
+   * - eco6
+     - first ECO pass of bb4c96a (placement estimates under the routed parasitics) on full2
+     - ECO to GDS, sign-off timing, antenna and routing checks; change withdrawn
+     - -1.94 (sign-off, slow)
+     - -21.7 (sign-off, slow)
+     - -0.052 at fast
+     - not read
+     - 0 (router)
+     - 2,063,508

@@ -11,49 +11,51 @@ four two-port 256x32 SRAM banks, and two 256x64 SRAMs buffer the bursts.
 matches the bit-exact model word for word on every burst that the bench completes. Its recursion is
 exact in double precision but diverges in the 16-bit words that the requirements fix, so its decisions
 are far from exact RLS, and a burst takes 32,170 cycles against 14,500 (see Status). The block has
-been routed to GDS and judged by the sign-off command. In run full2 (clock taps by region, TopMetal1
-straps at 37.8 um) 17 checks pass, among them routing, antenna, LVS, equivalence, crossings and the
-constraint checks, fanout and port skew now pass, and setup, recovery, hold at fast, slew,
-capacitance and clock slew still fail. DRC was last run on full1.
+been routed to GDS and judged by the sign-off command. In run eco4 (the ECO stage on the routed block
+of run full2) 17 checks pass, among them routing, antenna, LVS, equivalence, crossings and the
+constraint checks; every clock item, hold and recovery now pass, and setup (-0.63 ns), slew and
+capacitance still fail. The command's DRC check passed on full2's GDS; its run on eco4's GDS had
+not finished at this revision.
 
-![Routed block, run full2](doc/images/routed.png)
+![Routed block, run eco4](doc/images/routed.png)
 
-The picture shows the routed block of run full2: SRAMs in blue, lane slices in red, flops in green,
+The picture shows the routed block of run eco4: SRAMs in blue, lane slices in red, flops in green,
 other cells in grey.
 
 ## Targets and results
 
 The following table gives the specification's targets against the figures measured so far. Each
-figure names its run in runs/runs.rst. The routed figures are from run full2, made from the
-placement of full1 (commit c3a781b, whose RTL and synthesis are unchanged since) with the grid, tree
-and route stages of commit 8b4c81d, and judged by the sign-off command at commit 5979b33. Run eco2 is
-the ECO stage on the earlier block of run grt1. The bench and schedule figures are from commit
-5d51a10, whose RTL and bench are unchanged since.
+figure names its run in runs/runs.rst. The routed figures are from run eco4: the ECO stage of commit
+5a8700f on the routed block of run full2, which was made from the placement of full1 (commit
+c3a781b, whose RTL and synthesis are unchanged since) with the grid, tree and route stages of commit
+8b4c81d. The sign-off command judged eco4 at commit 020787a, whose configuration and constraints are
+those of this revision. The bench and schedule figures are from commit 5d51a10, whose RTL and bench
+are unchanged since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | setup -2.38 ns over 540 endpoints, recovery -1.22 ns, hold met (full1: -8.18 ns, recovery -6.43 ns, hold -1.28 ns) | full2 |
-| Hold at fast | met | -0.09 ns over 10 endpoints (full1: -1.00 ns over 929) | full2 |
-| ECO stage on a routed block | | setup -3.24 ns to -0.65 ns, hold at fast -0.52 ns to -0.31 ns, on grt1's block | eco2 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | setup -0.63 ns over 62 endpoints (TNS -15.2 ns), recovery and hold met (full2 before the ECO: -2.38 ns over 540, recovery -1.22 ns) | eco4 |
+| Hold at fast | met | met, worst +0.031 ns over all corners (full2: -0.09 ns over 10 endpoints) | eco4 |
+| Second ECO pass | | setup -0.547 ns over 56 endpoints (TNS -12.97 ns), hold and clocks met; slew, capacitance 19 and 58 pins | eco5 |
 | Placement timing bar | WNS no worse than -0.375 ns | -0.23 ns, TNS -4.26 ns with placement parasitics | full1 |
-| Timing at global routing and routed | | -0.39 ns at global routing and -1.71 ns routed (flow report, nominal extraction) | full2 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 236 and 117 pins over at slow, fanout met | full2 |
-| Port skew, clock slew | 0.5 ns, 150 ps | port skew met, clock slew 328 ps on 6 of 8,785 pins at typical | full2 |
-| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | 2.724 ns and 0.533 ns on the routed tree (scripts/clock_tree.tcl); full1 had 5.225 and 2.967 ns | full2 |
-| Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | full2 |
-| No unknown control output after reset | four-state simulation | passes (39,619 clk samples, 0 unknown) | full2 |
+| Timing at global routing and routed | | -0.39 ns at global routing and -1.71 ns routed in full2; -0.21 ns after the ECO stage (flow report, nominal extraction) | full2, eco4 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 18 and 59 pins over at slow, fanout met (full2: 236 and 117) | eco4 |
+| Port skew, clock slew | 0.5 ns, 150 ps | both met (full2: clock slew 328 ps on 6 pins at typical) | eco4 |
+| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | 2.680 ns and 0.490 ns on the routed tree (scripts/clock_tree.tcl); full2 had 2.724 and 0.533 ns | eco4 |
+| Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | eco4 |
+| No unknown control output after reset | four-state simulation | passes on the RTL (39,619 clk samples, 0 unknown) | eco4 |
 | Burst cycles | at most 14,500 | 32,170 (bench FIGURE burst_cycles; the generator gives 31,803) | bench |
 | Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 52 to 77% in the six runs whose reference is under 5% symbol errors | bench |
-| Testbench | BENCH PASS on every run | 9 of 15 items pass; six runs fail on the decision limit, the workload run also on timeslot overrun | full2 |
+| Testbench | BENCH PASS on every run | 9 of 15 items pass; six runs fail on the decision limit, the workload run also on timeslot overrun | eco4 |
 | Cells (planned) | 31,000 | 74,353 without buffers, by hierarchical synthesis of commit f2e408f | trial2 |
 | Utilization at floorplan | 52% | 52.13%, aspect 1.503 | backend2 |
-| Detailed routing | no violation | 0, with 13 antenna nets repaired | full2 |
-| Routing, antenna, grid, macros, placement | sign-off checks | pass | full2 |
-| LVS | clean | pass | full2 |
-| DRC | clean | pass, main and extra rules (density not checked); not run on full2 | full1 |
-| Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit | full2, full1 |
-| Static IR drop | 3% per rail | not measured by the command (its workload run fails); the flow's analysis with default activity reads 5.0% on VDD, confined to 47 nodes of two rails at the east core edge, and 1.0% on VSS | full2 |
-| Scan | full scan, eight chains | all 8,785 scan flops in seven clk chains and one pclk chain; the shift simulation passes on the final netlist | full2 |
+| Detailed routing | no violation | 0, with 18 antenna nets repaired in three rounds | eco4 |
+| Routing, antenna, grid, macros, placement | sign-off checks | pass | eco4 |
+| LVS | clean | pass | eco4 |
+| DRC | clean | pass, main and extra rules (density not checked); not yet on the ECO databases | full2 |
+| Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit | eco4, full1 |
+| Static IR drop | 3% per rail | not measured by the command (its workload run fails); the flow's analysis with default activity reads 5.0% on VDD at two rails at the east core edge, which falls to 1.45% when the decap cells are removed from the database, and 1.0% on VSS | full2 |
+| Scan | full scan, eight chains | all 8,785 scan flops in seven clk chains and one pclk chain; the shift simulation passes on the final netlist | eco4 |
 | Coverage | 90% of lines and branches | not judged while runs fail; 98.1% and 98.3% on a copy whose failing checks only print | bench copy |
 | Mutants | sign-off bars | not judged while runs fail; 29 of 30 and 16 of 20 on the same copy | bench copy |
 
@@ -82,7 +84,11 @@ Closed in this revision:
   full2: skew 0.533 ns, fanout and port skew met.
 - Power grid: TopMetal1 straps at 37.8 um, and the sign-off feed points generated from the floorplan
   database for the present die (`make power-sources`).
-- The ECO stage (flow/eco.tcl) runs to GDS and is part of `make signoff` (run eco2).
+- The ECO stage (flow/eco.tcl) runs to GDS and is part of `make signoff` (run eco2). It moves clock
+  leaves whose sinks see over 150 ps at slow and repairs slew and capacitance on the routed
+  parasitics before sizing for setup and buffering for hold, in two passes. On full2's block (run eco4) every clock
+  item, hold at every corner and recovery pass, and the clock tree script reads insertion 2.680 ns
+  and skew 0.490 ns.
 
 Open:
 - The recursion. The three-channel fast transversal form diverges once its vectors are rounded to
@@ -92,24 +98,33 @@ Open:
   that requirement is settled (review finding P1).
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
-- Floorplan (review finding L1). The middle SRAM row splits the logic, and the routed block of
-  full2 still misses setup by 2.38 ns, worst from the sequencer in the west strip to bank B at the
-  northeast corner. A middle row with an open centre reached -0.12 ns at global routing (run fp2),
-  but its review found the reciprocal and regressor still south of the row, so it is not adopted.
-- Clock tree. Insertion is 2.724 ns against 2.7 ns, and six lane 1 result registers see 328 ps of
-  clock slew at typical against 150 ps (run full2).
-- Power grid. The flow's analysis of full2 reads 5.0% on VDD at 47 nodes of two rails within 50 um of
-  the east core edge (y 922 to 945 um), and under 2% elsewhere; the cause was not found. The
-  command's own IR check cannot run while the workload run fails.
-- Slew and capacitance: 236 and 117 pins at slow on full2, worst a scan input net (5.77 ns) and a
-  lane operand register driving 812 fF. The flow repairs them at global routing only. The ECO stage,
-  whose sizing reduced them on grt1's block, has not yet been run on full2, and its hold repair added
-  only 3 buffers for 557 failing endpoints there.
-- DRC was not run on full2; the last run with it is full1.
+- Setup. Run eco4 misses by 0.63 ns over 62 endpoints; the worst path is 21 stages from the
+  sequencer's ROM address and passes a buf_1 that the ECO's slew repair added. The stage's own
+  estimate after its repair was -0.25 ns against -0.63 ns at sign-off. A second pass on eco4's routed and extracted database (run eco5) reached -0.547 ns
+  over 56 endpoints, all from lane 0's result magnitude to the regressor, and `make eco` now runs
+  two passes. Both passes warn EST-0027 (wire load models) for the nets that they change; giving
+  the resizer placement estimates for them instead (run eco6) made setup worse, -1.94 ns, and was
+  withdrawn.
+- Floorplan (review finding L1). The middle SRAM row splits the logic; the routed block of full2
+  missed setup by 2.38 ns before the ECO stage, worst from the sequencer in the west strip to bank B
+  at the northeast corner. A middle row with an open centre reached -0.12 ns at global routing (run
+  fp2), but its review found the reciprocal and regressor still south of the row, so it is not
+  adopted.
+- Slew and capacitance: 18 and 59 pins at slow in eco4, worst a scan input net (4.0 ns), bank W's
+  B_ADDR[0] (1.93 ns against the SRAM's 0.595 ns) and a lane 1 operand register driving 852 fF.
+  The B_ADDR[0] net carries 483 fF in the sign-off's extraction although its buf_4 driver stands
+  15 um from the pin, and it was already over at global routing in full2; the cause (pin access or
+  a detour) was not traced.
+- Power grid. The flow's analysis of full2 reads 5.0% on VDD at two rails at the east core edge. The
+  same routed database reads 1.45% with its 11,364 decap cells removed, although a decap leaks
+  0.2 nW, so the figure is an effect of the decap cells in that analysis whose cause was not found.
+  The command's own IR check cannot run while the workload run fails.
+- DRC passed on full2's GDS (the command's drc check alone, 10,910 s), the first with the 37.8 um
+  TopMetal1 grid; the ECO databases (eco4 to eco6) have not been through it.
 - Bench: six runs fail and are listed in signoff/pending, so coverage, mutants, gatesim, power and
   IR drop are not judged by the sign-off command.
 - RTL freeze is not declared, because the recursion change is pending.
-- runs/signoff.csv holds the 13 main figures of full2's sign-off run (every check but drc, with
+- runs/signoff.csv holds the 13 main figures of eco4's sign-off run (every check but drc, with
   --record); no whole run has compared against it yet.
 
 ## Use
@@ -124,8 +139,8 @@ NumPy. `make schedule` also needs OR-Tools.
 | `make bench` | `signoff run signoff/nance_dfe.toml --only lock,design,bench,coverage` |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | flow stages into build/flow |
 | `make views` | LEF, slow and fast Liberty and SPEF from the final database, beside its GDS, netlist and SDC |
-| `make eco` | the ECO stage on the routed base, into the flow variant eco (run eco2) |
-| `make signoff NUM_CORES=8` | the flow to GDS, the ECO stage, the views, the whole sign-off run on the ECO database and the project's own checks (run full1 used eight threads) |
+| `make eco` | the ECO stage in two passes on the routed base, into the flow variants eco_1 and eco (runs eco4 and eco5) |
+| `make signoff NUM_CORES=8` | the flow to GDS, the two ECO passes, the views, the whole sign-off run on the ECO database and the project's own checks (run full1 used eight threads) |
 | `make power-sources` | prints the TopMetal1 feed points of the sign-off configuration from the floorplan database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make microcode` | regenerates rtl/dfe_microcode.sv from the stored kernel placement and checks it |
