@@ -85,8 +85,12 @@ The project's own checks all passed: scan shift through the eight chains, four-s
 - The lane 1 operand register ``operand[15]`` was sized up to sdfrbpq_2 (limit 600 fF) but still
   drives 852 fF, and bank W's ``B_ADDR[0]`` reads 1.93 ns of slew against the SRAM's 0.595 ns.
 
-5 Not checked
-=============
+5 DRC and what was not checked
+==============================
 
-DRC of this GDS runs separately; its result is given in the run table. Which of the remaining misses
-cross the middle SRAM row was not counted.
+The command's drc check ran alone on this GDS and passed::
+
+    PASS  drc          3 of 3 items passed, 11433 s
+            note: density was not checked
+
+Which of the remaining misses cross the middle SRAM row was not counted.

@@ -279,7 +279,7 @@ each run is in the file that the first column names.
      - -15.2 (sign-off, slow)
      - met at every corner
      - not read
-     - 0 (router); deck run not finished
+     - 0 (router); deck: pass
      - 2,063,626
    * - eco5
      - second pass of the ECO stage of 5a8700f, on the routed database of eco4

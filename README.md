@@ -14,8 +14,7 @@ are far from exact RLS, and a burst takes 32,170 cycles against 14,500 (see Stat
 been routed to GDS and judged by the sign-off command. In run eco4 (the ECO stage on the routed block
 of run full2) 17 checks pass, among them routing, antenna, LVS, equivalence, crossings and the
 constraint checks; every clock item, hold and recovery now pass, and setup (-0.63 ns), slew and
-capacitance still fail. The command's DRC check passed on full2's GDS; its run on eco4's GDS had
-not finished at this revision.
+capacitance still fail. The command's DRC check, run alone on eco4's GDS, passes too.
 
 ![Routed block, run eco4](doc/images/routed.png)
 
@@ -52,7 +51,7 @@ are unchanged since.
 | Detailed routing | no violation | 0, with 18 antenna nets repaired in three rounds | eco4 |
 | Routing, antenna, grid, macros, placement | sign-off checks | pass | eco4 |
 | LVS | clean | pass | eco4 |
-| DRC | clean | pass, main and extra rules (density not checked); not yet on the ECO databases | full2 |
+| DRC | clean | pass, main and extra rules (density not checked), on the GDS of eco4 and of full2 | eco4, full2 |
 | Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit | eco4, full1 |
 | Static IR drop | 3% per rail | not measured by the command (its workload run fails); the flow's analysis with default activity reads 5.0% on VDD at two rails at the east core edge, which falls to 1.45% when the decap cells are removed from the database, and 1.0% on VSS | full2 |
 | Scan | full scan, eight chains | all 8,785 scan flops in seven clk chains and one pclk chain; the shift simulation passes on the final netlist | eco4 |
@@ -119,8 +118,8 @@ Open:
   same routed database reads 1.45% with its 11,364 decap cells removed, although a decap leaks
   0.2 nW, so the figure is an effect of the decap cells in that analysis whose cause was not found.
   The command's own IR check cannot run while the workload run fails.
-- DRC passed on full2's GDS (the command's drc check alone, 10,910 s), the first with the 37.8 um
-  TopMetal1 grid; the ECO databases (eco4 to eco6) have not been through it.
+- DRC passed on the GDS of full2 and of eco4 (the command's drc check alone, 10,910 s and
+  11,433 s); the databases of eco5 and eco6 have not been through it.
 - Bench: six runs fail and are listed in signoff/pending, so coverage, mutants, gatesim, power and
   IR drop are not judged by the sign-off command.
 - RTL freeze is not declared, because the recursion change is pending.
