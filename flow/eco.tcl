@@ -113,6 +113,124 @@ foreach name [dict keys $far_leaves] {
         [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1] $sinks]
 }
 
+# Nets on failing setup paths whose routes detour round a macro row. On
+# full2's block after one pass (run eco4), three buffers that placement
+# repair had put on nets from the lane channel to the regressor drove
+# 0.65 to 0.76 ns of wire each: their routes ran about 900 um outside the
+# box of their pins, round the middle SRAM row. Sizing cannot shorten such
+# a wire and the resizer buffers by Steiner estimates, which know no
+# detour, so here the far sinks of each such net take a buffer at the point
+# of the route farthest outside the pins' box. Each half is then routed and
+# driven on its own.
+set detour_delay    0.30
+set detour_distance [ord::microns_to_dbu 200]
+set detour_master   [[ord::get_db] findMaster sg13g2_buf_16]
+
+# Points of a routed wire, in dbu
+proc wire_points {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return {}
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set points {}
+    while {1} {
+        set op [$decoder next]
+        # END_DECODE
+        if {$op == 12} {
+            break
+        }
+        # POINT and POINT_EXT
+        if {$op == 4 || $op == 5} {
+            lassign [$decoder getPoint] x y
+            lappend points [list $x $y]
+        }
+    }
+    return $points
+}
+
+# Route point farthest outside the box of a net's pins, and that distance
+proc detour_extremity {net} {
+    set x0 1e18
+    set y0 1e18
+    set x1 -1e18
+    set y1 -1e18
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set x0 [expr {min($x0, $x)}]
+        set y0 [expr {min($y0, $y)}]
+        set x1 [expr {max($x1, $x)}]
+        set y1 [expr {max($y1, $y)}]
+    }
+    set best {}
+    set distance -1
+    foreach point [wire_points $net] {
+        lassign $point x y
+        set d [expr {max(0, $x0 - $x, $x - $x1) + max(0, $y0 - $y, $y - $y1)}]
+        if {$d > $distance} {
+            set distance $d
+            set best $point
+        }
+    }
+    return [list $best $distance]
+}
+
+# Sink pins that see more than detour_delay of wire on a failing path
+set far_sinks [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    set previous {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne {}} {
+            lassign $previous driver driver_arrival
+            if {[get_property $driver direction] eq "output" && [get_property $pin direction] eq "input"
+                && $arrival - $driver_arrival > $detour_delay} {
+                set iterm [sta::sta_to_db_pin $pin]
+                if {$iterm ne "NULL"} {
+                    dict set far_sinks [[$iterm getNet] getName] [$iterm getInst] [$iterm getMTerm]
+                }
+            }
+        }
+        set previous [list $pin $arrival]
+    }
+}
+set detours 0
+foreach name [dict keys $far_sinks] {
+    set net [$block findNet $name]
+    if {[$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    lassign [detour_extremity $net] point distance
+    if {$distance < $detour_distance} {
+        puts [format "ECO: %s has no detour (%.1f um outside its pins)" $name [ord::dbu_to_microns $distance]]
+        continue
+    }
+    set buffer [odb::dbInst_create $block $detour_master "eco_detour_$detours"]
+    set far_net [odb::dbNet_create $block "eco_detour_net_$detours"]
+    set sinks 0
+    dict for {inst mterm} [dict get $far_sinks $name] {
+        set iterm [$inst getITerm $mterm]
+        $iterm disconnect
+        $iterm connect $far_net
+        incr sinks
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $far_net
+    lassign $point x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "ECO: %s detours %.1f um; %d far sinks on eco_detour_%d at (%.1f, %.1f) um" \
+        $name [ord::dbu_to_microns $distance] $sinks $detours \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr detours
+}
+puts "ECO: $detours detour buffers"
+
 # No parasitics source is set here, so each repair warns EST-0027 (wire load
 # models) for the nets that it changes. Setting placement estimates as the
 # source before reading the routed parasitics (run eco6) removed the warning

@@ -299,3 +299,12 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - 2,063,508
+   * - eco7
+     - ECO stage with detour buffers, on the routed database of eco4 (the input of eco5)
+     - ECO to GDS, sign-off timing, electrical, clock, antenna and routing checks
+     - -0.384 (sign-off, slow)
+     - -8.23 (sign-off, slow)
+     - met at every corner
+     - not read
+     - 0 (router)
+     - 2,064,024
