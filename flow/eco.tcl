@@ -199,7 +199,33 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
         set previous [list $pin $arrival]
     }
 }
+# Sink pins over the slew limit at any corner. On eco7's block bank W's B_ADDR[0]
+# saw 1.90 ns against the SRAM's 0.595 ns: its buffer stood south of the
+# bank and the wire ran 2,918 um round the middle row to the pin on the
+# bank's north edge. An address pin has setup to spare, so no failing path
+# names it.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)/([^/\s]+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> iname mterm]} {
+        continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $iname]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $iname]
+    }
+    if {$inst eq "NULL"} {
+        puts "ECO: slew violator $iname/$mterm not found"
+        continue
+    }
+    set iterm [$inst findITerm $mterm]
+    if {$iterm ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        dict set far_sinks [[$iterm getNet] getName] $inst [$iterm getMTerm]
+    }
+}
 set detours 0
+set detour_index 0
 foreach name [dict keys $far_sinks] {
     set net [$block findNet $name]
     if {[$net getSigType] ne "SIGNAL"} {
@@ -210,8 +236,13 @@ foreach name [dict keys $far_sinks] {
         puts [format "ECO: %s has no detour (%.1f um outside its pins)" $name [ord::dbu_to_microns $distance]]
         continue
     }
-    set buffer [odb::dbInst_create $block $detour_master "eco_detour_$detours"]
-    set far_net [odb::dbNet_create $block "eco_detour_net_$detours"]
+    # Names stay unique over passes
+    while {[$block findInst "eco_detour_$detour_index"] ne "NULL"
+           || [$block findNet "eco_detour_net_$detour_index"] ne "NULL"} {
+        incr detour_index
+    }
+    set buffer [odb::dbInst_create $block $detour_master "eco_detour_$detour_index"]
+    set far_net [odb::dbNet_create $block "eco_detour_net_$detour_index"]
     set sinks 0
     dict for {inst mterm} [dict get $far_sinks $name] {
         set iterm [$inst getITerm $mterm]
@@ -225,7 +256,7 @@ foreach name [dict keys $far_sinks] {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "ECO: %s detours %.1f um; %d far sinks on eco_detour_%d at (%.1f, %.1f) um" \
-        $name [ord::dbu_to_microns $distance] $sinks $detours \
+        $name [ord::dbu_to_microns $distance] $sinks $detour_index \
         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     incr detours
 }

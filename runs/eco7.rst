@@ -48,8 +48,8 @@ one antenna round (2 nets, 8 diodes) and a second route (221 to 0) left none. Th
 ==========
 
 ``--only slack,electrical,clocks,antenna,routing,lvs`` with both corners extracted again by
-flow/extract.tcl. The pass writes no GDS, so the lvs check could not run (no file); it is run
-again on the GDS written after the pass.
+flow/extract.tcl. The pass writes no GDS, so that run's lvs check could not start (no file); run
+alone on the GDS written afterwards, lvs passed (11 of 11 items, the SRAMs as black boxes).
 
 ================================  ===================  ===================
 Figure (sign-off)                 eco5                 eco7
@@ -62,6 +62,7 @@ Recovery                          met                  met
 Slew, capacitance at slow         19, 58 pins          19, 57 pins
 Clock items                       all pass             all pass (skew 0.459 ns)
 Antenna, routing                  pass                 pass
+LVS                               not run              pass
 Design area (flow report)         2,063,913 um²        2,064,024 um²
 ================================  ===================  ===================
 
@@ -81,4 +82,4 @@ two new nets without parasitics (EST-0027) and saw the path as met, so it did no
 5 Not checked
 =============
 
-DRC and the remaining sign-off checks were not run on this database. LVS: see above.
+DRC and the remaining sign-off checks were not run on this database.

@@ -301,7 +301,7 @@ each run is in the file that the first column names.
      - 2,063,508
    * - eco7
      - ECO stage with detour buffers, on the routed database of eco4 (the input of eco5)
-     - ECO to GDS, sign-off timing, electrical, clock, antenna and routing checks
+     - ECO to GDS, sign-off timing, electrical, clock, antenna, routing and LVS checks
      - -0.384 (sign-off, slow)
      - -8.23 (sign-off, slow)
      - met at every corner
