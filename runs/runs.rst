@@ -308,3 +308,30 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - 2,064,024
+   * - eco8
+     - second pass of the ECO stage of 85145b2, on the routed database of eco7
+     - ECO to GDS, sign-off timing, electrical, clock, antenna, routing and LVS checks
+     - -0.410 (sign-off, slow)
+     - -5.75 (sign-off, slow)
+     - met at every corner
+     - not read
+     - 0 (router)
+     - 2,064,234
+   * - anchor1
+     - 762a5e5 with a third of the regressor's and pair controls' flops anchored in the lane channel for global placement
+     - global routing, stopped without convergence
+     - -0.69 (placement parasitics)
+     - -7.08 (placement parasitics)
+     - not repaired
+     - 7,116 gcells after 30 extra iterations
+     - not routed
+     - not read
+   * - clean6
+     - 762a5e5 from a clean checkout, ``make finish`` at eight threads; sign-off of the routed base
+     - GDS, whole sign-off run but drc on the base
+     - -2.68 (sign-off, slow)
+     - -282.5 (sign-off, slow)
+     - -0.049 at typical
+     - 0 after 16 extra iterations
+     - 0 (router)
+     - 2,061,573
