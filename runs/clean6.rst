@@ -80,5 +80,31 @@ went 8,860, 1,266, 1,100, 6 and 0 violations, and three antenna rounds (26 nets 
 then 1 and 1) left none. The flow's final report read WNS -0.58 ns and TNS -7.52 ns (nominal
 extraction); design area 2,064,806 um².
 
+Sign-off of pass 1 (``--only slack,electrical,clocks,antenna,routing``, both corners extracted
+again, three threads):
+
+================================  ===================  ===================
+Figure (sign-off)                 eco4 (full2 pass 1)  clean6 pass 1
+================================  ===================  ===================
+Setup at slow                     -0.63 ns             -1.085 ns
+Failing setup endpoints           62                   80
+Setup TNS at slow                 -15.2 ns             -30.6 ns
+Hold, recovery                    met                  met
+Slew, capacitance at slow         18, 59 pins          18, 61 pins
+Antenna, routing                  pass                 pass
+================================  ===================  ===================
+
+The worst path runs from the sequencer's ``clear_next_q[0]`` to bank W's ``read_address_q[1]``
+through a nand2_2 driving 208 fF (slew 1.03 ns) and an a21oi_2 driving 175 fF (slew 1.14 ns);
+sizing on the new extraction is what the second pass does. The worst slew is now bank K's
+B_ADDR[6] (2.54 ns against 0.595 ns), with bank W's B_ADDR[0] (1.85 ns) next.
+
 Pass 2 (the stage of commit df1495a, which also buffers sinks over the slew limit) started at
-16:15 on pass 1's database and extraction.
+16:15 on pass 1's database and extraction; it had not finished when this record was written.
+
+5 Not checked
+=============
+
+The clocks check of pass 1's sign-off run had not reported when this record was written. DRC was
+started on the base's GDS and had not finished. LVS, the own checks and the rest of the sign-off
+were not run on the ECO databases of this run.

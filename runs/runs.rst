@@ -335,3 +335,12 @@ each run is in the file that the first column names.
      - 0 after 16 extra iterations
      - 0 (router)
      - 2,061,573
+   * - clean6 (ECO pass 1)
+     - ECO stage of 85145b2 on clean6's routed base
+     - ECO, sign-off timing, electrical, antenna and routing checks
+     - -1.085 (sign-off, slow)
+     - -30.6 (sign-off, slow)
+     - met at every corner
+     - not read
+     - 0 (router)
+     - 2,064,806

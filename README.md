@@ -43,7 +43,7 @@ are unchanged since.
 | Second pass with detour buffers | | two passes on full2's block: setup -0.410 ns over 38 endpoints (TNS -5.75 ns), hold, recovery and clocks met, LVS passes; slew, capacitance 19 and 57 pins | eco8 |
 | Placement timing bar | WNS no worse than -0.375 ns | -0.23 ns, TNS -4.26 ns with placement parasitics; the clean build misses it, -0.48 ns (TNS -6.24 ns) | full1, clean6 |
 | Timing at global routing and routed | | -0.39 ns at global routing and -1.71 ns routed in full2; -0.21 ns after the ECO stage (flow report, nominal extraction); the clean build: -0.39 ns and -1.98 ns | full2, eco4, clean6 |
-| Build from a clean checkout | `make finish`, then `make eco` | GDS in 3 h 14 min at eight threads on a shared machine; routed base at sign-off: setup -2.68 ns over 620 endpoints, recovery -1.17 ns, 17 checks pass, LVS among them (full2: -2.38 ns over 540) | clean6 |
+| Build from a clean checkout | `make finish`, then `make eco` | GDS in 3 h 14 min at eight threads on a shared machine; routed base at sign-off: setup -2.68 ns over 620 endpoints, recovery -1.17 ns, 17 checks pass, LVS among them (full2: -2.38 ns over 540); after the first ECO pass -1.085 ns over 80 endpoints, hold and recovery met, slew and capacitance 18 and 61 pins | clean6 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 18 and 59 pins over at slow, fanout met (full2: 236 and 117) | eco4 |
 | Port skew, clock slew | 0.5 ns, 150 ps | both met (full2: clock slew 328 ps on 6 pins at typical) | eco4 |
 | Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | 2.680 ns and 0.490 ns on the routed tree (scripts/clock_tree.tcl); full2 had 2.724 and 0.533 ns | eco4 |
