@@ -115,12 +115,12 @@ Open:
   (run eco5) reached -0.547 ns, all from lane 0's result magnitude to the regressor, where one
   buffer drove 589 fF over a route of 2,826 um for pins 570 um apart. With detour buffers the same
   pass reached -0.384 ns (run eco7), worst now from pair K's multiplicand select to lane 2 through
-  an a22oi_1 driving 86.6 fF that the pass had timed without parasitics. A second pass (run eco8) cut the failing endpoints to
-  38 and TNS to -5.75 ns but read -0.410 ns, again on the lane 0 to regressor crossing, whose
-  detour a buffer halves but cannot remove. Every pass
-  warns EST-0027 (wire load models) for the nets that it changes, so its own estimate is optimistic
-  (eco7: +0.007 ns estimated, -0.384 ns at sign-off); giving the resizer placement estimates for
-  them instead (run eco6) made setup worse, -1.94 ns, and was withdrawn.
+  an a22oi_1 driving 86.6 fF that the pass had timed without parasitics. A second pass (run eco8)
+  cut the failing endpoints to 38 and TNS to -5.75 ns but read -0.410 ns, again on the lane 0 to
+  regressor crossing, whose detour a buffer halves but cannot remove. Every pass warns EST-0027
+  (wire load models) for the nets that it changes, so its own estimate is optimistic (eco7:
+  +0.007 ns estimated, -0.384 ns at sign-off); giving the resizer placement estimates for them
+  instead (run eco6) made setup worse, -1.94 ns, and was withdrawn.
 - Floorplan (review finding L1). The middle SRAM row splits the logic; the routed block of full2
   missed setup by 2.38 ns before the ECO stage, worst from the sequencer in the west strip to bank B
   at the northeast corner. A middle row with an open centre reached -0.12 ns at global routing (run
@@ -146,15 +146,15 @@ Open:
   The command's own IR check cannot run while the workload run fails.
 - DRC passed on the GDS of full2 and of eco4 (the command's drc check alone, 10,910 s and
   11,433 s); the databases of eco5 to eco8 and clean6 have not been through it.
-- `make signoff` has not run end to end in one session: the flow took 3 h 14 min to GDS in
-  clean6, an ECO pass about 1 h 10 min with its antenna rounds, and the command's drc check alone
-  about 3 h, which together exceed the eight hours of a session on this machine. clean6 ran its
-  parts in order from one clean checkout (the ECO passes with the stage of later commits, see its
-  record).
+- `make signoff` has not run end to end in one go: the flow took 3 h 14 min to GDS in clean6, an
+  ECO pass about 1 h 10 min with its antenna rounds, and the command's drc check alone about 3 h,
+  about 8.5 h in all on this machine. clean6 ran its parts in order from one clean checkout (the
+  ECO passes with the stage of later commits, see its record).
 - The sign-off's RTL check reads 1,359 of 8,952 registers and 3 SRAM data inputs of the clean
   build's netlist as differing from the RTL, against 127 of 9,091 on full1's synthesis of the same
-  RTL; the two netlists have the same cells and flop names, gatesim passes the same 10 of 22 items
-  on both, and the cause was not traced.
+  RTL, although the two synthesized netlists are identical but for source paths and the routed
+  ones have the same flops; gatesim passes the same 10 of 22 items on both, and the cause was not
+  traced.
 - Bench: six runs fail and are listed in signoff/pending, so coverage, mutants, gatesim, power and
   IR drop are not judged by the sign-off command.
 - RTL freeze is not declared, because the recursion change is pending.
