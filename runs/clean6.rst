@@ -91,6 +91,7 @@ Failing setup endpoints           62                   80
 Setup TNS at slow                 -15.2 ns             -30.6 ns
 Hold, recovery                    met                  met
 Slew, capacitance at slow         18, 59 pins          18, 61 pins
+Clock items                       all pass             all pass
 Antenna, routing                  pass                 pass
 ================================  ===================  ===================
 
@@ -99,12 +100,50 @@ through a nand2_2 driving 208 fF (slew 1.03 ns) and an a21oi_2 driving 175 fF (s
 sizing on the new extraction is what the second pass does. The worst slew is now bank K's
 B_ADDR[6] (2.54 ns against 0.595 ns), with bank W's B_ADDR[0] (1.85 ns) next.
 
-Pass 2 (the stage of commit df1495a, which also buffers sinks over the slew limit) started at
-16:15 on pass 1's database and extraction; it had not finished when this record was written.
+Pass 2 ran the stage of commit df1495a (which also buffers sinks over the slew limit) on pass 1's
+database and extraction, from 16:15 to 17:23. Before its repair it read WNS -1.214 ns and TNS
+-36.6 ns; it placed 16 detour buffers (among them bank W's B_ADDR[0] net, at the route's far point
+at 794/262 um), resized 17 cells for setup (estimate +0.012 ns), found no hold violation and routed
+78 nets again. Detailed routing went 2,400, 515, 495, 2 and 0 violations; two antenna rounds
+(3 nets, 4 diodes) left none. The flow's final report read WNS -0.30 ns and TNS -2.78 ns; design
+area 2,065,639 um². The GDS and both corners' extraction followed.
 
-5 Not checked
+5 Sign-off after two passes
+===========================
+
+The whole sign-off run but drc on pass 2's database (``-D variant=eco``, eight threads), and
+``make -k FLOW_VARIANT=eco own-checks``:
+
+================================  ===================  ===================
+Figure                            eco4                 clean6, two passes
+================================  ===================  ===================
+Setup at slow                     -0.63 ns             -0.581 ns
+Failing setup endpoints           62                   54
+Setup TNS at slow                 -15.2 ns             -12.83 ns
+Hold, recovery                    met                  met
+Slew at slow                      18 pins              4 pins
+Capacitance at slow               59 pins              55 pins
+Clock items                       all pass             all pass
+RTL check                         127 of 9,091         127 of 9,091
+Insertion, skew (own script)      2.680, 0.490 ns      2.688, 0.500 ns
+Scan shift, four-state, slices    pass                 pass
+================================  ===================  ===================
+
+Every check that passed on eco4 passed here too (lock, design, size, structure, crossings,
+placement, equiv, parasitics, corners, antenna, exceptions, constrained, clocks, sdc, grid,
+macros, routing), and LVS passes (11 of 11 items): 18 checks in all. The open checks are those of signoff/pending: bench, coverage,
+mutants, gatesim, rtl, power and ir (the bench's failing runs), slack, electrical and goals.
+
+The worst setup path is lane 0's ``result_magnitude[3]`` to the regressor's ``ftf_q[0]``, across
+the middle SRAM row, as in eco5 and eco8. The slew repair of df1495a took bank W's B_ADDR[0] off
+the list (1.85 ns in pass 1); the worst slew is now bank B's B_DIN[28] at 0.697 ns against
+0.595 ns. On the routed base the RTL check had read 1,359 of 8,952 registers; on this database of
+the same build it reads 127 of 9,091, as on eco4, so the base's figure was not a property of the
+clean build's synthesis; its cause was not traced.
+
+6 Not checked
 =============
 
-The clocks check of pass 1's sign-off run had not reported when this record was written. DRC was
-started on the base's GDS and had not finished. LVS, the own checks and the rest of the sign-off
-were not run on the ECO databases of this run.
+DRC on the ECO database; the drc check on the base's GDS was started and had not reported when
+this record was written. The second pass used a later stage than the first, so ``make eco`` at
+df1495a (both passes with the slew criterion) has not been run as such.

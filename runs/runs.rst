@@ -344,3 +344,12 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - 2,064,806
+   * - clean6 (ECO pass 2)
+     - ECO stage of df1495a on clean6's first pass
+     - ECO to GDS, whole sign-off run but drc, own checks
+     - -0.581 (sign-off, slow)
+     - -12.83 (sign-off, slow)
+     - met at every corner
+     - not read
+     - 0 (router)
+     - 2,065,639

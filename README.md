@@ -16,13 +16,14 @@ of run full2) 17 checks pass, among them routing, antenna, LVS, equivalence, cro
 constraint checks; every clock item, hold and recovery now pass, and setup (-0.63 ns), slew and
 capacitance still fail. The command's DRC check, run alone on eco4's GDS, passes too. The ECO stage
 now also buffers routes that detour round the middle SRAM row; on eco4's database it reached
--0.384 ns (run eco7). Run clean6 built this flow from a clean checkout to GDS and reproduced full2's
-routed block (see Status).
+-0.384 ns (run eco7). Run clean6 built this flow from a clean checkout to GDS and through both ECO
+passes: 18 checks pass, LVS among them, hold, recovery and every clock item are met, and setup
+misses by 0.581 ns at slow.
 
-![Routed block, run eco4](doc/images/routed.png)
+![Routed block, run clean6](doc/images/routed.png)
 
-The picture shows the routed block of run eco4: SRAMs in blue, lane slices in red, flops in green,
-other cells in grey.
+The picture shows the routed block of run clean6 after its two ECO passes: SRAMs in blue, lane
+slices in red, flops in green, other cells in grey.
 
 ## Targets and results
 
@@ -43,7 +44,7 @@ are unchanged since.
 | Second pass with detour buffers | | two passes on full2's block: setup -0.410 ns over 38 endpoints (TNS -5.75 ns), hold, recovery and clocks met, LVS passes; slew, capacitance 19 and 57 pins | eco8 |
 | Placement timing bar | WNS no worse than -0.375 ns | -0.23 ns, TNS -4.26 ns with placement parasitics; the clean build misses it, -0.48 ns (TNS -6.24 ns) | full1, clean6 |
 | Timing at global routing and routed | | -0.39 ns at global routing and -1.71 ns routed in full2; -0.21 ns after the ECO stage (flow report, nominal extraction); the clean build: -0.39 ns and -1.98 ns | full2, eco4, clean6 |
-| Build from a clean checkout | `make finish`, then `make eco` | GDS in 3 h 14 min at eight threads on a shared machine; routed base at sign-off: setup -2.68 ns over 620 endpoints, recovery -1.17 ns, 17 checks pass, LVS among them (full2: -2.38 ns over 540); after the first ECO pass -1.085 ns over 80 endpoints, hold and recovery met, slew and capacitance 18 and 61 pins | clean6 |
+| Build from a clean checkout | `make finish`, then `make eco` | GDS in 3 h 14 min at eight threads on a shared machine; routed base at sign-off: setup -2.68 ns over 620 endpoints, recovery -1.17 ns, 17 checks pass, LVS among them (full2: -2.38 ns over 540); after the first ECO pass -1.085 ns over 80 endpoints; after the second -0.581 ns over 54 endpoints (TNS -12.83 ns), hold, recovery and clocks met, slew and capacitance 4 and 55 pins at slow, LVS passes, 18 checks pass; insertion 2.688 ns and skew 0.500 ns | clean6 |
 | Slew, capacitance, fanout | Liberty and SDC limits | 18 and 59 pins over at slow, fanout met (full2: 236 and 117) | eco4 |
 | Port skew, clock slew | 0.5 ns, 150 ps | both met (full2: clock slew 328 ps on 6 pins at typical) | eco4 |
 | Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | 2.680 ns and 0.490 ns on the routed tree (scripts/clock_tree.tcl); full2 had 2.724 and 0.533 ns | eco4 |
@@ -58,7 +59,7 @@ are unchanged since.
 | Routing, antenna, grid, macros, placement | sign-off checks | pass | eco4 |
 | LVS | clean | pass | eco4 |
 | DRC | clean | pass, main and extra rules (density not checked), on the GDS of eco4 and of full2 | eco4, full2 |
-| Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit (1,359 of 8,952 and 3 SRAM data inputs on the clean build, not traced) | eco4, full1, clean6 |
+| Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit (on clean6's routed base before the ECO stage 1,359 of 8,952, not traced) | eco4, full1, clean6 |
 | Static IR drop | 3% per rail | not measured by the command (its workload run fails); the flow's analysis with default activity reads 5.0% on VDD at two rails at the east core edge, which falls to 1.45% when the decap cells are removed from the database, and 1.0% on VSS | full2 |
 | Scan | full scan, eight chains | all 8,785 scan flops in seven clk chains and one pclk chain; the shift simulation passes on the final netlist | eco4 |
 | Coverage | 90% of lines and branches | not judged while runs fail; 98.1% and 98.3% on a copy whose failing checks only print | bench copy |
@@ -98,10 +99,14 @@ Closed in this revision:
   wire, or whose sink is over the slew limit, and whose route runs over 200 um outside its pins'
   box gets a buf_16 at the route's farthest point, driving the far sinks. On eco4's database the
   stage placed 6 and reached -0.384 ns against eco5's -0.547 ns from the same input (run eco7);
-  the slew criterion (commit df1495a) is not yet judged by the sign-off.
+  with the slew criterion (commit df1495a) clean6's second pass cut the slew violations at slow
+  from 18 pins to 4.
 - A build from a clean checkout (run clean6, commit 762a5e5): `make finish` reached GDS in
   3 h 14 min, and the sign-off of its routed base reproduces full2's figures (setup -2.68 ns over
   620 endpoints, recovery -1.17 ns, clock slew 336 ps on the same lane 1 leaf, insertion 2.737 ns).
+  After two ECO passes (the first with the stage of 85145b2, the second with that of df1495a) the
+  whole sign-off run but drc passes 18 checks, LVS among them, with hold, recovery and every clock
+  item met; the own checks pass (insertion 2.688 ns, skew 0.500 ns).
 
 Open:
 - The recursion. The three-channel fast transversal form diverges once its vectors are rounded to
@@ -133,13 +138,14 @@ Open:
 - Global routing is optimistic: full2 and clean6 read -0.39 ns at global routing and -1.71 and
   -1.98 ns routed (flow report), and the clean build's placement reads -0.48 ns against full1's
   -0.23 ns, over the bar of -0.375 ns; neither difference was traced.
-- Slew and capacitance: 18 and 59 pins at slow in eco4 (19 and 57 in eco7), worst a scan input
+- Slew and capacitance: 18 and 59 pins at slow in eco4 (19 and 57 in eco7; 4 and 55 in clean6
+  after two passes, worst bank B's B_DIN[28] at 0.697 ns and a buffer driving 701 fF), worst a scan input
   net (4.0 ns), bank W's B_ADDR[0] (1.93 ns against the SRAM's 0.595 ns) and a lane 1 operand
   register driving 852 fF. The B_ADDR[0] buffer stands at the bank's southwest corner, south of the
   row, and its route runs 2,918 um round the row to the pin on the bank's north edge (an earlier
   revision of this file gave the buffer as 15 um from the pin, measured from the bank's origin
-  instead of the pin). The ECO stage now buffers such sinks too (commit df1495a), not yet judged
-  by the sign-off.
+  instead of the pin). The ECO stage now buffers such sinks too (commit df1495a); in clean6's
+  second pass it took B_ADDR[0] and the scan input off the list.
 - Power grid. The flow's analysis of full2 reads 5.0% on VDD at two rails at the east core edge. The
   same routed database reads 1.45% with its 11,364 decap cells removed, although a decap leaks
   0.2 nW, so the figure is an effect of the decap cells in that analysis whose cause was not found.
@@ -150,11 +156,10 @@ Open:
   ECO pass about 1 h 10 min with its antenna rounds, and the command's drc check alone about 3 h,
   about 8.5 h in all on this machine. clean6 ran its parts in order from one clean checkout (the
   ECO passes with the stage of later commits, see its record).
-- The sign-off's RTL check reads 1,359 of 8,952 registers and 3 SRAM data inputs of the clean
-  build's netlist as differing from the RTL, against 127 of 9,091 on full1's synthesis of the same
-  RTL, although the two synthesized netlists are identical but for source paths and the routed
-  ones have the same flops; gatesim passes the same 10 of 22 items on both, and the cause was not
-  traced.
+- The sign-off's RTL check read 1,359 of 8,952 registers and 3 SRAM data inputs as differing on
+  clean6's routed base, although its synthesized netlist is identical to full1's but for source
+  paths; on the same build's ECO database it reads 127 of 9,091, as on eco4. The cause of the
+  base's figure was not traced.
 - Bench: six runs fail and are listed in signoff/pending, so coverage, mutants, gatesim, power and
   IR drop are not judged by the sign-off command.
 - RTL freeze is not declared, because the recursion change is pending.
