@@ -122,7 +122,8 @@ Open:
   pass reached -0.384 ns (run eco7), worst now from pair K's multiplicand select to lane 2 through
   an a22oi_1 driving 86.6 fF that the pass had timed without parasitics. A second pass (run eco8)
   cut the failing endpoints to 38 and TNS to -5.75 ns but read -0.410 ns, again on the lane 0 to
-  regressor crossing, whose detour a buffer halves but cannot remove. Every pass warns EST-0027
+  regressor crossing, whose detour a buffer halves but cannot remove. The clean build after two
+  passes reads -0.581 ns over 54 endpoints on the same crossing (run clean6). Every pass warns EST-0027
   (wire load models) for the nets that it changes, so its own estimate is optimistic (eco7:
   +0.007 ns estimated, -0.384 ns at sign-off); giving the resizer placement estimates for them
   instead (run eco6) made setup worse, -1.94 ns, and was withdrawn.
