@@ -92,8 +92,12 @@ proc place_slice {flops left right y direction} {
     # after snapping
     set span [expr {$right - $left - $width}]
     set rows [expr {max(1, int(ceil($count * ($width + $::site_width) / $span)))}]
+    # The register's rows step from the row nearest to y. A y halfway
+    # between two rows, looked up again for each row, could resolve two
+    # rows to the same one (overlaps in run fpA's legalization).
+    lassign [find_row $y $left $right] - base_y
     dict for {bit inst} $flops {
-        lassign [find_row [expr {$y + $direction * ($bit % $rows) * $::row_height}] $left $right] row row_y
+        lassign [find_row [expr {$base_y + $direction * ($bit % $rows) * $::row_height}] $left $right] row row_y
         set origin [ord::dbu_to_microns [[$row getBBox] xMin]]
         set center [expr {$left + $width / 2 + ($bit + 0.5) * $span / $count}]
         set x [expr {$origin + floor(($center - $width / 2 - $origin) / $::site_width) * $::site_width}]
