@@ -224,6 +224,43 @@ foreach line [split $slew_report "\n"] {
         dict set far_sinks [[$iterm getNet] getName] $inst [$iterm getMTerm]
     }
 }
+# Weak drivers on failing setup paths. On clean6's block after two passes
+# the worst paths still ran through small gates that drive long routed
+# nets: a nand2_2 with 204 fF and 1.01 ns of output slew, an a21oi_2 with
+# 173 fF and 1.13 ns, each costing about 0.85 ns. Their cells have no
+# larger size in the library, and the setup repair here sizes only, since
+# buffering on a routed block stopped the repair (RSZ-0074, run eco1) and
+# its buffered nets were not built (RSZ-0075). So each driver on a failing
+# path whose output slew is over drive_slew at the slow corner gets a
+# buf_8 beside it that takes all of its loads. The list is taken on the
+# routed parasitics, before the detour buffers change any net. In run
+# fp3 the first pass placed 180 such buffers and the second 14, and the
+# two passes took the routed base from -2.150 ns (the stage's own reading)
+# to -0.049 ns at sign-off
+# (the floorplan changed in the same run, so the step's own share is not
+# measured).
+set drive_slew   0.45
+set drive_master [[ord::get_db] findMaster sg13g2_buf_8]
+set weak_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew <= $drive_slew} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        dict set weak_drivers [[$iterm getInst] getName] [list [[$iterm getMTerm] getName] $slew]
+    }
+}
+
 set detours 0
 set detour_index 0
 foreach name [dict keys $far_sinks] {
@@ -261,6 +298,31 @@ foreach name [dict keys $far_sinks] {
     incr detours
 }
 puts "ECO: $detours detour buffers"
+
+set drive_buffers 0
+set drive_index 0
+dict for {name entry} $weak_drivers {
+    lassign $entry mterm slew
+    set iterm [[$block findInst $name] findITerm $mterm]
+    set net [$iterm getNet]
+    while {[$block findInst "eco_drive_$drive_index"] ne "NULL"
+           || [$block findNet "eco_drive_net_$drive_index"] ne "NULL"} {
+        incr drive_index
+    }
+    set buffer [odb::dbInst_create $block $drive_master "eco_drive_$drive_index"]
+    set near_net [odb::dbNet_create $block "eco_drive_net_$drive_index"]
+    $iterm disconnect
+    $iterm connect $near_net
+    [$buffer findITerm A] connect $near_net
+    [$buffer findITerm X] connect $net
+    lassign [[$iterm getInst] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "ECO: %s/%s drives %s with %.3f ns of slew; eco_drive_%d takes its %d loads" \
+        $name $mterm [$net getName] $slew $drive_index [expr {[llength [$net getITerms]] - 1}]]
+    incr drive_buffers
+}
+puts "ECO: $drive_buffers drive buffers"
 
 # No parasitics source is set here, so each repair warns EST-0027 (wire load
 # models) for the nets that it changes. Setting placement estimates as the
