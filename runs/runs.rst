@@ -353,3 +353,58 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - 2,065,639
+   * - fp4
+     - 3893f92 with the lane channel at 58% and the slice fix of 3e7e54c, four threads
+     - detailed placement, stopped in the tree stage
+     - -0.50
+     - -7.78
+     - not read
+     - not routed
+     - not routed
+     - 1,934,960
+   * - fp5
+     - as fp4 with bank K 300 um west
+     - detailed placement, stopped in the tree stage
+     - -0.38
+     - -7.27
+     - not read
+     - not routed
+     - not routed
+     - 1,934,590
+   * - fp3
+     - 3e7e54c from an empty build folder (lane channel at 52%), four threads to the tree, eleven
+       from global routing
+     - GDS of the routed base
+     - -1.46 (flow report); -2.150 (slow extraction)
+     - -55.0 (flow report); -171.1 (slow extraction)
+     - repaired at global routing, +0.05 ns margin
+     - 0 after 16 extra iterations
+     - 0 (router), one antenna net left
+     - 2,056,570
+   * - fp3 (ECO pass 1)
+     - ECO stage with the weak-driver step on fp3's base, twelve threads
+     - ECO, sign-off slack, electrical and clocks
+     - -0.383 (sign-off, slow)
+     - -5.42 (sign-off, slow)
+     - +0.032
+     - not read
+     - 0 (router)
+     - 2,067,710
+   * - fp3 (ECO pass 2)
+     - the same stage on pass 1's database
+     - ECO to GDS, whole sign-off run but drc, own checks
+     - -0.049 (sign-off, slow)
+     - -0.135 (sign-off, slow)
+     - +0.015
+     - not read
+     - 0 (router)
+     - 2,068,780
+   * - fp3 (ECO pass 1 without the weak-driver step)
+     - pass 1 on fp3's base with the weak-driver step switched off in a copy of the stage
+     - failed at the ECO stage's placement check (DPL-0033)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached

@@ -1,0 +1,180 @@
+=====================================================
+fp3: lane channel at 52% of the core height
+=====================================================
+
+1 Purpose
+=========
+
+A floorplan trial against the worst paths of run clean6, which ran from the lane channel across the
+middle SRAM row to logic that the placer had put south of it. The middle row is lowered by giving the
+lane channel 52% of the core height instead of 44%; runs fp4 (58%) and fp5 (58% with bank K moved
+west) ran beside it on the same machine. The run used commit 3e7e54c, built from an empty build
+folder: synthesis through the clock tree at four threads, global and detailed routing and the final
+report at eleven threads, then the two ECO passes of ``make eco``.
+
+2 Placement and global routing
+==============================
+
+The middle row stands at y 434.70 to 571.67 um, the lane channel is 754 um and the south channel
+305 um. The following table compares the stages with run clean6, which built the same RTL and
+synthesis settings with the 44% channel at eight threads.
+
+================================  ===================  ===================
+Figure                            clean6               fp3
+================================  ===================  ===================
+Placement WNS, TNS                -0.48 ns, -6.24 ns   -0.31 ns, -1.61 ns
+Worst path at placement           lane 0 to regressor  sequencer ``clear_next_q`` to bank B ``read_q``
+Clock tree target, latest         not read             2.383 ns, 2.472 ns
+Global route overflow             0 after 16 extra     0 after 16 extra iterations
+                                  iterations
+Global route WNS, TNS (after      -0.39 ns, -7.22 ns   -0.05 ns, -0.26 ns
+repair)
+Global route time                 36 min 35 s          15 min 50 s
+================================  ===================  ===================
+
+The global route report read::
+
+    tns max -0.26
+    wns max -0.05
+
+The repair at global routing started from -1.551 ns over 759 endpoints (bank F's
+``read_address_q``) and left three endpoints, the worst in the scalar unit (``negate1_q`` to
+``row_a_r2_q``). South of the middle row lie 22% of the cells without a unit name, 16 to 18% of each
+lane pair's own cells, 67% of the reciprocal unit and 94% of the regressor (detailed placement
+database, short OpenROAD query).
+
+3 Detailed routing and the routed base
+======================================
+
+Detailed routing took 59 min at eleven threads: 26,451 violations in the first iteration, none
+after the stubborn-tile iterations; one round of 21 diodes then left one antenna net (2 pins), which
+the ECO stage's antenna rounds take up. The final report, with the flow's nominal extraction, read::
+
+    tns max -55.00
+    wns max -1.46
+
+against -1.98 ns and -88.9 ns in clean6. With the slow-corner parasitics of flow/extract.tcl the ECO
+stage read -2.150 ns and TNS -171.1 ns before its repair (clean6 at sign-off: -2.68 ns, -282.5 ns).
+
+3.1 Why the routed timing is far worse than the global-route estimate
+---------------------------------------------------------------------
+
+The global-route estimate read -0.05 ns and the routed block -1.46 ns at the same nominal RC. The
+worst routed path runs from the sequencer's ``clear_next_q[0]`` to bank K's ``read_address_q[0]``,
+and its time goes into small buffers that drive long nets: ``place29521`` (buf_1) drives 0.391 pF
+with 2.46 ns of slew, ``place30446`` (buf_1) 0.292 pF with 1.85 ns. The following table gives the
+wire capacitance of some nets on the routed worst paths under each parasitics source, from short
+OpenROAD queries on the global-route and routed databases, with each net's routed length
+(``dbWire`` length) and pin spread.
+
+==========  ==========  ============  ===============  =========  ==========  ============
+Net         Placement   Global route  Routed, nominal  Routed     Pin spread  Pins, y span
+            estimate    estimate      extraction       length     (HPWL)      (um)
+==========  ==========  ============  ===============  =========  ==========  ============
+net29521    0.087 pF    0.208 pF      0.379 pF         1,798 um   478 um      5, 395-777
+net30446    0.070 pF    0.142 pF      0.266 pF         1,341 um   395 um      9, 390-652
+net34958    0.049 pF    0.242 pF      0.459 pF         2,084 um   254 um      7, 403-599
+net34979    0.211 pF    0.293 pF      0.500 pF         2,520 um   1,148 um    7, 354-777
+==========  ==========  ============  ===============  =========  ==========  ============
+
+Each of these nets has pins on both sides of the middle SRAM row (y 434.7 to 571.7 um). The row
+blocks both vertical routing layers, so such a net goes round the row's west end or through the
+40 um gap between banks K and W, and its routed wire is several times its pin spread. The global
+router sees part of the detour; the detailed routes carry 1.7 to 1.9 times its capacitance.
+Placement estimates see none of it, so the placement figures that chose this floorplan over fp4 and fp5 are
+blind to the main cause. Over the whole routed base, with the slow parasitics, 305 endpoints fail
+setup; the worst path of 240 of them passes through a net with pins on both sides of the middle row,
+and that of 200 through a net routed more than 1,000 um beyond its pin spread (query on the routed
+database and the timer's worst path to each failing endpoint).
+
+The next floorplan or placement trial should therefore be judged by the nets that straddle the
+middle row and by the global-route and routed figures, not by placement timing. Keeping the
+sequencer's bank address logic and the regressor on one side of the row, or opening a crossing
+channel in the row where those nets cross, are the candidates; neither was tried here.
+
+4 ECO passes
+============
+
+The two passes of ``make eco`` ran on this base at twelve threads (base SPEFs and each pass's
+extraction at six), with the stage of flow/eco.tcl as committed after this run: besides the clock
+leaf moves, the detour buffers and the repairs, each pass now gives every driver on a failing setup
+path whose output slew is over 0.45 ns at slow a buf_8 beside it that takes all of its loads (the
+weak-driver step). Each pass's first lines time its input with the slow and fast extractions.
+
+=================================  ==========================  ==========================
+Figure                             Pass 1 (eco_1)              Pass 2 (eco)
+=================================  ==========================  ==========================
+Input, the pass's own timer        -2.150 ns, TNS -171.1 ns    -0.446 ns, TNS -7.24 ns
+Detour buffers, drive buffers      101, 180                    8, 14
+Nets touched and routed again      946                         142
+Antenna rounds                     40, 2, 0 nets               3, 0 nets
+Time, with the final report        60 min                      41 min
+Flow report (nominal RC)           -0.01 ns, TNS -0.02 ns      0.00 ns, TNS 0.00 ns
+Sign-off setup at slow             -0.383 ns, TNS -5.42 ns     -0.049 ns, TNS -0.135 ns
+Endpoints missing setup            38 of 18,061                5 of 18,061
+Sign-off hold                      +0.032 ns                   +0.015 ns
+Slew, capacitance pins at slow     13, 62                      6, 57
+=================================  ==========================  ==========================
+
+The sign-off figures of pass 1 come from ``--only slack,electrical,clocks`` on its database; those
+of pass 2 from the whole run below. Against clean6 after the same two passes (-0.581 ns over 54
+endpoints, TNS -12.83 ns) the floorplan and the weak-driver step together cut the miss to a twelfth;
+their shares were not separated (section 6). The five endpoints left all run from lane 0's
+``result_magnitude[11]`` to the regressor's ``ftf_q[0]``, the crossing of the middle row that the
+earlier runs named.
+
+5 Sign-off of the ECO database
+==============================
+
+The whole sign-off run but drc, ``-D variant=eco``, six jobs, after ``make views`` on the pass 2
+database (33 checks asked, 18 pass, LVS among them)::
+
+    SIGNOFF PARTIAL nance_dfe (not signed off): 18 passed; open: bench, coverage, mutants,
+    gatesim, rtl, power, ir, slack, electrical, goals; not applicable: frozen, rebuilt, levels,
+    faults; not run: drc, record
+    figures: ... cell_area_um2=1.4974e+06 wire_length_um=5.292e+06 period_ns=7.5
+    setup_slack_ns=-0.048645 hold_slack_ns=0.015377
+
+- Pass: lock, design, size, structure, placement, antenna, crossings, equiv, grid, parasitics,
+  corners, macros, constrained, clocks, exceptions, sdc, routing, lvs.
+- slack: setup -0.0486 ns at slow in the func mode, 5 of 18,061 endpoints, 0.135 ns in all; hold
+  and every other corner and mode met.
+- electrical: 6 pins over the slew limit at slow (worst the clock gate pin
+  ``u_scalar.g_lane[4].u_gate.u_cell/GATE`` at 2.61 ns against 2.507 ns), 57 over capacitance
+  (worst the regressor's ``decision_q[0][77]`` output, 391 fF against 300 fF), and 7 scan ports that
+  meet logic without a buffer (port_buffers).
+- rtl: 127 of 9,091 registers, as in eco4 and clean6.
+- bench, coverage, mutants, gatesim, power, ir and goals: the six bench runs that fail on the
+  recursion and the burst budget, as before.
+- drc was not run (about 3 h alone).
+
+The project's own checks (``make -k FLOW_VARIANT=eco own-checks``): scan shift through all 8 chains,
+the four-state simulation, utilization (52.16%), the floorplan checks and the slice check (0 of
+1,130 flops moved) pass. The clock tree check fails on insertion, 2.752 ns against 2.7 ns, with skew
+0.583 ns (limit 0.6 ns); the routed base read 2.926 ns and 0.753 ns and pass 1 2.752 ns and
+0.583 ns. The latest sink is the burst buffer's ``capture1[35]``, whose clock passes the capture1
+gate and then five sg13g2_buf_4 balance stages of about 0.12 ns each, added in the tree stage to
+meet a target of 2.383 ns that the tree's estimate set; with routed parasitics at slow the whole
+tree runs later, and those stages put the gated sinks at the top. Removing one balance stage ahead
+of the latest gated sinks, as a scripted ECO step, would lower both insertion and skew; it was not
+tried here.
+
+6 ECO pass without the weak-driver step (failed)
+================================================
+
+To separate the weak-driver step from the floorplan, pass 1 was run again on the same base with a
+copy of the stage whose slew threshold was set out of reach. It stopped at the
+placement check after the repairs::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     u_core.u_regressor.decision_q\[0\]\[47\]$_SDFF_PP0__5574 (sg13g2_tiehi) overlaps
+     u_core.u_regressor.decision_q\[0\]\[45\]$_SDFF_PP0_ (sg13g2_sdfrbpq_2)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The sliced flop ``decision_q[0][45]`` is LOCKED at its scripted site as an sdfrbpq_1; the
+repair sized it up to sdfrbpq_2, which is wider, and the stage holds every unchanged cell, so
+neither the flop nor the tie cell beside it could move. In the passes of this run no LOCKED cell was
+resized (1,127 LOCKED cells in the base, none with another master after either pass), so the main
+result does not depend on it, but the stage can fail this way on any input. Keeping the resizer off
+LOCKED cells, or freeing the neighbours of a resized one, is the fix; it was not made here, and the
+step's own share of the gain remains unmeasured.

@@ -10,58 +10,54 @@ four two-port 256x32 SRAM banks, and two 256x64 SRAMs buffer the bursts.
 **This revision is not signed off.** The full-size RTL runs the generated equalizer program and
 matches the bit-exact model word for word on every burst that the bench completes. Its recursion is
 exact in double precision but diverges in the 16-bit words that the requirements fix, so its decisions
-are far from exact RLS, and a burst takes 32,170 cycles against 14,500 (see Status). The block has
-been routed to GDS and judged by the sign-off command. In run eco4 (the ECO stage on the routed block
-of run full2) 17 checks pass, among them routing, antenna, LVS, equivalence, crossings and the
-constraint checks; every clock item, hold and recovery now pass, and setup (-0.63 ns), slew and
-capacitance still fail. The command's DRC check, run alone on eco4's GDS, passes too. The ECO stage
-now also buffers routes that detour round the middle SRAM row; on eco4's database it reached
--0.384 ns (run eco7). Run clean6 built this flow from a clean checkout to GDS and through both ECO
-passes: 18 checks pass, LVS among them, hold, recovery and every clock item are met, and setup
-misses by 0.581 ns at slow.
+are far from exact RLS, and a burst takes 32,170 cycles against 14,500 (see Status). The block is
+routed to GDS and judged by the sign-off command. Run fp3 built this revision's flow from an empty
+build folder with the lane channel widened to 52% of the core height, and took it through the two
+ECO passes: the whole sign-off run but drc passes 18 checks, LVS, routing, antenna, equivalence and
+every clock item among them, hold is met, and setup misses by 0.049 ns on 5 of 18,061 endpoints at
+slow (the clean build of run clean6, on the former floorplan: -0.581 ns over 54). Slew and
+capacitance still fail on 6 and 57 pins, and the project's clock tree check reads 2.752 ns of
+insertion against 2.7 ns.
 
-![Routed block, run clean6](doc/images/routed.png)
+![Routed block, run fp3](doc/images/routed.png)
 
-The picture shows the routed block of run clean6 after its two ECO passes: SRAMs in blue, lane
-slices in red, flops in green, other cells in grey.
+The picture shows the routed block of run fp3 after its two ECO passes: SRAMs in blue, lane slices
+in red, flops in green, other cells in grey.
 
 ## Targets and results
 
 The following table gives the specification's targets against the figures measured so far. Each
-figure names its run in runs/runs.rst. The routed figures are from run eco4: the ECO stage of commit
-5a8700f on the routed block of run full2, which was made from the placement of full1 (commit
-c3a781b, whose RTL and synthesis are unchanged since) with the grid, tree and route stages of commit
-8b4c81d. The sign-off command judged eco4 at commit 020787a, whose configuration and constraints are
-those of this revision. The bench and schedule figures are from commit 5d51a10, whose RTL and bench
-are unchanged since.
+figure names its run in runs/runs.rst. The routed figures are from run fp3: commit 3e7e54c built from
+an empty build folder to the routed base, then the two ECO passes with the stage of commit d3beeaf
+(the weak-driver step, which the run used before it was committed), judged by the sign-off command
+with the configuration and constraints of this revision. DRC was not run on fp3; its figure is from
+eco4 and full2. The bench and schedule figures are from commit 5d51a10, whose RTL and bench are
+unchanged since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | setup -0.63 ns over 62 endpoints (TNS -15.2 ns), recovery and hold met (full2 before the ECO: -2.38 ns over 540, recovery -1.22 ns) | eco4 |
-| Hold at fast | met | met, worst +0.031 ns over all corners (full2: -0.09 ns over 10 endpoints) | eco4 |
-| Second ECO pass | | setup -0.547 ns over 56 endpoints (TNS -12.97 ns), hold and clocks met; slew, capacitance 19 and 58 pins | eco5 |
-| ECO with detour buffers | | on eco4's database: setup -0.384 ns over 48 endpoints (TNS -8.23 ns), hold, recovery and clocks met, LVS passes; slew, capacitance 19 and 57 pins | eco7 |
-| Second pass with detour buffers | | two passes on full2's block: setup -0.410 ns over 38 endpoints (TNS -5.75 ns), hold, recovery and clocks met, LVS passes; slew, capacitance 19 and 57 pins | eco8 |
-| Placement timing bar | WNS no worse than -0.375 ns | -0.23 ns, TNS -4.26 ns with placement parasitics; the clean build misses it, -0.48 ns (TNS -6.24 ns) | full1, clean6 |
-| Timing at global routing and routed | | -0.39 ns at global routing and -1.71 ns routed in full2; -0.21 ns after the ECO stage (flow report, nominal extraction); the clean build: -0.39 ns and -1.98 ns | full2, eco4, clean6 |
-| Build from a clean checkout | `make finish`, then `make eco` | GDS in 3 h 14 min at eight threads on a shared machine; routed base at sign-off: setup -2.68 ns over 620 endpoints, recovery -1.17 ns, 17 checks pass, LVS among them (full2: -2.38 ns over 540); after the first ECO pass -1.085 ns over 80 endpoints; after the second -0.581 ns over 54 endpoints (TNS -12.83 ns), hold, recovery and clocks met, slew and capacitance 4 and 55 pins at slow, LVS passes, 18 checks pass; insertion 2.688 ns and skew 0.500 ns | clean6 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 18 and 59 pins over at slow, fanout met (full2: 236 and 117) | eco4 |
-| Port skew, clock slew | 0.5 ns, 150 ps | both met (full2: clock slew 328 ps on 6 pins at typical) | eco4 |
-| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | 2.680 ns and 0.490 ns on the routed tree (scripts/clock_tree.tcl); full2 had 2.724 and 0.533 ns | eco4 |
-| Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | eco4 |
-| No unknown control output after reset | four-state simulation | passes on the RTL (39,619 clk samples, 0 unknown) | eco4 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | setup -0.049 ns over 5 of 18,061 endpoints (TNS -0.135 ns), all lane 0's result magnitude to the regressor; recovery and hold met (routed base before the ECO stage: -2.150 ns, TNS -171.1 ns; clean6 after two passes: -0.581 ns over 54) | fp3 |
+| Hold | met at every corner | met, worst +0.015 ns | fp3 |
+| Placement timing bar | WNS no worse than -0.375 ns | -0.31 ns, TNS -1.61 ns with placement parasitics (clean6 on the former floorplan: -0.48 ns, TNS -6.24 ns) | fp3 |
+| Timing at global routing and routed | | -0.05 ns (TNS -0.26 ns) at global routing and -1.46 ns routed (flow report, nominal extraction); the gap is the detours of nets that cross the middle SRAM row (runs/fp3.rst, section 3.1) | fp3 |
+| Build from an empty build folder | `make finish`, then `make eco` | synthesis to the routed base and GDS in 1 h 51 min of stage time (four threads to the tree, eleven after), the two ECO passes in 1 h 41 min at twelve threads | fp3 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 6 and 57 pins over at slow (worst a clock gate's GATE pin at 2.61 ns against 2.507 ns, a regressor flop driving 391 fF against 300 fF), fanout met; 7 scan ports meet logic with no buffer | fp3 |
+| Port skew, clock slew | 0.5 ns, 150 ps | both met (the command's clocks check passes) | fp3 |
+| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | insertion 2.752 ns (missed), skew 0.583 ns on the routed tree (scripts/clock_tree.tcl); latest the burst buffer's gated capture1 flops | fp3 |
+| Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | fp3 |
+| No unknown control output after reset | four-state simulation | passes | fp3 |
 | Burst cycles | at most 14,500 | 32,170 (bench FIGURE burst_cycles; the generator gives 31,803) | bench |
 | Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 52 to 77% in the six runs whose reference is under 5% symbol errors | bench |
-| Testbench | BENCH PASS on every run | 9 of 15 items pass; six runs fail on the decision limit, the workload run also on timeslot overrun | eco4 |
+| Testbench | BENCH PASS on every run | 9 of 15 items pass; six runs fail on the decision limit, the workload run also on timeslot overrun | fp3 |
 | Cells (planned) | 31,000 | 74,353 without buffers, by hierarchical synthesis of commit f2e408f | trial2 |
-| Utilization at floorplan | 52% | 52.13%, aspect 1.503 | backend2 |
-| Detailed routing | no violation | 0, with 18 antenna nets repaired in three rounds | eco4 |
-| Routing, antenna, grid, macros, placement | sign-off checks | pass | eco4 |
-| LVS | clean | pass | eco4 |
-| DRC | clean | pass, main and extra rules (density not checked), on the GDS of eco4 and of full2 | eco4, full2 |
-| Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit (on clean6's routed base before the ECO stage 1,359 of 8,952, not traced) | eco4, full1, clean6 |
+| Utilization | 52% | 52.16% at floorplan and routed, aspect 1.504 | fp3 |
+| Detailed routing | no violation | 0; one antenna net left on the base, none after the ECO passes' antenna rounds | fp3 |
+| Routing, antenna, grid, macros, placement | sign-off checks | pass | fp3 |
+| LVS | clean | pass | fp3 |
+| DRC | clean | not run on fp3; passed on the GDS of eco4 and of full2, main and extra rules (density not checked) | eco4, full2 |
+| Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit | fp3 |
 | Static IR drop | 3% per rail | not measured by the command (its workload run fails); the flow's analysis with default activity reads 5.0% on VDD at two rails at the east core edge, which falls to 1.45% when the decap cells are removed from the database, and 1.0% on VSS | full2 |
-| Scan | full scan, eight chains | all 8,785 scan flops in seven clk chains and one pclk chain; the shift simulation passes on the final netlist | eco4 |
+| Scan | full scan, eight chains | all 8,785 scan flops in seven clk chains and one pclk chain; the shift simulation passes on the final netlist | fp3 |
 | Coverage | 90% of lines and branches | not judged while runs fail; 98.1% and 98.3% on a copy whose failing checks only print | bench copy |
 | Mutants | sign-off bars | not judged while runs fail; 29 of 30 and 16 of 20 on the same copy | bench copy |
 
@@ -107,6 +103,14 @@ Closed in this revision:
   After two ECO passes (the first with the stage of 85145b2, the second with that of df1495a) the
   whole sign-off run but drc passes 18 checks, LVS among them, with hold, recovery and every clock
   item met; the own checks pass (insertion 2.688 ns, skew 0.500 ns).
+- Floorplan: the lane channel takes 52% of the core height instead of 44%, so the middle SRAM row
+  stands lower and less logic is placed south of it (run fp3: placement -0.31 ns against clean6's
+  -0.48 ns, which meets the placement bar; global routing -0.05 ns against -0.39 ns). Channels of
+  58%, and 58% with bank K moved west, placed worse (runs fp4 and fp5).
+- Weak drivers in the ECO stage: each driver on a failing setup path whose output slew is over
+  0.45 ns at slow gets a buf_8 beside it that takes its loads (commit d3beeaf). With the new
+  floorplan the two passes took fp3's routed base from -2.150 ns to -0.049 ns over 5 endpoints at
+  sign-off; the step's own share was not measured, since the pass without it failed (see Open).
 
 Open:
 - The recursion. The three-channel fast transversal form diverges once its vectors are rounded to
@@ -116,47 +120,43 @@ Open:
   that requirement is settled (review finding P1).
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
-- Setup. Run eco4 misses by 0.63 ns over 62 endpoints; a second pass on its extracted database
-  (run eco5) reached -0.547 ns, all from lane 0's result magnitude to the regressor, where one
-  buffer drove 589 fF over a route of 2,826 um for pins 570 um apart. With detour buffers the same
-  pass reached -0.384 ns (run eco7), worst now from pair K's multiplicand select to lane 2 through
-  an a22oi_1 driving 86.6 fF that the pass had timed without parasitics. A second pass (run eco8)
-  cut the failing endpoints to 38 and TNS to -5.75 ns but read -0.410 ns, again on the lane 0 to
-  regressor crossing, whose detour a buffer halves but cannot remove. The clean build after two
-  passes reads -0.581 ns over 54 endpoints on the same crossing (run clean6). Every pass warns EST-0027
-  (wire load models) for the nets that it changes, so its own estimate is optimistic (eco7:
-  +0.007 ns estimated, -0.384 ns at sign-off); giving the resizer placement estimates for them
-  instead (run eco6) made setup worse, -1.94 ns, and was withdrawn.
-- Floorplan (review finding L1). The middle SRAM row splits the logic; the routed block of full2
-  missed setup by 2.38 ns before the ECO stage, worst from the sequencer in the west strip to bank B
-  at the northeast corner. A middle row with an open centre reached -0.12 ns at global routing (run
-  fp2), but its review found the reciprocal and regressor still south of the row, so it is not
-  adopted. Anchoring a third of the regressor's and the pair controls' flops in the lane channel
-  for global placement (run anchor1) moved those units north but pushed the operand network, the
-  scalar unit and part of the lanes south, and global routing did not converge (7,116 gcells over
-  after 30 extra iterations, most in the row's band); the south channel has to hold about a third
-  of the logic, so a fix must change the capacity on either side of the row or the tracks across it.
-- Global routing is optimistic: full2 and clean6 read -0.39 ns at global routing and -1.71 and
-  -1.98 ns routed (flow report), and the clean build's placement reads -0.48 ns against full1's
-  -0.23 ns, over the bar of -0.375 ns; neither difference was traced.
-- Slew and capacitance: 18 and 59 pins at slow in eco4 (19 and 57 in eco7; 4 and 55 in clean6
-  after two passes, worst bank B's B_DIN[28] at 0.697 ns and a buffer driving 701 fF), worst a scan input
-  net (4.0 ns), bank W's B_ADDR[0] (1.93 ns against the SRAM's 0.595 ns) and a lane 1 operand
-  register driving 852 fF. The B_ADDR[0] buffer stands at the bank's southwest corner, south of the
-  row, and its route runs 2,918 um round the row to the pin on the bank's north edge (an earlier
-  revision of this file gave the buffer as 15 um from the pin, measured from the bank's origin
-  instead of the pin). The ECO stage now buffers such sinks too (commit df1495a); in clean6's
-  second pass it took B_ADDR[0] and the scan input off the list.
+- Setup. Run fp3 misses by 0.049 ns on 5 endpoints at slow, all from lane 0's
+  `result_magnitude[11]` to the regressor's `ftf_q[0]`, the crossing of the middle SRAM row that
+  every routed run has named (eco4 -0.63 ns, eco7 -0.384 ns, clean6 -0.581 ns). A third ECO pass on
+  fp3's database was started to take the last endpoints; its result is in runs/fp3.rst if it was
+  reached. Every pass warns EST-0027 (wire load models) for the nets that it changes, so its own
+  estimate is optimistic (fp3 pass 1: +0.011 ns estimated, -0.383 ns at sign-off).
+- Floorplan (review finding L1). The middle SRAM row still splits the logic: on fp3's routed base
+  240 of the 305 failing endpoints run through a net with pins on both sides of the row, whose
+  route goes round it, and 94% of the regressor lies south of the row. A middle row with an open
+  centre (run fp2) and anchoring the regressor and pair controls in the lane channel (run anchor1,
+  global routing did not converge) were tried earlier; trials should be judged at global routing or
+  routed, since placement estimates do not see the detours.
+- Global routing is optimistic: fp3 reads -0.05 ns at global routing and -1.46 ns routed at the same
+  nominal RC. On the nets of the worst routed paths the detailed routes carry 1.7 to 1.9 times the
+  global route's wire capacitance, and up to eight times their pin spread in length (runs/fp3.rst,
+  section 3.1), so the repair before routing sizes for wires that the router then lengthens.
+- Slew and capacitance: 6 and 57 pins at slow in fp3 after two passes, worst a clock gate's GATE pin
+  in the scalar unit (2.61 ns against 2.507 ns) and the regressor's `decision_q[0][77]` driving
+  391 fF against 300 fF; 7 scan ports meet logic with no buffer (the electrical check's
+  port_buffers item). Earlier runs: 18 and 59 (eco4), 4 and 55 (clean6).
+- Clock insertion: the project's clock tree check reads 2.752 ns against 2.7 ns on fp3 after the ECO
+  (skew 0.583 ns, met); the latest sinks are the burst buffer's gated capture1 flops, behind five
+  buf_4 balance stages that the tree stage added to meet its estimated target of 2.383 ns. Removing
+  a balance stage ahead of the latest gated sinks would lower insertion and skew; not tried.
+- ECO stage: a pass can stop at its placement check (DPL-0033) when the repair sizes up a LOCKED
+  sliced flop next to a held cell; the pass of fp3 without the weak-driver step stopped this way. No
+  LOCKED cell was resized in fp3's two passes.
 - Power grid. The flow's analysis of full2 reads 5.0% on VDD at two rails at the east core edge. The
   same routed database reads 1.45% with its 11,364 decap cells removed, although a decap leaks
   0.2 nW, so the figure is an effect of the decap cells in that analysis whose cause was not found.
   The command's own IR check cannot run while the workload run fails.
 - DRC passed on the GDS of full2 and of eco4 (the command's drc check alone, 10,910 s and
-  11,433 s); the databases of eco5 to eco8 and clean6 have not been through it.
-- `make signoff` has not run end to end in one go: the flow took 3 h 14 min to GDS in clean6, an
-  ECO pass about 1 h 10 min with its antenna rounds, and the command's drc check alone about 3 h,
-  about 8.5 h in all on this machine. clean6 ran its parts in order from one clean checkout (the
-  ECO passes with the stage of later commits, see its record).
+  11,433 s); the databases of eco5 to eco8, clean6 and fp3 have not been through it.
+- `make signoff` has not run end to end in one go. fp3 ran its parts in order from an empty build
+  folder, with other runs beside it: 1 h 51 min of stage time to the routed base and GDS, 1 h
+  41 min for the two ECO passes, and 21 min for the sign-off run but drc at six jobs; the command's
+  drc check alone took about 3 h on eco4's GDS.
 - The sign-off's RTL check read 1,359 of 8,952 registers and 3 SRAM data inputs as differing on
   clean6's routed base, although its synthesized netlist is identical to full1's but for source
   paths; on the same build's ECO database it reads 127 of 9,091, as on eco4. The cause of the
