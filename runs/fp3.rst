@@ -155,9 +155,13 @@ the four-state simulation, utilization (52.16%), the floorplan checks and the sl
 0.583 ns. The latest sink is the burst buffer's ``capture1[35]``, whose clock passes the capture1
 gate and then five sg13g2_buf_4 balance stages of about 0.12 ns each, added in the tree stage to
 meet a target of 2.383 ns that the tree's estimate set; with routed parasitics at slow the whole
-tree runs later, and those stages put the gated sinks at the top. Removing one balance stage ahead
-of the latest gated sinks, as a scripted ECO step, would lower both insertion and skew; it was not
-tried here.
+tree runs later, and those stages put the gated sinks at the top. A dry run of a trimming step on the pass 2 database (arrivals without the sign-off derates, as the
+clock tree check reads them) took out the first balance stage of each chain whose sinks all arrive
+after 2.65 ns: two stages, ahead of 119 sinks, the capture1 flops among them. The next sinks, pair
+B's ``regressor_q`` and ``regressor_late_q`` flops, would still arrive at up to 2.740 ns, and 1,112
+register clock pins other than those 119 arrive after 2.62 ns. The trim alone therefore does not meet
+the limit, and taking a stage off the pair B regressor flops would move their capture edge earlier
+on the paths from the regressor that limit setup. The step was not adopted.
 
 6 ECO pass without the weak-driver step (failed)
 ================================================
@@ -178,3 +182,13 @@ resized (1,127 LOCKED cells in the base, none with another master after either p
 result does not depend on it, but the stage can fail this way on any input. Keeping the resizer off
 LOCKED cells, or freeing the neighbours of a resized one, is the fix; it was not made here, and the
 step's own share of the gain remains unmeasured.
+
+7 Third ECO pass
+================
+
+A third pass on the pass 2 database was started to take the last five endpoints. Its first attempt
+read its input at -0.094 ns and TNS -0.458 ns with its own timer and placed one detour buffer and
+four drive buffers, but stopped at its end with a Tcl error (``Ambiguous command name "log"``,
+flow/eco.tcl line 415). A comment of the script had been lengthened by five lines on disk while the
+pass ran, and the flow reads its script command by command, so the end of the script was read at
+shifted offsets; no other cause was found. The pass was started again on the committed script.

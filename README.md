@@ -142,8 +142,11 @@ Open:
   port_buffers item). Earlier runs: 18 and 59 (eco4), 4 and 55 (clean6).
 - Clock insertion: the project's clock tree check reads 2.752 ns against 2.7 ns on fp3 after the ECO
   (skew 0.583 ns, met); the latest sinks are the burst buffer's gated capture1 flops, behind five
-  buf_4 balance stages that the tree stage added to meet its estimated target of 2.383 ns. Removing
-  a balance stage ahead of the latest gated sinks would lower insertion and skew; not tried.
+  buf_4 balance stages that the tree stage added to meet its estimated target of 2.383 ns. A dry
+  run of taking out one stage ahead of sinks that all arrive after 2.65 ns found two such stages,
+  but left pair B's regressor flops at 2.740 ns, whose stages also feed earlier sinks; lowering
+  those would cost setup on the regressor paths, so the tree target itself has to come down
+  (runs/fp3.rst, section 5).
 - ECO stage: a pass can stop at its placement check (DPL-0033) when the repair sizes up a LOCKED
   sliced flop next to a held cell; the pass of fp3 without the weak-driver step stopped this way. No
   LOCKED cell was resized in fp3's two passes.
