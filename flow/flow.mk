@@ -61,11 +61,12 @@ $(RESULTS)/nance_dfe.lef: $(RESULTS)/nance_dfe_slow.lib
 # ECO on the routed block
 # ============================================================================
 
-# The ECO runs in two passes, each a flow variant of its own. Pass 1 starts
-# from the routed base and its extracted parasitics; pass 2 repeats the stage
-# on pass 1's routed database with parasitics extracted again, since pass 1
-# times the nets that it changes with estimates (run eco4: -0.25 ns estimated,
-# -0.63 ns at sign-off; pass 2 read -0.645 ns before its repair, run eco5).
+# The ECO runs in three passes, each a flow variant of its own. Pass 1 starts
+# from the routed base and its extracted parasitics; each later pass repeats
+# the stage on the previous pass's routed database with parasitics extracted
+# again, since a pass times the nets that it changes with estimates (run
+# eco4: -0.25 ns estimated, -0.63 ns at sign-off). In run fp3 the passes
+# read -0.383, -0.049 and 0 ns at sign-off (setup met after the third).
 # Each pass repairs timing in place and goes through the final report; the
 # last one also writes the GDS. A pass loads the synthesis SDC, which the ECO
 # script replaces with the flow's constraints after the tree: reading those
@@ -85,7 +86,9 @@ eco:
 	$(MAKE) FLOW_VARIANT=base views
 	$(MAKE) eco-pass ECO_FROM=base ECO_TO=eco_1
 	$(MAKE) FLOW_VARIANT=eco_1 $(FLOW_RESULTS)/eco_1/6_final_slow.spef $(FLOW_RESULTS)/eco_1/6_final_fast.spef
-	$(MAKE) eco-pass ECO_FROM=eco_1 ECO_TO=eco
+	$(MAKE) eco-pass ECO_FROM=eco_1 ECO_TO=eco_2
+	$(MAKE) FLOW_VARIANT=eco_2 $(FLOW_RESULTS)/eco_2/6_final_slow.spef $(FLOW_RESULTS)/eco_2/6_final_fast.spef
+	$(MAKE) eco-pass ECO_FROM=eco_2 ECO_TO=eco
 	$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) do-gds
 

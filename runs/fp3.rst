@@ -191,4 +191,25 @@ read its input at -0.094 ns and TNS -0.458 ns with its own timer and placed one 
 four drive buffers, but stopped at its end with a Tcl error (``Ambiguous command name "log"``,
 flow/eco.tcl line 415). A comment of the script had been lengthened by five lines on disk while the
 pass ran, and the flow reads its script command by command, so the end of the script was read at
-shifted offsets; no other cause was found. The pass was started again on the committed script.
+shifted offsets; no other cause was found. The pass was started again on the committed script
+(commit d3beeaf, eight threads) and ran in 31 min with its final report.
+
+It placed one detour buffer and four drive buffers, sized up two cells for the 8 endpoints that its
+timer saw failing, added three hold buffers and routed 34 nets again, with no antenna violation
+left. On its database (flow variant eco_3, after the GDS and both extractions) the command's
+slack, electrical, clocks, LVS, routing, antenna, equivalence and placement checks were run,
+eight jobs::
+
+    figures: die_area_um2=3.2516e+06 core_area_um2=3.1687e+06 cell_area_um2=1.4976e+06
+    wire_length_um=5.2918e+06 period_ns=7.5 setup_slack_ns=0.014192 hold_slack_ns=0.037399
+
+- Setup and hold are met at every corner and mode: the slack check's 39 timing items pass, and it
+  fails only on its pending row for setup, which no longer has a miss under it (the row is removed).
+- electrical: slew and fanout met; 52 pins over capacitance at slow (worst pair F's
+  ``regressor_q[5]`` output at 388 fF against 300 fF), 7 at fast (the burst buffer's ``A_DOUT``
+  pins at 76.8 fF against the SRAM's 64 fF), and the same 7 scan ports without a buffer.
+- clocks, LVS, routing, antenna, equivalence and placement pass.
+- The clock tree check reads 2.752 ns and 0.583 ns as after pass 2; the slice check 0 of 1,130.
+
+The rest of the sign-off run (bench, coverage, mutants, gatesim, power, ir, rtl, goals and the
+checks that pass on pass 2's database) and drc were not run on this database.

@@ -408,3 +408,12 @@ each run is in the file that the first column names.
      - not reached
      - not reached
      - not reached
+   * - fp3 (ECO pass 3)
+     - the stage of d3beeaf on pass 2's database, eight threads
+     - ECO to GDS; sign-off slack, electrical, clocks, LVS, routing, antenna, equivalence, placement
+     - +0.014 (sign-off, slow)
+     - 0
+     - +0.037
+     - not read
+     - 0 (router)
+     - not read

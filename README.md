@@ -12,36 +12,39 @@ matches the bit-exact model word for word on every burst that the bench complete
 exact in double precision but diverges in the 16-bit words that the requirements fix, so its decisions
 are far from exact RLS, and a burst takes 32,170 cycles against 14,500 (see Status). The block is
 routed to GDS and judged by the sign-off command. Run fp3 built this revision's flow from an empty
-build folder with the lane channel widened to 52% of the core height, and took it through the two
-ECO passes: the whole sign-off run but drc passes 18 checks, LVS, routing, antenna, equivalence and
-every clock item among them, hold is met, and setup misses by 0.049 ns on 5 of 18,061 endpoints at
-slow (the clean build of run clean6, on the former floorplan: -0.581 ns over 54). Slew and
-capacitance still fail on 6 and 57 pins, and the project's clock tree check reads 2.752 ns of
-insertion against 2.7 ns.
+build folder with the lane channel widened to 52% of the core height, and took it through three
+ECO passes. After the second, the whole sign-off run but drc passed 18 checks, LVS, routing, antenna,
+equivalence and every clock item among them, with setup 0.049 ns short on 5 endpoints; after the
+third, setup (+0.014 ns) and hold (+0.037 ns) are met at every corner and mode, and slack, clocks,
+LVS, routing, antenna, equivalence and placement pass again. Capacitance still fails on 52 pins at
+slow, 7 scan ports have no buffer, and the project's clock tree check reads 2.752 ns of insertion
+against 2.7 ns.
 
 ![Routed block, run fp3](doc/images/routed.png)
 
-The picture shows the routed block of run fp3 after its two ECO passes: SRAMs in blue, lane slices
+The picture shows the routed block of run fp3 after its three ECO passes: SRAMs in blue, lane slices
 in red, flops in green, other cells in grey.
 
 ## Targets and results
 
 The following table gives the specification's targets against the figures measured so far. Each
 figure names its run in runs/runs.rst. The routed figures are from run fp3: commit 3e7e54c built from
-an empty build folder to the routed base, then the two ECO passes with the stage of commit d3beeaf
+an empty build folder to the routed base, then three ECO passes with the stage of commit d3beeaf
 (the weak-driver step, which the run used before it was committed), judged by the sign-off command
-with the configuration and constraints of this revision. DRC was not run on fp3; its figure is from
+with the configuration and constraints of this revision: the whole run but drc after the second
+pass, and slack, electrical, clocks, LVS, routing, antenna, equivalence and placement after the
+third. DRC was not run on fp3; its figure is from
 eco4 and full2. The bench and schedule figures are from commit 5d51a10, whose RTL and bench are
 unchanged since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | setup -0.049 ns over 5 of 18,061 endpoints (TNS -0.135 ns), all lane 0's result magnitude to the regressor; recovery and hold met (routed base before the ECO stage: -2.150 ns, TNS -171.1 ns; clean6 after two passes: -0.581 ns over 54) | fp3 |
-| Hold | met at every corner | met, worst +0.015 ns | fp3 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | met after the third ECO pass, worst setup +0.014 ns; after two passes -0.049 ns over 5 of 18,061 endpoints, all lane 0's result magnitude to the regressor (routed base: -2.150 ns, TNS -171.1 ns; clean6 after two passes: -0.581 ns over 54) | fp3 |
+| Hold | met at every corner | met, worst +0.037 ns | fp3 |
 | Placement timing bar | WNS no worse than -0.375 ns | -0.31 ns, TNS -1.61 ns with placement parasitics (clean6 on the former floorplan: -0.48 ns, TNS -6.24 ns) | fp3 |
 | Timing at global routing and routed | | -0.05 ns (TNS -0.26 ns) at global routing and -1.46 ns routed (flow report, nominal extraction); the gap is the detours of nets that cross the middle SRAM row (runs/fp3.rst, section 3.1) | fp3 |
-| Build from an empty build folder | `make finish`, then `make eco` | synthesis to the routed base and GDS in 1 h 51 min of stage time (four threads to the tree, eleven after), the two ECO passes in 1 h 41 min at twelve threads | fp3 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 6 and 57 pins over at slow (worst a clock gate's GATE pin at 2.61 ns against 2.507 ns, a regressor flop driving 391 fF against 300 fF), fanout met; 7 scan ports meet logic with no buffer | fp3 |
+| Build from an empty build folder | `make finish`, then `make eco` | synthesis to the routed base and GDS in 1 h 51 min of stage time (four threads to the tree, eleven after), the first two ECO passes in 1 h 41 min at twelve threads, the third in 32 min at eight | fp3 |
+| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout met; capacitance 52 pins over at slow (worst pair F's `regressor_q[5]` driving 388 fF against 300 fF); 7 scan ports meet logic with no buffer | fp3 |
 | Port skew, clock slew | 0.5 ns, 150 ps | both met (the command's clocks check passes) | fp3 |
 | Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | insertion 2.752 ns (missed), skew 0.583 ns on the routed tree (scripts/clock_tree.tcl); latest the burst buffer's gated capture1 flops | fp3 |
 | Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | fp3 |
@@ -88,7 +91,7 @@ Closed in this revision:
   database for the present die (`make power-sources`).
 - The ECO stage (flow/eco.tcl) runs to GDS and is part of `make signoff` (run eco2). It moves clock
   leaves whose sinks see over 150 ps at slow and repairs slew and capacitance on the routed
-  parasitics before sizing for setup and buffering for hold, in two passes. On full2's block (run eco4) every clock
+  parasitics before sizing for setup and buffering for hold, in passes. On full2's block (run eco4) every clock
   item, hold at every corner and recovery pass, and the clock tree script reads insertion 2.680 ns
   and skew 0.490 ns.
 - Detour buffers in the ECO stage. A net on a failing setup path whose sink sees over 0.30 ns of
@@ -109,8 +112,12 @@ Closed in this revision:
   58%, and 58% with bank K moved west, placed worse (runs fp4 and fp5).
 - Weak drivers in the ECO stage: each driver on a failing setup path whose output slew is over
   0.45 ns at slow gets a buf_8 beside it that takes its loads (commit d3beeaf). With the new
-  floorplan the two passes took fp3's routed base from -2.150 ns to -0.049 ns over 5 endpoints at
-  sign-off; the step's own share was not measured, since the pass without it failed (see Open).
+  floorplan two passes took fp3's routed base from -2.150 ns to -0.049 ns over 5 endpoints at
+  sign-off, and a third met setup (+0.014 ns); the step's own share was not measured, since the
+  pass without it failed (see Open).
+- Setup and hold at every corner and mode (run fp3, third ECO pass). `make eco` now runs three
+  passes (flow/flow.mk); fp3 ran the third as a pass of its own on the second's database, with the
+  same stage.
 
 Open:
 - The recursion. The three-channel fast transversal form diverges once its vectors are rounded to
@@ -120,12 +127,10 @@ Open:
   that requirement is settled (review finding P1).
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
-- Setup. Run fp3 misses by 0.049 ns on 5 endpoints at slow, all from lane 0's
-  `result_magnitude[11]` to the regressor's `ftf_q[0]`, the crossing of the middle SRAM row that
-  every routed run has named (eco4 -0.63 ns, eco7 -0.384 ns, clean6 -0.581 ns). A third ECO pass on
-  fp3's database was started to take the last endpoints; its result is in runs/fp3.rst if it was
-  reached. Every pass warns EST-0027 (wire load models) for the nets that it changes, so its own
-  estimate is optimistic (fp3 pass 1: +0.011 ns estimated, -0.383 ns at sign-off).
+- Setup margin is thin (+0.014 ns after three passes in fp3), and each pass times the nets that it
+  changes with wire load models (EST-0027), so its own estimate is optimistic (fp3 pass 1: +0.011 ns
+  estimated, -0.383 ns at sign-off). A build from a clean checkout with the three passes of
+  `make eco` in one go has not been run.
 - Floorplan (review finding L1). The middle SRAM row still splits the logic: on fp3's routed base
   240 of the 305 failing endpoints run through a net with pins on both sides of the row, whose
   route goes round it, and 94% of the regressor lies south of the row. A middle row with an open
@@ -136,10 +141,10 @@ Open:
   nominal RC. On the nets of the worst routed paths the detailed routes carry 1.7 to 1.9 times the
   global route's wire capacitance, and up to eight times their pin spread in length (runs/fp3.rst,
   section 3.1), so the repair before routing sizes for wires that the router then lengthens.
-- Slew and capacitance: 6 and 57 pins at slow in fp3 after two passes, worst a clock gate's GATE pin
-  in the scalar unit (2.61 ns against 2.507 ns) and the regressor's `decision_q[0][77]` driving
-  391 fF against 300 fF; 7 scan ports meet logic with no buffer (the electrical check's
-  port_buffers item). Earlier runs: 18 and 59 (eco4), 4 and 55 (clean6).
+- Capacitance: 52 pins at slow in fp3 after three passes (slew met; 6 slew pins after two), worst
+  pair F's `regressor_q[5]` driving 388 fF against 300 fF; 7 scan ports meet logic with no buffer
+  (the electrical check's port_buffers item). Earlier runs: slew 18 and capacitance 59 pins (eco4),
+  4 and 55 (clean6).
 - Clock insertion: the project's clock tree check reads 2.752 ns against 2.7 ns on fp3 after the ECO
   (skew 0.583 ns, met); the latest sinks are the burst buffer's gated capture1 flops, behind five
   buf_4 balance stages that the tree stage added to meet its estimated target of 2.383 ns. A dry
@@ -149,7 +154,7 @@ Open:
   (runs/fp3.rst, section 5).
 - ECO stage: a pass can stop at its placement check (DPL-0033) when the repair sizes up a LOCKED
   sliced flop next to a held cell; the pass of fp3 without the weak-driver step stopped this way. No
-  LOCKED cell was resized in fp3's two passes.
+  LOCKED cell was resized in fp3's passes.
 - Power grid. The flow's analysis of full2 reads 5.0% on VDD at two rails at the east core edge. The
   same routed database reads 1.45% with its 11,364 decap cells removed, although a decap leaks
   0.2 nW, so the figure is an effect of the decap cells in that analysis whose cause was not found.
@@ -158,7 +163,8 @@ Open:
   11,433 s); the databases of eco5 to eco8, clean6 and fp3 have not been through it.
 - `make signoff` has not run end to end in one go. fp3 ran its parts in order from an empty build
   folder, with other runs beside it: 1 h 51 min of stage time to the routed base and GDS, 1 h
-  41 min for the two ECO passes, and 21 min for the sign-off run but drc at six jobs; the command's
+  41 min for the first two ECO passes and 32 min for the third, and 21 min for the sign-off run but
+  drc at six jobs; the command's
   drc check alone took about 3 h on eco4's GDS.
 - The sign-off's RTL check read 1,359 of 8,952 registers and 3 SRAM data inputs as differing on
   clean6's routed base, although its synthesized netlist is identical to full1's but for source
@@ -182,8 +188,8 @@ NumPy. `make schedule` also needs OR-Tools.
 | `make bench` | `signoff run signoff/nance_dfe.toml --only lock,design,bench,coverage` |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | flow stages into build/flow |
 | `make views` | LEF, slow and fast Liberty and SPEF from the final database, beside its GDS, netlist and SDC |
-| `make eco` | the ECO stage in two passes on the routed base, into the flow variants eco_1 and eco (runs eco4 and eco5) |
-| `make signoff NUM_CORES=8` | the flow to GDS, the two ECO passes, the views, the whole sign-off run on the ECO database and the project's own checks (run full1 used eight threads) |
+| `make eco` | the ECO stage in three passes on the routed base, into the flow variants eco_1, eco_2 and eco (run fp3) |
+| `make signoff NUM_CORES=8` | the flow to GDS, the three ECO passes, the views, the whole sign-off run on the ECO database and the project's own checks (run full1 used eight threads) |
 | `make power-sources` | prints the TopMetal1 feed points of the sign-off configuration from the floorplan database |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make microcode` | regenerates rtl/dfe_microcode.sv from the stored kernel placement and checks it |
