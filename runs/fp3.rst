@@ -204,7 +204,8 @@ eight jobs::
     wire_length_um=5.2918e+06 period_ns=7.5 setup_slack_ns=0.014192 hold_slack_ns=0.037399
 
 - Setup and hold are met at every corner and mode: the slack check's 39 timing items pass, and it
-  fails only on its pending row for setup, which no longer has a miss under it (the row is removed).
+  failed only on its pending row for setup, which no longer had a miss under it. With the row
+  removed, ``--only slack`` on the same database reads ``PASS  slack  39 of 39 items passed``.
 - electrical: slew and fanout met; 52 pins over capacitance at slow (worst pair F's
   ``regressor_q[5]`` output at 388 fF against 300 fF), 7 at fast (the burst buffer's ``A_DOUT``
   pins at 76.8 fF against the SRAM's 64 fF), and the same 7 scan ports without a buffer.

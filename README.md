@@ -15,8 +15,8 @@ routed to GDS and judged by the sign-off command. Run fp3 built this revision's 
 build folder with the lane channel widened to 52% of the core height, and took it through three
 ECO passes. After the second, the whole sign-off run but drc passed 18 checks, LVS, routing, antenna,
 equivalence and every clock item among them, with setup 0.049 ns short on 5 endpoints; after the
-third, setup (+0.014 ns) and hold (+0.037 ns) are met at every corner and mode, and slack, clocks,
-LVS, routing, antenna, equivalence and placement pass again. Capacitance still fails on 52 pins at
+third, setup (+0.014 ns) and hold (+0.037 ns) are met at every corner and mode: the slack check
+passes, and clocks, LVS, routing, antenna, equivalence and placement pass again. Capacitance still fails on 52 pins at
 slow, 7 scan ports have no buffer, and the project's clock tree check reads 2.752 ns of insertion
 against 2.7 ns.
 
