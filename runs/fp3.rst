@@ -214,3 +214,106 @@ eight jobs::
 
 The rest of the sign-off run (bench, coverage, mutants, gatesim, power, ir, rtl, goals and the
 checks that pass on pass 2's database) and drc were not run on this database.
+
+8 Fourth and fifth ECO passes: capacitance, port buffers, clock root
+====================================================================
+
+8.1 Fourth pass
+---------------
+
+After the third pass the electrical check failed on 52 capacitance pins at slow and 7 at fast, and
+on 7 scan ports with no buffer. An OpenROAD query on the pass 3 database found each of the worst
+pins to drive a net across the middle SRAM row: pair F's ``regressor_q[5]`` drives
+``regressor_word[37]``, four loads spread over 8 x 647 um, with 0.39 pF of wire; the regressor's
+``decision_q[0][93]`` six loads over 214 x 579 um. The stage's ``repair_design`` had reported 58
+capacitance violations in pass 3 and inserted 23 buffers, but each of the 52 pins over at slow
+after pass 3 had been over after pass 2: it buffers by Steiner estimates, which do not see the
+routes' detours. The sign-off's extraction and the stage's agree (the command's SPEF is written in units of
+1.12 pF, and the two files' net capacitances then match within 1% at the median).
+
+The stage (flow/eco.tcl) gained three steps, run as a fourth pass on the pass 3 database with
+eight threads beside the drc run of section 9 (a copy of the stage, so that the committed file
+could change during the run):
+
+- each driver over the capacitance limit at any corner gets the weak-driver step's buf_8 beside it
+  (limit 2.4 pF), an SRAM output at its pin;
+- each port whose net meets any cell but a buffer or an antenna diode gets a buf_4 at its pin;
+- the slice flops, LOCKED at their sites, are held from the repair as dont_touch.
+
+The pass listed 50 drivers over the limit besides the weak drivers and put 15 port buffers in (all
+sixteen chain ports but ``scan_out[5]`` and ``scan_out[6]``, and ``apb_prdata[31]``: more than the
+seven that the check names; on ``scan_in[0]`` and ``scan_out[0]`` it met hold delay cells
+(dlygate4sd3), which the step counts as logic and the check does not), 54 drive buffers and one
+detour buffer. It took 68 min, three antenna rounds (43 diodes, then one) with a
+detailed route each, beside the other runs. Sign-off (slack, electrical, clocks, LVS, routing,
+antenna, equivalence and placement, four jobs)::
+
+    setup_slack_ns=0.011127 hold_slack_ns=0.039251 clock_skew_ns=0.556 port_skew_ns=0.248
+    SIGNOFF PARTIAL nance_dfe (not signed off): 7 passed; open: electrical
+
+- slack passes, 39 of 39 items: setup +0.011 ns, hold +0.039 ns.
+- electrical: port_buffers passes; capacitance 10 pins at slow (from 52), 3 at typical and 1 at
+  fast (from 7). Eight of the ten are the burst buffer SRAMs' ``A_DOUT`` pins (worst ``A_DOUT[36]``
+  of buf1 at 95.8 fF against 64 fF, its buf_4 load 300 um away), the other two are new: the
+  nor2_2 ``_248274_`` at 319 fF and two flops at 302 and 304 fF, whose nets the pass routed
+  again. The SRAM pins were missed because the step kept its drivers by cell, so each SRAM kept
+  only its last listed pin (one buffer each, at ``A_DOUT[37]`` and ``A_DOUT[31]``, which then
+  drive 3 fF of wire); the list is now kept by pin.
+- clocks, LVS, routing, antenna, equivalence and placement pass.
+- The clock tree check reads insertion 2.757 ns and skew 0.595 ns (earliest bank F's ``A_CLK``);
+  the slice check 0 of 1,130.
+
+8.2 Fifth pass
+--------------
+
+A fifth pass ran on the fourth's database with the stage of this revision (flow/eco.tcl,
+six threads): the driver list kept by pin, the clock root step, and the dont_touch hold replaced.
+Its first attempt, with the dont_touch hold, stopped in ``repair_design``::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_core.u_regressor.decision_q\[0\]\[95\]$_SDFF_PP0_/SCD' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net u_core.u_regressor.decision_q\[0\]\[96\]
+
+so the stage now lets the repair run free and gives each LOCKED cell that it resized its own
+master back before legalization (none in this pass).
+
+The clock root step: the trunk script puts a buf_16 (``clock_trunk_0``) at the clock port, and its
+only load is the next trunk buffer 270 um north. A query on the pass 3 database (arrivals at slow
+without derates, as the clock tree check reads them) put all 111 sinks over 2.7 ns below the south
+spine (taps south_1 and south_2: the burst buffer's capture1 registers, 40 of the regressor's
+``ftf_q`` registers and pair B's ``regressor_q``), and the south spine's second buffer received a
+0.323 ns slew over its 1,091 um input wire. Taking a balance stage off those trees alone would move
+their capture edge against the rest, and the ``ftf_q`` registers end the paths that limited setup
+in pass 2. The port's driver now takes the wire to the second trunk buffer, which moves every sink
+of the core clock by the same amount.
+
+The pass listed 10 drivers over the capacitance limit (the eight SRAM outputs among them), placed
+10 drive buffers and no port or detour buffer, and took 79 min beside the other runs. Sign-off,
+five jobs::
+
+    setup_slack_ns=0.011576 hold_slack_ns=0.039391 clock_skew_ns=0.554 port_skew_ns=0.249
+    SIGNOFF PARTIAL nance_dfe (not signed off): 7 passed; open: electrical
+
+- slack passes, 39 of 39 items: setup +0.012 ns, hold +0.039 ns.
+- electrical: capacitance 2 pins at slow and 1 at typical, none at fast; slew, fanout and
+  port_buffers pass. Both pins are buf_1 cells that this pass's ``repair_design`` inserted
+  (``fanout39492`` at 350 fF and ``fanout39497`` at 325 fF against 300 fF): the repair sizes its
+  new buffers by Steiner estimates, and their routed nets came out longer. A pass cannot see what
+  its own routing adds; the last of them need a margin in the step or a larger buffer in the repair.
+- clocks, LVS, routing, antenna, equivalence and placement pass.
+- The clock tree check passes: insertion 2.697 ns (from 2.757 ns) and skew 0.596 ns, latest
+  ``capture1[1]``, earliest bank F's ``A_CLK``. Both are within 4 ps of their limits. The root
+  buffer's share was about 0.12 ns by the timer's path report; the port's driver on the longer
+  wire gives part of it back.
+- The slice check reads 0 of 1,130.
+
+9 DRC
+=====
+
+The command's drc check ran alone on the GDS of the third pass (flow variant eco), four jobs,
+beside the fourth and fifth passes::
+
+    PASS  drc          3 of 3 items passed, 9363 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The main and the extra rules ran; the longest of the extra rule sets took 2 h 30 min on its own.

@@ -417,3 +417,31 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - not read
+   * - fp3 (ECO pass 4)
+     - a copy of the stage with the capacitance, port and dont_touch steps on pass 3's database,
+       eight threads
+     - ECO to GDS; sign-off slack, electrical, clocks, LVS, routing, antenna, equivalence, placement
+     - +0.011 (sign-off, slow)
+     - 0
+     - +0.039
+     - not read
+     - 0 (router)
+     - 1,499,230
+   * - fp3 (ECO pass 5)
+     - the stage of this revision on pass 4's database, six threads
+     - ECO to GDS; sign-off slack, electrical, clocks, LVS, routing, antenna, equivalence, placement
+     - +0.012 (sign-off, slow)
+     - 0
+     - +0.039
+     - not read
+     - 0 (router)
+     - 1,499,491
+   * - fp3 drc
+     - the command's drc check on pass 3's GDS, four jobs
+     - drc
+     - 
+     - 
+     - 
+     - 
+     - passes, main and extra rules, 9,363 s
+     - 
