@@ -311,35 +311,79 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
 # drive 2.4 pF at slow. The SRAM data outputs, whose limit is 64 fF, get
 # theirs at the pin. A fourth pass on fp3's database with this step read
 # 10 pins over at slow and 1 at fast at sign-off (from 52 and 7); eight of
-# the ten were SRAM outputs, since that trial kept one pin a cell.
+# the ten were SRAM outputs, since that trial kept one pin a cell. After
+# the fifth, 2 pins were over, each new: the pass's own reroutes lengthen
+# some nets, so a driver takes the buffer once its load reaches
+# cap_margin of its Liberty limit. The timer's report lists every driver
+# over a design limit set far below any Liberty limit (the tighter limit
+# counts), and each listed load is then held to its own cell's limit. The
+# sixth pass, with this rule, took 25 such drivers and left no pin over.
+set cap_margin 0.90
+
+# Output limits of the Liberty views by cell and pin; a bus by its name
+proc liberty_cap_limits {files} {
+    set limits [dict create]
+    foreach file $files {
+        set channel [open $file]
+        set cell ""
+        set pin ""
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+                set pin ""
+            } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?([^")\s\[]+)} $line -> pin]} {
+            } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+                set key $cell/$pin
+                if {![dict exists $limits $key] || $value < [dict get $limits $key]} {
+                    dict set limits $key $value
+                }
+            }
+        }
+        close $channel
+    }
+    return $limits
+}
+set cap_limits [liberty_cap_limits [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES) \
+                                          $::env(TYP_LIB_FILES)]]
+puts "ECO: [dict size $cap_limits] Liberty capacitance limits"
+if {[dict size $cap_limits] == 0} {
+    error "ECO: no Liberty capacitance limit found"
+}
+
+set_max_capacitance 0.05 [current_design]
 sta::redirect_string_begin
-report_check_types -max_capacitance -violators
+report_check_types -max_capacitance -violators -digits 4
 set cap_report [sta::redirect_string_end]
+set_max_capacitance 1000 [current_design]
 set cap_drivers 0
 foreach line [split $cap_report "\n"] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+    if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name load]} {
         continue
     }
+    # Ports and clock drivers are left to the port and clock steps
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} {
-        puts "ECO: capacitance violator $pin_name not found"
         continue
     }
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"
         || [[$iterm getNet] getSigType] ne "SIGNAL"} {
-        puts "ECO: capacitance violator $pin_name is no signal driver"
+        continue
+    }
+    set mterm [[$iterm getMTerm] getName]
+    set limit_key [[[$iterm getInst] getMaster] getName]/[regsub {\[.*} $mterm ""]
+    if {![dict exists $cap_limits $limit_key]
+        || $load < $cap_margin * [dict get $cap_limits $limit_key]} {
         continue
     }
     # Keyed by pin: an SRAM has several outputs over the limit
-    set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    set key [list [[$iterm getInst] getName] $mterm]
     if {![dict exists $weak_drivers $key]} {
         dict set weak_drivers $key \
             [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         incr cap_drivers
     }
 }
-puts "ECO: $cap_drivers drivers over the capacitance limit, besides the weak drivers"
+puts "ECO: $cap_drivers drivers at [expr {round($cap_margin * 100)}]% of their capacitance limit or more, besides the weak drivers"
 
 # Ports without a buffer. After run fp3's passes seven scan ports met
 # logic directly (scan_in[1], scan_in[2], scan_in[7], scan_out[2],
@@ -485,7 +529,14 @@ foreach inst [$block getInsts] {
 # global routing buffers on Steiner estimates and left nets that the routes
 # detour round the macro rows over the limits (full2: 236 slew and 117
 # capacitance pins at slow in the sign-off).
+# The repair's new buffers are buf_4 or larger: on fp3's fifth pass the two
+# pins left over capacitance were buf_1 cells that repair_design had put on
+# nets whose routes came out longer than its Steiner estimate (350 and
+# 325 fF against the buf_1's 300 fF). A buf_4 may drive 1.2 pF.
+set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+set_dont_use $small_buffers
 repair_design -verbose
+unset_dont_use $small_buffers
 repair_timing -setup -repair_tns 100 -max_passes 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
