@@ -266,7 +266,7 @@ antenna, equivalence and placement, four jobs)::
 8.2 Fifth pass
 --------------
 
-A fifth pass ran on the fourth's database with the stage of this revision (flow/eco.tcl,
+A fifth pass ran on the fourth's database with the stage of commit 6ef35f6 (flow/eco.tcl,
 six threads): the driver list kept by pin, the clock root step, and the dont_touch hold replaced.
 Its first attempt, with the dont_touch hold, stopped in ``repair_design``::
 
@@ -304,7 +304,42 @@ five jobs::
   ``capture1[1]``, earliest bank F's ``A_CLK``. Both are within 4 ps of their limits. The root
   buffer's share was about 0.12 ns by the timer's path report; the port's driver on the longer
   wire gives part of it back.
-- The slice check reads 0 of 1,130.
+- The project's own checks on this database pass: the slice check (0 of 1,130 moved), the scan
+  shift simulation through all eight chains (8,785 flops, 2,452 shift cycles), four-state,
+  utilization (52.16%) and the floorplan check.
+
+8.3 Sixth pass
+--------------
+
+The two pins left after the fifth pass were new, each a buf_1 that the pass's own
+``repair_design`` had inserted on a net whose route came out longer than its Steiner estimate. The
+stage gained two rules, and a sixth pass ran on the fifth's database with it (the stage of this
+revision, four threads):
+
+- the capacitance step takes every driver whose load reaches 90% of its cell's Liberty limit (the
+  least over the slow, fast and typical views, read from the Liberty files), so that a net
+  lengthened a little by the pass's own reroutes stays under the limit. The timer lists every
+  driver over a design-wide limit of 50 fF, which counts where it is the tighter one (a query on
+  the fifth pass's database with a 0.27 pF design limit listed the buf_8 and buf_16 outputs
+  against 0.27 pF instead of their Liberty limits);
+- ``repair_design`` inserts buf_4 or larger (buf_1 and buf_2 are dont_use for that command only).
+
+The pass listed 25 drivers at 90% of their limit or more and put 25 drive buffers in, among them the
+two buf_1 cells and three more SRAM outputs; ``repair_design`` found nothing to repair, so the second
+rule was not exercised. Its timer found no setup or hold violation, no antenna round was needed,
+and it took 67 min. Sign-off, six jobs::
+
+    setup_slack_ns=0.030755 hold_slack_ns=0.039249 clock_skew_ns=0.557 port_skew_ns=0.253
+    SIGNOFF FAIL nance_dfe (not signed off): 7 passed; failed: electrical
+
+- electrical passes, 19 of 19 items (its pending row, which had no miss left under it, made the
+  check fail, and is removed).
+- slack passes, 39 of 39 items: setup +0.031 ns, hold +0.039 ns.
+- clocks, LVS, routing, antenna, equivalence and placement pass.
+- The clock tree check fails on skew by 4 ps: 0.604 ns against 0.6 ns, with insertion 2.696 ns;
+  the earliest pin, bank F's ``A_CLK``, moved from 2.100 to 2.093 ns, the latest
+  (``capture1[21]``) from 2.697 to 2.696 ns. The slice check reads 0 of 1,130, and the scan shift
+  simulation (eight chains), four-state, utilization (52.16%) and floorplan checks pass.
 
 9 DRC
 =====
@@ -317,3 +352,6 @@ beside the fourth and fifth passes::
             note: density was not checked
 
 The main and the extra rules ran; the longest of the extra rule sets took 2 h 30 min on its own.
+The same check on the fourth pass's GDS, whose port buffers stand at the die edge and whose drive
+buffers stand at the SRAM pins, also passed (3 of 3 items, 9,857 s, four jobs, beside the fifth
+and sixth passes). The fifth and sixth passes' GDS were not checked.

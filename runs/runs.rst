@@ -428,7 +428,7 @@ each run is in the file that the first column names.
      - 0 (router)
      - 1,499,230
    * - fp3 (ECO pass 5)
-     - the stage of this revision on pass 4's database, six threads
+     - the stage of 6ef35f6 on pass 4's database, six threads
      - ECO to GDS; sign-off slack, electrical, clocks, LVS, routing, antenna, equivalence, placement
      - +0.012 (sign-off, slow)
      - 0
@@ -436,6 +436,16 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - 1,499,491
+   * - fp3 (ECO pass 6)
+     - the stage of this revision (capacitance margin, buf_4 in repair_design) on pass 5's
+       database, four threads
+     - ECO to GDS; sign-off slack, electrical, clocks, LVS, routing, antenna, equivalence, placement
+     - +0.031 (sign-off, slow)
+     - 0
+     - +0.039
+     - not read
+     - 0 (router)
+     - 1,500,081
    * - fp3 drc
      - the command's drc check on pass 3's GDS, four jobs
      - drc
@@ -444,4 +454,13 @@ each run is in the file that the first column names.
      - 
      - 
      - passes, main and extra rules, 9,363 s
+     - 
+   * - fp3 drc (pass 4)
+     - the command's drc check on pass 4's GDS, four jobs
+     - drc
+     - 
+     - 
+     - 
+     - 
+     - passes, main and extra rules, 9,857 s
      - 

@@ -12,19 +12,19 @@ matches the bit-exact model word for word on every burst that the bench complete
 exact in double precision but diverges in the 16-bit words that the requirements fix, so its decisions
 are far from exact RLS, and a burst takes 32,170 cycles against 14,500 (see Status). The block is
 routed to GDS and judged by the sign-off command. Run fp3 built this revision's flow from an empty
-build folder with the lane channel widened to 52% of the core height, and took it through five
+build folder with the lane channel widened to 52% of the core height, and took it through six
 ECO passes. After the second, the whole sign-off run but drc passed 18 checks, LVS, routing, antenna,
 equivalence and every clock item among them, with setup 0.049 ns short on 5 endpoints; after the
-third, setup and hold were met at every corner and mode, and drc passed on its GDS. The fourth and
-fifth passes, with the stage of this revision, buffer the drivers over the capacitance limit and
-the unbuffered scan ports and let the clock port drive the trunk: after the fifth, setup
-(+0.012 ns) and hold (+0.039 ns) are met, slack, clocks, LVS, routing, antenna, equivalence and
-placement pass, the project's clock tree check passes (insertion 2.697 ns against 2.7 ns, skew
-0.596 ns against 0.6 ns), and the electrical check fails on 2 capacitance pins at slow.
+third, setup and hold were met at every corner and mode, and drc passed on its GDS. The fourth to
+sixth passes buffer the drivers near or over the capacitance limit and the unbuffered scan ports
+and let the clock port drive the trunk: after the sixth, with the stage of this revision, the
+sign-off's slack (setup +0.031 ns, hold +0.039 ns), electrical, clocks, LVS, routing, antenna,
+equivalence and placement checks pass; the project's clock tree check reads insertion 2.696 ns
+(limit 2.7 ns) and skew 0.604 ns, 4 ps over its 0.6 ns limit.
 
 ![Routed block, run fp3](doc/images/routed.png)
 
-The picture shows the routed block of run fp3 after its fifth ECO pass: SRAMs in blue, lane slices
+The picture shows the routed block of run fp3 after its sixth ECO pass: SRAMs in blue, lane slices
 in red, flops in green, other cells in grey.
 
 ## Targets and results
@@ -33,22 +33,23 @@ The following table gives the specification's targets against the figures measur
 figure names its run in runs/runs.rst. The routed figures are from run fp3: commit 3e7e54c built from
 an empty build folder to the routed base, then three ECO passes with the stage of commit d3beeaf
 (the weak-driver step, which the run used before it was committed), a fourth with a trial copy of
-the stage and a fifth with the stage of this revision (runs/fp3.rst, section 8), judged by the
-sign-off command with the configuration and constraints of this revision: the whole run but drc
-after the second pass, drc on the third pass's GDS, and slack, electrical, clocks, LVS, routing,
-antenna, equivalence and placement after the third, fourth and fifth. The bench and schedule figures are from commit 5d51a10, whose RTL and bench are
+the stage, a fifth with the stage of commit 6ef35f6 and a sixth with the stage of this revision
+(runs/fp3.rst, section 8), judged by the sign-off command with the configuration and constraints
+of this revision: the whole run but drc after the second pass, drc on the third pass's GDS, and
+slack, electrical, clocks, LVS, routing, antenna, equivalence and placement after the third to
+sixth. The bench and schedule figures are from commit 5d51a10, whose RTL and bench are
 unchanged since.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | met after the fifth ECO pass, worst setup +0.012 ns (+0.014 ns after the third); after two passes -0.049 ns over 5 of 18,061 endpoints, all lane 0's result magnitude to the regressor (routed base: -2.150 ns, TNS -171.1 ns; clean6 after two passes: -0.581 ns over 54) | fp3 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | met after the sixth ECO pass, worst setup +0.031 ns (+0.014 ns after the third); after two passes -0.049 ns over 5 of 18,061 endpoints, all lane 0's result magnitude to the regressor (routed base: -2.150 ns, TNS -171.1 ns; clean6 after two passes: -0.581 ns over 54) | fp3 |
 | Hold | met at every corner | met, worst +0.039 ns | fp3 |
 | Placement timing bar | WNS no worse than -0.375 ns | -0.31 ns, TNS -1.61 ns with placement parasitics (clean6 on the former floorplan: -0.48 ns, TNS -6.24 ns) | fp3 |
 | Timing at global routing and routed | | -0.05 ns (TNS -0.26 ns) at global routing and -1.46 ns routed (flow report, nominal extraction); the gap is the detours of nets that cross the middle SRAM row (runs/fp3.rst, section 3.1) | fp3 |
 | Build from an empty build folder | `make finish`, then `make eco` | synthesis to the routed base and GDS in 1 h 51 min of stage time (four threads to the tree, eleven after), the first two ECO passes in 1 h 41 min at twelve threads, the third in 32 min at eight | fp3 |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew, fanout and port buffers met; capacitance 2 pins over at slow and 1 at typical, buf_1 cells that the fifth pass's repair inserted (worst 350 fF against 300 fF); after three passes 52 pins at slow, 7 at fast and 7 scan ports without a buffer | fp3 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met after the sixth pass, port buffers too (the electrical check passes); after the fifth 2 capacitance pins at slow, after the third 52 at slow, 7 at fast and 7 scan ports without a buffer | fp3 |
 | Port skew, clock slew | 0.5 ns, 150 ps | both met (the command's clocks check passes) | fp3 |
-| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | insertion 2.697 ns, skew 0.596 ns on the routed tree after the fifth pass (scripts/clock_tree.tcl), each within 4 ps of its limit; 2.752 ns and 0.583 ns after the third | fp3 |
+| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | insertion 2.696 ns, skew 0.604 ns (missed by 4 ps) on the routed tree after the sixth pass (scripts/clock_tree.tcl); 2.697 ns and 0.596 ns after the fifth, 2.752 ns and 0.583 ns after the third | fp3 |
 | Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | fp3 |
 | No unknown control output after reset | four-state simulation | passes | fp3 |
 | Burst cycles | at most 14,500 | 32,170 (bench FIGURE burst_cycles; the generator gives 31,803) | bench |
@@ -59,7 +60,7 @@ unchanged since.
 | Detailed routing | no violation | 0; one antenna net left on the base, none after the ECO passes' antenna rounds | fp3 |
 | Routing, antenna, grid, macros, placement | sign-off checks | pass | fp3 |
 | LVS | clean | pass | fp3 |
-| DRC | clean | passes on the GDS of fp3's third pass, main and extra rules (density not checked), 9,363 s at four jobs; not run on the fourth and fifth passes | fp3 |
+| DRC | clean | passes on the GDS of fp3's third and fourth passes, main and extra rules (density not checked), 9,363 s and 9,857 s at four jobs; not run on the fifth and sixth | fp3 |
 | Equivalence, structure, crossings | sign-off checks | pass; the RTL check finds 127 of 9,091 registers recoded in the scalar unit | fp3 |
 | Static IR drop | 3% per rail | not measured by the command (its workload run fails); the flow's analysis with default activity reads 5.0% on VDD at two rails at the east core edge, which falls to 1.45% when the decap cells are removed from the database, and 1.0% on VSS | full2 |
 | Scan | full scan, eight chains | all 8,785 scan flops in seven clk chains and one pclk chain; the shift simulation passes on the final netlist | fp3 |
@@ -120,18 +121,19 @@ Closed in this revision:
 - Setup and hold at every corner and mode (run fp3, third ECO pass). `make eco` now runs three
   passes (flow/flow.mk); fp3 ran the third as a pass of its own on the second's database, with the
   same stage.
-- Capacitance and port buffers in the ECO stage: each driver over the capacitance limit at any
-  corner gets a buf_8 beside it (an SRAM output at its pin), and each port whose net meets logic
-  gets a buf_4 at its pin. On fp3's database the fourth and fifth passes took the capacitance pins
-  at slow from 52 to 10 and 2 and at fast from 7 to 1 and 0, and the port buffer item passes
+- Slew, capacitance and port buffers (the electrical check passes after fp3's sixth pass). In the
+  ECO stage each driver whose load reaches 90% of its Liberty limit at any corner gets a buf_8
+  beside it (an SRAM output at its pin), each port whose net meets logic gets a buf_4 at its pin,
+  and repair_design inserts buf_4 or larger. On fp3's database the fourth to sixth passes took the
+  capacitance pins at slow from 52 to 10, 2 and 0 and at fast from 7 to 1, 0 and 0
   (runs/fp3.rst, section 8).
 - Clock insertion: the ECO stage lets the clock port drive the trunk's second buffer and takes out
-  the root buffer at the port, which moves every sink by the same amount. After fp3's fifth pass
-  the clock tree check passes, insertion 2.697 ns and skew 0.596 ns.
+  the root buffer at the port, which moves every sink by the same amount: 2.757 ns to 2.697 ns in
+  fp3's fifth pass, 2.696 ns after the sixth.
 - A LOCKED slice flop that the ECO repair sizes up gets its own master back before legalization,
   so the stage no longer stops at DPL-0033 on it (holding such cells as dont_touch stopped
   repair_design instead, RSZ-3006, in the fifth pass's first attempt).
-- DRC passes on the GDS of fp3's third pass, main and extra rules.
+- DRC passes on the GDS of fp3's third and fourth passes, main and extra rules.
 
 Open:
 - The recursion. The three-channel fast transversal form diverges once its vectors are rounded to
@@ -141,11 +143,11 @@ Open:
   that requirement is settled (review finding P1).
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
-- Setup margin is thin (+0.012 ns after five passes in fp3), and each pass times the nets that it
+- Setup margin is thin (+0.031 ns after six passes in fp3), and each pass times the nets that it
   changes with wire load models (EST-0027), so its own estimate is optimistic (fp3 pass 1: +0.011 ns
   estimated, -0.383 ns at sign-off). The three passes of `make eco` with this revision's stage have
   not been run in one go from a routed base; fp3's figures come from three passes of the earlier
-  stage and two of this one.
+  stage, two of intermediate ones and one of this one.
 - Floorplan (review finding L1). The middle SRAM row still splits the logic: on fp3's routed base
   240 of the 305 failing endpoints run through a net with pins on both sides of the row, whose
   route goes round it, and 94% of the regressor lies south of the row. A middle row with an open
@@ -156,22 +158,24 @@ Open:
   nominal RC. On the nets of the worst routed paths the detailed routes carry 1.7 to 1.9 times the
   global route's wire capacitance, and up to eight times their pin spread in length (runs/fp3.rst,
   section 3.1), so the repair before routing sizes for wires that the router then lengthens.
-- Capacitance: 2 pins at slow and 1 at typical after fp3's fifth pass, both buf_1 cells that the
-  pass's own `repair_design` inserted by Steiner estimates (350 fF and 325 fF against 300 fF). A pass
-  cannot see what its own routing adds; the step needs a margin, or the repair a larger buffer.
-  After three passes: 52 pins at slow, 7 at fast and 7 scan ports without a buffer.
-- Clock insertion and skew pass with 3 and 4 ps to spare (2.697 ns and 0.596 ns after fp3's fifth
-  pass). All sinks over 2.65 ns hang below the south spine, whose second buffer sees 0.323 ns of
-  slew at the end of a 1,091 um wire, and the tree stage balances every tree to a target estimated
-  before routing (2.383 ns). The trunk script should drop the root buffer itself and cut the south
+- Electrical margin: a pass cannot see what its own routing adds. The 90% rule left no pin over
+  after fp3's sixth pass, but the buf_4 rule for repair_design was not exercised there (the repair
+  found nothing to do).
+- Clock skew misses by 4 ps after fp3's sixth pass (0.604 ns against 0.6 ns, bank F's `A_CLK` at
+  2.093 ns against the capture1 flops at 2.696 ns), and insertion passes by 4 ps (2.696 ns); after
+  the fifth both passed by 3 and 4 ps. The SRAM clock pins are balanced 0.2 ns ahead of the
+  registers. On the third pass's database all 111 sinks over 2.7 ns hung below the south spine,
+  whose second buffer sees 0.323 ns of slew at the end of a 1,091 um wire, and the tree stage
+  balances every tree to a target estimated before routing (2.383 ns). The trunk script should drop the root buffer itself and cut the south
   and lane spines into stages of about 900 um at most, the length its own comment gives; neither
   is done.
 - Power grid. The flow's analysis of full2 reads 5.0% on VDD at two rails at the east core edge. The
   same routed database reads 1.45% with its 11,364 decap cells removed, although a decap leaks
   0.2 nW, so the figure is an effect of the decap cells in that analysis whose cause was not found.
   The command's own IR check cannot run while the workload run fails.
-- DRC passed on the GDS of full2, eco4 and fp3's third pass (the command's drc check alone,
-  10,910 s, 11,433 s and 9,363 s); the fourth and fifth passes' GDS have not been through it.
+- DRC passed on the GDS of full2, eco4 and fp3's third and fourth passes (the command's drc check
+  alone, 10,910 s, 11,433 s, 9,363 s and 9,857 s); the fifth and sixth passes' GDS have not been
+  through it.
 - `make signoff` has not run end to end in one go. fp3 ran its parts in order from an empty build
   folder, with other runs beside it: 1 h 51 min of stage time to the routed base and GDS, 1 h
   41 min for the first two ECO passes and 32 min for the third, and 21 min for the sign-off run but
