@@ -464,3 +464,13 @@ each run is in the file that the first column names.
      - 
      - passes, main and extra rules, 9,857 s
      - 
+   * - eco9
+     - the three passes of make eco on fp3's routed base: pass 1 with e1f234c at eight threads,
+       passes 2 and 3 with 58cc4f5 at twelve
+     - ECO to GDS; sign-off slack, electrical, clocks, LVS, routing, antenna, equivalence, placement
+     - -0.069 (sign-off, slow)
+     - -0.135 (sign-off, slow)
+     - +0.037
+     - not read
+     - 0 (router)
+     - 1,501,037

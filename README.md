@@ -145,9 +145,12 @@ Open:
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
 - Setup margin is thin (+0.031 ns after six passes in fp3), and each pass times the nets that it
   changes with wire load models (EST-0027), so its own estimate is optimistic (fp3 pass 1: +0.011 ns
-  estimated, -0.383 ns at sign-off). The three passes of `make eco` with this revision's stage have
-  not been run in one go from a routed base; fp3's figures come from three passes of the earlier
-  stage, two of intermediate ones and one of this one.
+  estimated, -0.383 ns at sign-off). fp3's figures come from three passes of the earlier stage, two
+  of intermediate ones and one of this one. Run eco9 repeated the three passes of `make eco` on
+  fp3's routed base with the stage as it stood before the 90% margin (runs/eco9.rst): electrical
+  met, but setup -0.069 ns over 2 endpoints (lane 0 to the regressor's `ftf_q`), and the clock tree
+  check missed on insertion (2.721 ns) and skew (0.614 ns). The three passes with this
+  revision's stage have not been run.
 - Floorplan (review finding L1). The middle SRAM row still splits the logic: on fp3's routed base
   240 of the 305 failing endpoints run through a net with pins on both sides of the row, whose
   route goes round it, and 94% of the regressor lies south of the row. A middle row with an open
