@@ -62,6 +62,45 @@ puts "Removed $fillers fill cells"
 # leave local overflow to the detailed router.
 global_route -start_incremental -allow_congestion
 
+# The clock port drives the trunk's first stage itself. The trunk script
+# puts a buf_16 at the port that feeds a single trunk buffer some 270 um
+# north, and on fp3's block after three passes it cost 0.12 ns of the
+# 2.752 ns insertion delay (limit 2.7 ns), the same for every sink: the
+# latest sinks, the burst buffer's capture1 registers and pair B's
+# regressor registers, hang below the south spine, whose stages cannot
+# come out without moving them against the rest of the tree. With the
+# port's driver taking the wire to the next stage, every sink moves by the
+# same amount, so skew and the setup and hold relations inside the clock
+# do not change; the port budgets follow the tree.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1 || ![string match clock_trunk_* [[[lindex $loads 0] getInst] getName]]} {
+        continue
+    }
+    set root [[lindex $loads 0] getInst]
+    set root_net [[$root findITerm X] getNet]
+    set next {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal]} { lappend next $iterm }
+    }
+    if {[llength $next] != 1 || ![string match clock_trunk_* [[[lindex $next 0] getInst] getName]]} {
+        continue
+    }
+    set stage [lindex $next 0]
+    puts "ECO: clock port [$bterm getName] drives [[$stage getInst] getName] directly; [$root getName] removed"
+    $stage disconnect
+    $stage connect $net
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $root_net
+}
+
 # Clock pins over the clock-slew limit at the slow corner. The sign-off
 # holds clock-pin slew to 150 ps at typical; the tree is held to it at slow.
 # On full2's block only six pins were over at slow, all lane 1 result
@@ -257,9 +296,99 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
             continue
         }
-        dict set weak_drivers [[$iterm getInst] getName] [list [[$iterm getMTerm] getName] $slew]
+        dict set weak_drivers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] $slew
     }
 }
+
+# Drivers over the capacitance limit at any corner get the same buffer.
+# After run fp3's third pass 52 pins were over at slow, each the driver of
+# a routed net that crosses the middle SRAM row or runs round it (pair F's
+# regressor_q[5]: 388 fF against 300 fF, four loads spread over 647 um).
+# repair_design buffers by Steiner estimates, which know no detour, and
+# left every one of them from the second pass to the third. A buf_8 may
+# drive 2.4 pF at slow. The SRAM data outputs, whose limit is 64 fF, get
+# theirs at the pin. A fourth pass on fp3's database with this step read
+# 10 pins over at slow and 1 at fast at sign-off (from 52 and 7); eight of
+# the ten were SRAM outputs, since that trial kept one pin a cell.
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators
+set cap_report [sta::redirect_string_end]
+set cap_drivers 0
+foreach line [split $cap_report "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        puts "ECO: capacitance violator $pin_name not found"
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"
+        || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        puts "ECO: capacitance violator $pin_name is no signal driver"
+        continue
+    }
+    # Keyed by pin: an SRAM has several outputs over the limit
+    set key [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    if {![dict exists $weak_drivers $key]} {
+        dict set weak_drivers $key \
+            [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        incr cap_drivers
+    }
+}
+puts "ECO: $cap_drivers drivers over the capacitance limit, besides the weak drivers"
+
+# Ports without a buffer. After run fp3's passes seven scan ports met
+# logic directly (scan_in[1], scan_in[2], scan_in[7], scan_out[2],
+# scan_out[3] and two more): the chains are stitched after the flow
+# buffers its ports. Each such port gets a buf_4 at its pin, and the port's
+# net keeps only the port and the buffer.
+set port_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_buffers 0
+set port_index 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set logic 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![string match sg13g2_buf_* [$master getName]] && [$master getName] ne "sg13g2_antennanp"} {
+            set logic 1
+        }
+    }
+    if {!$logic} {
+        continue
+    }
+    while {[$block findInst "eco_port_$port_index"] ne "NULL"
+           || [$block findNet "eco_port_net_$port_index"] ne "NULL"} {
+        incr port_index
+    }
+    set buffer [odb::dbInst_create $block $port_master "eco_port_$port_index"]
+    set inner [odb::dbNet_create $block "eco_port_net_$port_index"]
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "ECO: port [$bterm getName] ([$bterm getIoType]) gets eco_port_$port_index"
+    incr port_buffers
+}
+puts "ECO: $port_buffers port buffers"
 
 set detours 0
 set detour_index 0
@@ -301,8 +430,8 @@ puts "ECO: $detours detour buffers"
 
 set drive_buffers 0
 set drive_index 0
-dict for {name entry} $weak_drivers {
-    lassign $entry mterm slew
+dict for {key slew} $weak_drivers {
+    lassign $key name mterm
     set iterm [[$block findInst $name] findITerm $mterm]
     set net [$iterm getNet]
     while {[$block findInst "eco_drive_$drive_index"] ne "NULL"
@@ -315,7 +444,11 @@ dict for {name entry} $weak_drivers {
     $iterm connect $near_net
     [$buffer findITerm A] connect $near_net
     [$buffer findITerm X] connect $net
-    lassign [[$iterm getInst] getLocation] x y
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] - x y
+    } else {
+        lassign [[$iterm getInst] getLocation] x y
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts [format "ECO: %s/%s drives %s with %.3f ns of slew; eco_drive_%d takes its %d loads" \
@@ -323,6 +456,20 @@ dict for {name entry} $weak_drivers {
     incr drive_buffers
 }
 puts "ECO: $drive_buffers drive buffers"
+
+# The repair leaves the slice flops, which are LOCKED at their sites, as
+# they are: on fp3's routed base a trial pass without the weak-driver
+# buffers sized one up next to a held tie cell and stopped at legalization
+# (DPL-0033). They are held only from here on, since the database
+# refuses new connections to a held cell's pins.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setDoNotTouch 1
+        lappend locked $inst
+    }
+}
+puts "ECO: [llength $locked] LOCKED cells held from repair"
 
 # No parasitics source is set here, so each repair warns EST-0027 (wire load
 # models) for the nets that it changes. Setting placement estimates as the
@@ -340,6 +487,9 @@ repair_design -verbose
 repair_timing -setup -repair_tns 100 -max_passes 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+foreach inst $locked {
+    $inst setDoNotTouch 0
+}
 global_connect
 
 # Only new and resized cells move during legalization
