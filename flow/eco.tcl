@@ -457,19 +457,19 @@ dict for {key slew} $weak_drivers {
 }
 puts "ECO: $drive_buffers drive buffers"
 
-# The repair leaves the slice flops, which are LOCKED at their sites, as
-# they are: on fp3's routed base a trial pass without the weak-driver
-# buffers sized one up next to a held tie cell and stopped at legalization
-# (DPL-0033). They are held only from here on, since the database
-# refuses new connections to a held cell's pins.
-set locked {}
+# The slice flops are LOCKED at their sites, and a repair that sizes one up
+# can stop legalization: on fp3's routed base a trial pass without the
+# weak-driver buffers sized one up next to a held tie cell (DPL-0033).
+# Holding them as dont_touch stopped a later pass instead, when
+# repair_design could not buffer a net with a held load (RSZ-3006, fp3's
+# fifth pass). So the repair runs free, and a LOCKED cell that it resized
+# gets its own master back before legalization.
+set locked_masters [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setDoNotTouch 1
-        lappend locked $inst
+        dict set locked_masters [$inst getName] [$inst getMaster]
     }
 }
-puts "ECO: [llength $locked] LOCKED cells held from repair"
 
 # No parasitics source is set here, so each repair warns EST-0027 (wire load
 # models) for the nets that it changes. Setting placement estimates as the
@@ -487,9 +487,16 @@ repair_design -verbose
 repair_timing -setup -repair_tns 100 -max_passes 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-foreach inst $locked {
-    $inst setDoNotTouch 0
+set restored 0
+dict for {name master} $locked_masters {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getMaster] ne $master} {
+        puts "ECO: LOCKED [$inst getName] restored from [[$inst getMaster] getName] to [$master getName]"
+        $inst swapMaster $master
+        incr restored
+    }
 }
+puts "ECO: $restored of [dict size $locked_masters] LOCKED cells restored to their masters"
 global_connect
 
 # Only new and resized cells move during legalization
