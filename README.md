@@ -34,8 +34,9 @@ figure names its run in runs/runs.rst. The routed figures are from run fp3: comm
 an empty build folder to the routed base, then three ECO passes with the stage of commit d3beeaf
 (the weak-driver step, which the run used before it was committed), a fourth with a trial copy of
 the stage, a fifth with the stage of commit 6ef35f6 and a sixth with the stage of this revision
-(runs/fp3.rst, section 8), judged by the sign-off command with the configuration and constraints
-of this revision: the whole run but drc after the second pass, drc on the third pass's GDS, and
+(commit 0efb56a; runs/fp3.rst, section 8), judged by the sign-off command with the configuration
+and constraints of this revision: the whole run but drc after the second pass, drc on the third
+and fourth passes' GDS, and
 slack, electrical, clocks, LVS, routing, antenna, equivalence and placement after the third to
 sixth. The bench and schedule figures are from commit 5d51a10, whose RTL and bench are
 unchanged since.
