@@ -169,6 +169,13 @@ the trunk drive 13 taps, listed in the following table. Each sink is moved to th
 region, and the tree builder builds the tree below the taps only, with clusters of at most 8 sinks, the
 kit's fanout limit. The trunk cells are legalized and fixed before the tree is built.
 
+A clock gate is judged at the centroid of its registers, since the tree builder moves it there, and
+takes the region that holds most of them. A gate with registers both south of the middle row and in
+the lane channel would get a tree that crosses the row, and its centroid can fall in the row's
+shadow, so the trunk script clones it: the copy takes the same enable and test inputs and the
+registers north of the row, and each copy hangs on a tap of its own side. On clean11's placement this
+split pair F's regressor gate (35 registers south, 13 north).
+
 ===============  =====  ===========================================================
 Region           Taps   Sites
 ===============  =====  ===========================================================

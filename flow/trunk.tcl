@@ -80,6 +80,77 @@ foreach iterm [$clock_net getITerms] {
 }
 if {[llength $sinks] == 0} { error "clock port clk drives no sink" }
 
+# Clock pin of a sink in um
+proc pin_microns {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# ============================================================================
+# Clock gates across the middle row
+# ============================================================================
+
+# A gate whose registers lie both south of the middle row and in the lane
+# channel north of it would get one tree that crosses the row, and the tree
+# step moves the gate to its registers' centroid, which can fall in the
+# row's shadow. Such a gate is cloned: the copy takes the same enable and
+# test inputs and the registers north of the row, and each copy hangs on
+# a tap of its own side.
+proc gate_sides {gate middle_bottom strip_right} {
+    set sides [dict create]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [pin_microns $iterm] x y
+        dict lappend sides [sink_region $x $y $middle_bottom $strip_right] $iterm
+    }
+    return $sides
+}
+
+set split_sinks {}
+foreach iterm $sinks {
+    set gate [$iterm getInst]
+    if {[$gate findITerm GCLK] eq "NULL"} continue
+    set sides [gate_sides $gate $middle_bottom $strip_right]
+    if {![dict exists $sides south] || ![dict exists $sides lane]} continue
+    set north [dict get $sides lane]
+    if {[dict exists $sides west]} { lappend north {*}[dict get $sides west] }
+
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_north]
+    foreach pin [$gate getITerms] {
+        set name [[$pin getMTerm] getName]
+        if {![$pin isInputSignal] || $name eq "CLK" || [$pin getNet] eq "NULL"} continue
+        [$copy findITerm $name] connect [$pin getNet]
+    }
+    [$copy findITerm CLK] connect $clock_net
+    set gated [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_north]
+    $gated setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $north {
+        lassign [pin_microns $sink] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $sink disconnect
+        $sink connect $gated
+    }
+    # At the registers' centroid, kept out of the halos of the middle and
+    # north rows where that lies in the lane channel
+    set x [expr {$sum_x / [llength $north]}]
+    set y [expr {$sum_y / [llength $north]}]
+    if {$x >= $strip_right} {
+        set y [expr {min(max($y, $middle_top + $::macro_halo + $row_height),
+                         $north_bottom - $::macro_halo - 2 * $row_height)}]
+    }
+    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $copy setPlacementStatus PLACED
+    lappend split_sinks [$copy findITerm CLK]
+    puts [format "Clock gate %s split: %d registers south of the middle row, %d north" \
+        [$gate getName] [llength [dict get $sides south]] [llength $north]]
+}
+lappend sinks {*}$split_sinks
+
 # ============================================================================
 # Trunk and spines
 # ============================================================================
@@ -141,14 +212,36 @@ dict for {tap site} $tap_sites {
 # ============================================================================
 
 # Each sink takes the nearest tap of its own region, judged at its clock
-# pin, because an SRAM's pins face the channel beside it
+# pin, because an SRAM's pins face the channel beside it. A clock gate is
+# judged at its registers' centroid, where the tree step moves it, and
+# takes the region that holds most of its registers.
 set counts [dict create]
 foreach iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-    set x [ord::dbu_to_microns $x]
-    set y [ord::dbu_to_microns $y]
-    set region [sink_region $x $y $middle_bottom $strip_right]
+    set gate [$iterm getInst]
+    if {[$gate findITerm GCLK] eq "NULL"} {
+        lassign [pin_microns $iterm] x y
+        set region [sink_region $x $y $middle_bottom $strip_right]
+    } else {
+        set sides [gate_sides $gate $middle_bottom $strip_right]
+        set region ""
+        set sum_x 0.0
+        set sum_y 0.0
+        set total 0
+        dict for {side side_sinks} $sides {
+            if {$region eq "" || [llength $side_sinks] > [llength [dict get $sides $region]]} {
+                set region $side
+            }
+            foreach sink $side_sinks {
+                lassign [pin_microns $sink] sx sy
+                set sum_x [expr {$sum_x + $sx}]
+                set sum_y [expr {$sum_y + $sy}]
+                incr total
+            }
+        }
+        if {$total == 0} { error "clock gate [$gate getName] drives no register" }
+        set x [expr {$sum_x / $total}]
+        set y [expr {$sum_y / $total}]
+    }
     set best ""
     dict for {tap site} $tap_sites {
         if {![string match ${region}_* $tap]} continue
