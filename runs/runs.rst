@@ -556,3 +556,23 @@ each run is in the file that the first column names.
      - not reached
      - not reached
      - not reached
+   * - split1
+     - the trunk of 5843fe1 on clean11's placed database, tree at eight threads, routing at six
+     - detailed routing; balance target 2.336 ns (clean11: 2.365 ns), routed insertion 2.562 ns
+       and skew 0.506 ns; the same tree, global route and routed tree as clean12
+     - -0.069 (global routing)
+     - -0.18 (global routing)
+     - +0.033 (global routing)
+     - 0
+     - 0 (router)
+     - not read
+   * - clean12
+     - 5843fe1 from a clean clone, eight threads (make signoff)
+     - routed base and GDS in 2 h 21 min; clock tree check 2.562 ns, 0.506 ns; slack, electrical
+       and clocks on the base
+     - -3.669 (sign-off, slow)
+     - -250.7 (sign-off, slow)
+     - -0.038 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 2,056,430

@@ -1,0 +1,105 @@
+=====================================================
+clean12: clean build with the clock gates split
+=====================================================
+
+1 Purpose
+=========
+
+``make signoff NUM_CORES=8`` from a clean clone of commit 5843fe1. In the clean build of commit
+6029bcd (run clean11) the tree step moved pair F's regressor gate across the middle SRAM row while
+the trunk script had hung it on a south tap, and the routed tree read 3.294 ns of insertion and
+1.150 ns of skew. Commit 5843fe1 changes the trunk script in two ways:
+
+- A clock gate with registers both south of the middle row and in the lane channel is cloned. The
+  copy takes the same enable and test inputs, the registers north of the row and a tap north of it;
+  the original keeps the registers south of it and a south tap.
+- Each clock gate takes its region and tap from the centroid of its registers, where the tree step
+  moves it, instead of from its own placed position.
+
+Before the clean build, the tree step ran on clean11's placed database at eight threads and then
+global and detailed routing at six (run split1), to judge the change at the tree and on the routed
+tree.
+
+2 Tree step
+===========
+
+The trunk script's log on both runs::
+
+    Clock gate u_core.u_pair_f.u_gate_regressor.u_cell split: 35 registers south of the middle row, 13 north
+    Clock balance: 690 stages on 175 trees, target 2.336 ns, latest 2.399 ns
+
+against 728 stages on 173 trees, target 2.365 ns and latest 2.472 ns in clean11. A query on both
+tree databases for the tap that feeds each clock gate found 39 of clean11's 138 gates on another
+tap in clean12, nearly all of them on the neighbouring tap of the same region; the reciprocal unit's
+gate moved from the first west tap to the first south tap, where most of its registers lie (271
+south of the middle row, 218 in the west strip). Pair F's regressor gate stands at (1412, 355) um
+south of the row and its copy at (1377, 662) um north of it.
+
+Split1 and clean12 gave the same tree and the same global route to the last figure, although the
+routes ran at six and eight threads, and the same routed clock tree.
+
+3 Stages
+========
+
+The stage times of clean12 are given in the following table (the ORFS logs' elapsed times). The
+machine ran split1's routing and the clock tree checks beside it.
+
+==========================  ===========  ============================================
+Stage                       Time         Result
+==========================  ===========  ============================================
+Synthesis                   2 min 25 s
+Floorplan                   1 min 32 s
+Placement                   17 min 37 s
+Clock tree                  9 min 4 s    690 stages, target 2.336 ns, latest 2.399 ns
+Global route                17 min 47 s  WNS -0.069 ns, TNS -0.18 ns, hold +0.033 ns, no overflow
+Detailed route              1 h 24 min   0 violations
+Final report, GDS           8 min 27 s   WNS -2.74 ns, TNS -137.6 ns, hold -0.050 ns
+                                         (flow report, nominal extraction)
+==========================  ===========  ============================================
+
+Global routing in clean11 read WNS -0.096 ns and TNS -0.66 ns, with the same placement.
+
+4 Routed clock tree
+===================
+
+The clock tree check on the routed base (scripts/clock_tree.tcl, before any ECO pass) read the same
+on split1's 5_route and clean12's 6_final databases::
+
+    Clock pins           8464, 10 of them on SRAMs
+    Earliest arrival     2.055 ns  u_input.op_y[3]$_DFFE_PP_/CLK
+    Latest arrival       2.562 ns  u_core.u_pair_w.scalar_a[22]$_DFF_P_/CLK
+    ok   insertion  2.562 ns, limit 2.700 ns
+    ok   skew       0.506 ns, limit 0.600 ns
+
+============================  ==================  ===============
+Routed base                   Insertion (ns)      Skew (ns)
+============================  ==================  ===============
+fp3 (3e7e54c)                 2.926               0.753
+trunk1 (6029bcd)              2.862               0.742
+clean11 (6029bcd)             3.294               1.150
+clean12 (5843fe1)             2.562               0.506
+============================  ==================  ===============
+
+This is the first routed base to meet both limits before the ECO stage. The first ECO pass's skew
+trim read a latest clk pin of 2.690 ns (derated) and added no stage.
+
+5 Sign-off of the routed base
+=============================
+
+The command's slack, electrical and clocks checks on the routed base (``-D variant=base``, four
+jobs, before any ECO pass)::
+
+    FAIL  slack        34 of 39 items passed, 315 s
+          fail setup/func/slow_1p08V_125C: -3.6692 ns (at least 0), u_core.u_pair_b.network_index_q[0]$_DFFE_PP_/Q to u_core.u_pair_b.regressor_q[4]$_DFFE_PP_/D; 219 of 18057 endpoints miss, by 250.7 ns in all
+          fail hold/func/fast_1p32V_m40C: -0.03765 ns (at least 0), u_core.u_bank_b.write_address_q[0]$_DFFE_PP_/Q to u_core.u_bank_b.u_sram.u_mem/B_ADDR[0]; 5 of 17932 endpoints miss, by 0.1057 ns in all
+    FAIL  electrical   8 of 19 items passed, 314 s
+          fail slew/func/slow_1p08V_125C: 529 pins over; worst _279412_/B1 4.847 ns (at most 2.507), _248436_/B1 4.821 ns (at most 2.507)
+          fail capacitance/func/slow_1p08V_125C: 178 pins over; worst place34197/X 579.4 fF (at most 300), place34291/X 577.9 fF (at most 300)
+          fail port_buffers: 12 ports meet logic with no buffer or pad between: scan_in[2], scan_in[3], scan_in[4], scan_in[5], scan_in[6] and 7 more
+    PASS  clocks       16 of 16 items passed, 490 s
+
+fp3's routed base read -2.150 ns over 305 endpoints (TNS -171.1 ns). The worst path runs from pair
+B's network index in the lane channel through the middle row to pair B's regressor south of it:
+the flop's Q drives 338 fF, and the buf_2 after it 478 fF, on nets whose routes go round the row.
+The ECO stage's first pass put a detour buffer on that net (``net36693 detours 807.8 um``), and 360
+weak-driver buffers in all.
