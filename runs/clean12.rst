@@ -103,3 +103,37 @@ B's network index in the lane channel through the middle row to pair B's regress
 the flop's Q drives 338 fF, and the buf_2 after it 478 fF, on nets whose routes go round the row.
 The ECO stage's first pass put a detour buffer on that net (``net36693 detours 807.8 um``), and 360
 weak-driver buffers in all.
+
+6 ECO passes
+============
+
+``make signoff`` went on to the ECO stage of commit 5843fe1 at eight threads. The first pass
+(flow variant eco_1) started at the routed base at 17:59 by the build's clock and ended at 19:25,
+three antenna rounds included. Its log::
+
+    ECO: skew trim over 175 trees, 8464 clk pins, latest 2.690 ns
+    ECO: 0 skew trim stages
+    ECO: 185 drivers at 90% of their capacitance limit or more, besides the weak drivers
+    ECO: 16 port buffers
+    ECO: 360 drive buffers
+
+and the repair after those buffers read -0.646 ns before sizing and +0.018 ns after it, on wire
+load models for the nets that the pass changed. The command's slack, electrical and clocks checks
+on the pass's database (``-D variant=eco_1``, four jobs, beside the second pass)::
+
+    FAIL  slack        36 of 39 items passed, 281 s
+          fail setup/func/slow_1p08V_125C: -1.2879 ns (at least 0), u_core.u_pair_f.network_index_q[0]$_DFFE_PP_/Q to u_core.u_pair_f.regressor_q[23]$_DFFE_PP_/D; 53 of 18057 endpoints miss, by 12.95 ns in all
+          fail hold/func/fast_1p32V_m40C: -0.014705 ns (at least 0), u_input.high_sum[16]$_DFFE_PP_/Q to u_input.high_carry[4]$_DFFE_PP_/SCD; 2 of 17932 endpoints miss, by 0.02229 ns in all
+    FAIL  electrical   13 of 19 items passed, 280 s
+          fail slew/func/slow_1p08V_125C: 28 pins over; worst u_core.u_pair_w.regressor_hold_q[0]$_DFF_PN0_/SCD 2.871 ns (at most 2.507), _296242_/A0 2.87 ns (at most 2.507)
+          fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout39326/X 351.1 fF (at most 300), u_burst_buffer.u_buf0.u_mem/A_DOUT[16] 67.07 fF (at most 64)
+    PASS  clocks       16 of 16 items passed, 469 s
+
+The clock tree check on the same database read 2.619 ns of insertion and 0.508 ns of skew (latest
+pin u_core.u_pair_w.regressor_q[8]).
+
+fp3's first pass had reached -0.383 ns from a base at -2.150 ns. The worst path again runs from a
+pair's network index in the lane channel to the pair's regressor south of the middle row: pair
+F's ``network_index_q[0]``, sized up to sdfrbpq_2 by the pass, drives 495 fF with 1.56 ns of slew,
+then a string of five buf_1 placement buffers. The second pass's weak-driver step gave that Q a
+buf_8 (``eco_drive_360 takes its 5 loads``), 49 such buffers and 18 detour buffers in all.

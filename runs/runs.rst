@@ -576,3 +576,12 @@ each run is in the file that the first column names.
      - 0
      - 0 (router)
      - 2,056,430
+   * - clean12 (ECO pass 1)
+     - ECO stage of 5843fe1 on clean12's base, eight threads (make signoff)
+     - ECO to the final report; slack, electrical and clocks; clock tree check 2.619 ns, 0.508 ns
+     - -1.288 (sign-off, slow)
+     - -12.95 (sign-off, slow)
+     - -0.015 (sign-off, fast)
+     - not read
+     - 0 (router)
+     - not read

@@ -24,7 +24,12 @@ drc passes on its GDS, and so do the project's own checks, with insertion 2.696 
 and skew 0.522 ns (limit 0.6 ns). Since then the RTL check's registers were fixed in the RTL and
 synthesis, and the trunk now starts at the port. The clean build of that revision (run clean11)
 reached GDS, but a clock gate that the tree step moved across the middle SRAM row left its routed
-tree at 3.294 ns of insertion, so it was stopped, and no routed database of this revision passes.
+tree at 3.294 ns of insertion, so it was stopped. The trunk script now clones such a gate, one copy
+a side of the row, and the clean build of this revision (run clean12, `make signoff` at eight
+threads) reached GDS in 2 h 21 min with a routed tree of 2.562 ns insertion and 0.506 ns skew
+before any ECO pass. Its base read -3.669 ns of setup at sign-off and its first ECO pass -1.288 ns
+over 53 endpoints, so no routed database of this revision passes yet; the build was still in its
+later ECO passes when these figures were written.
 
 ![Routed block, run fp3](doc/images/routed.png)
 
@@ -153,6 +158,14 @@ Closed in this revision:
   seed that never change. On the floorplan database of the change the check passes (9,039 of 9,080
   registers proved, no difference in 64 random runs), equivalence passes, and the bench prints the
   same on all eleven runs.
+- Clock gates across the middle SRAM row (commit 5843fe1). The trunk script clones a clock gate
+  whose registers lie both south of the row and in the lane channel, one copy a side, and each gate
+  takes its tap from its registers' centroid, where the tree step moves it. In clean11 pair F's
+  regressor gate had been moved across the row while hung on a south tap (routed base 3.294 ns of
+  insertion, 1.150 ns of skew). On the same placement the balance target fell from 2.365 to
+  2.336 ns and the stages from 728 to 690, and the clean build of the change (run clean12) read
+  2.562 ns of insertion and 0.506 ns of skew on its routed base before any ECO pass, the first base
+  to meet both limits (fp3's: 2.926 ns and 0.753 ns).
 
 Open:
 - The recursion. The three-channel fast transversal form diverges once its vectors are rounded to
@@ -171,11 +184,14 @@ Open:
   check missed on insertion (2.721 ns) and skew (0.614 ns). The three passes with this
   revision's stage have not been run.
 - Floorplan (review finding L1). The middle SRAM row still splits the logic: on fp3's routed base
-  240 of the 305 failing endpoints run through a net with pins on both sides of the row, whose
-  route goes round it, and 94% of the regressor lies south of the row. A middle row with an open
-  centre (run fp2) and anchoring the regressor and pair controls in the lane channel (run anchor1,
-  global routing did not converge) were tried earlier; trials should be judged at global routing or
-  routed, since placement estimates do not see the detours.
+  240 of the 305 failing endpoints run through a net with pins on both sides of the row, whose route
+  goes round it, and 94% of the regressor lies south of the row. On clean12's base and first ECO
+  pass the worst paths run from the pairs' network index registers in the lane channel to their
+  regressors south of the row (-3.669 ns and -1.288 ns at sign-off, against fp3's -2.150 ns and
+  -0.383 ns). A middle row with an open centre (run fp2) and anchoring the regressor and pair
+  controls in the lane channel (run anchor1, global routing did not converge) were tried earlier;
+  trials should be judged at global routing or routed, since placement estimates do not see the
+  detours.
 - Global routing is optimistic: fp3 reads -0.05 ns at global routing and -1.46 ns routed at the same
   nominal RC. On the nets of the worst routed paths the detailed routes carry 1.7 to 1.9 times the
   global route's wire capacitance, and up to eight times their pin spread in length (runs/fp3.rst,
@@ -183,20 +199,13 @@ Open:
 - Electrical margin: a pass cannot see what its own routing adds. The 90% rule left no pin over
   after fp3's sixth pass, but the buf_4 rule for repair_design was not exercised there (the repair
   found nothing to do).
-- Clock insertion passes by 4 ps (2.696 ns after fp3's sixth and seventh passes), at the burst
-  buffer's capture1 flops below the south spine. The tree stage balances every tree to a target
-  estimated before routing (2.383 ns), set by the gated trees of the slicer, the lanes and pair B
-  (2.04 to 2.27 ns before balancing), and the routed south channel trees come out 0.2 to 0.3 ns
-  later (runs/trunk1.rst). The trunk now starts at the port and splits the south spine (commit
-  6029bcd), which lowered the target by 27 ps and the routed insertion before any ECO pass from
-  2.926 to 2.862 ns on the same placement (run trunk1).
-- Clock gates move in the tree step after their tap is chosen. In the clean build of commit 6029bcd
-  (run clean11) pair F's regressor gate moved from the south channel to the north side of the middle
-  row while its tap stayed south, and the routed base read 3.294 ns of insertion and 1.150 ns of skew
-  (fp3's base: 2.926 ns and 0.753 ns). The build was stopped in its first ECO pass. Holding the gates
-  where the trunk script assigns them raised the tree's balance target from 2.365 to 2.555 ns on the
-  same placement, so it was not kept (runs/clean11.rst, section 4). A gate whose registers lie on
-  both sides of the middle row needs a copy on each side; that is not done.
+- Clock insertion passes by 4 ps in fp3 (2.696 ns after its sixth and seventh passes), at the burst
+  buffer's capture1 flops below the south spine; clean12's routed base reads 2.562 ns. The tree
+  stage balances every tree to a target estimated before routing (2.383 ns), set by the gated trees
+  of the slicer, the lanes and pair B (2.04 to 2.27 ns before balancing), and the routed south
+  channel trees come out 0.2 to 0.3 ns later (runs/trunk1.rst). The trunk now starts at the port and
+  splits the south spine (commit 6029bcd), which lowered the target by 27 ps and the routed
+  insertion before any ECO pass from 2.926 to 2.862 ns on the same placement (run trunk1).
 - Hold margin after fp3's seventh pass is 5 ps at fast, on bank F's address inputs behind the
   pass's new clock stage: a pass times the nets that it adds on estimates, so its 0.05 ns hold
   margin holds only once another pass sees them routed. No eighth pass was run.
@@ -207,8 +216,8 @@ Open:
 - DRC passed on the GDS of full2, eco4 and fp3's third, fourth and seventh passes (the command's
   drc check alone, 10,910 s, 11,433 s, 9,363 s, 9,857 s and 9,055 s); density is not checked.
 - `make signoff` has not run end to end in one go, and it takes longer than one working session:
-  clean11 took 2 h 50 min to the routed base and GDS at eight threads, each ECO pass takes 40 to
-  80 min, and the command's drc check alone takes about 2.5 h. fp3 ran its parts in order from an
+  clean12 took 2 h 21 min to the routed base and GDS at eight threads and 1 h 26 min for its first
+  ECO pass, and the command's drc check alone takes about 2.5 h. fp3 ran its parts in order from an
   empty build folder, with other runs beside it: 1 h 51 min of stage time to the routed base and GDS,
   1 h 41 min for the first two ECO passes and 32 min for the third, and 21 min for the sign-off run
   but drc at six jobs. The ECO passes are now file targets, so a stopped build resumes at the pass
