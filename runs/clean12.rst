@@ -137,3 +137,43 @@ pair's network index in the lane channel to the pair's regressor south of the mi
 F's ``network_index_q[0]``, sized up to sdfrbpq_2 by the pass, drives 495 fF with 1.56 ns of slew,
 then a string of five buf_1 placement buffers. The second pass's weak-driver step gave that Q a
 buf_8 (``eco_drive_360 takes its 5 loads``), 49 such buffers and 18 detour buffers in all.
+
+The command's equiv and rtl checks on the first pass's database (``--only equiv,rtl``, four jobs),
+the first routed database of the reciprocal register change and the first with a cloned clock
+gate::
+
+    PASS  equiv        6 of 6 items passed, 54 s
+    PASS  rtl          7 of 7 items passed, 530 s
+          note: not a full proof: 41 of 28938 compare points rest on 20000 random cycles (u_core.u_lane_0.result_magnitude[16], u_core.u_lane_1.result_magnitude[16], u_core.u_scalar.immediate1_q[10] and 38 more)
+          note: always X in the RTL's random cycles, so not compared there: u_core.u_bank_w.u_sram.u_mem/B_DIN[0], u_core.u_bank_w.u_sram.u_mem/B_DIN[16]
+
+Both compare in functional mode only (scan_en = 0, scan_mode = 0), as the configuration's
+inserted-scan entry sets.
+
+The second pass (eco_2) ended at about 20:25 by the build's clock. Its log::
+
+    ECO: skew trim over 175 trees, 8464 clk pins, latest 2.750 ns
+    ECO: 0 skew trim stages
+    ECO: 2 port buffers
+    ECO: 18 detour buffers
+    ECO: 49 drive buffers
+
+The command's checks on its database (``-D variant=eco_2``, four jobs, beside the third pass)::
+
+    FAIL  electrical   17 of 19 items passed, 379 s
+          fail slew/func/slow_1p08V_125C: 4 pins over; worst _301654_/B 2.543 ns (at most 2.507), _300804_/B 2.542 ns (at most 2.507)
+    FAIL  slack        38 of 39 items passed, 379 s
+          fail setup/func/slow_1p08V_125C: -0.61369 ns (at least 0), u_core.u_pair_b.network_index_q[0]$_DFFE_PP_/Q to u_core.u_pair_b.regressor_q[26]$_DFFE_PP_/D; 39 of 18057 endpoints miss, by 9.545 ns in all
+
+Hold is met at every corner and mode. The clock tree check read 2.634 ns of insertion and 0.525 ns
+of skew.
+
+On the worst path pair B's network index now has its drive and detour buffers, but the path also
+runs through ``fanout39394``, an sg13g2_dlygate4sd3_1 with eight loads (185 fF), 1.45 ns of the
+path's 7.1 ns. A query on the three databases found that every fanout buffer that repair_design
+inserted in the ECO passes is that delay cell: 12 after the first pass and 23 after the second,
+none on the base. The stage bars buf_1 and buf_2 from repair_design, which then takes the delay
+cell, a buffer by function, as its smallest buffer. The fix (bar the delay cells there too, free them
+for the hold repair, and make an earlier pass's delay-cell fanout buffers buf_4) is commit 99df824,
+off the main line until it has run in a pass. The third pass was still running with the
+stage of commit 5843fe1 when this was written.

@@ -585,3 +585,12 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - not read
+   * - clean12 (ECO pass 2)
+     - the same stage on pass 1's database (make signoff)
+     - ECO to the final report; slack, electrical and clocks; clock tree check 2.634 ns, 0.525 ns
+     - -0.614 (sign-off, slow)
+     - -9.55 (sign-off, slow)
+     - met
+     - not read
+     - 0 (router)
+     - not read

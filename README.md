@@ -27,9 +27,10 @@ reached GDS, but a clock gate that the tree step moved across the middle SRAM ro
 tree at 3.294 ns of insertion, so it was stopped. The trunk script now clones such a gate, one copy
 a side of the row, and the clean build of this revision (run clean12, `make signoff` at eight
 threads) reached GDS in 2 h 21 min with a routed tree of 2.562 ns insertion and 0.506 ns skew
-before any ECO pass. Its base read -3.669 ns of setup at sign-off and its first ECO pass -1.288 ns
-over 53 endpoints, so no routed database of this revision passes yet; the build was still in its
-later ECO passes when these figures were written.
+before any ECO pass. Its base read -3.669 ns of setup at sign-off, its first ECO pass -1.288 ns
+over 53 endpoints and its second -0.614 ns over 39, with hold met and the clock tree at 2.634 ns
+and 0.525 ns, so no routed database of this revision passes yet; the build was in its third ECO
+pass when these figures were written.
 
 ![Routed block, run fp3](doc/images/routed.png)
 
@@ -206,6 +207,10 @@ Open:
   channel trees come out 0.2 to 0.3 ns later (runs/trunk1.rst). The trunk now starts at the port and
   splits the south spine (commit 6029bcd), which lowered the target by 27 ps and the routed
   insertion before any ECO pass from 2.926 to 2.862 ns on the same placement (run trunk1).
+- Delay cells as fanout buffers: barred from buf_1 and buf_2, the ECO stage's repair_design takes
+  sg13g2_dlygate4sd3_1 for every fanout buffer it inserts (23 after clean12's second pass), and one
+  of them gave 1.45 ns to the worst setup path there. The fix, commit 99df824, has not run in a
+  pass and is not on the main line (runs/clean12.rst, section 6).
 - Hold margin after fp3's seventh pass is 5 ps at fast, on bank F's address inputs behind the
   pass's new clock stage: a pass times the nets that it adds on estimates, so its 0.05 ns hold
   margin holds only once another pass sees them routed. No eighth pass was run.
@@ -226,8 +231,9 @@ Open:
   clean6's routed base, although its synthesized netlist is identical to full1's but for source
   paths, and the cause was not traced. Its 127 of 9,091 on the ECO databases came from form2_q,
   which the FSM pass recoded, and from constant reciprocal flops that synthesis removed. Both are
-  fixed in this revision, and the check passes on its floorplan database (run rtl1). Run clean11
-  routed that RTL, but the check was not run on its database.
+  fixed in this revision, and the check passes on its floorplan database (run rtl1) and on the
+  routed database of clean12's first ECO pass, where equiv passes too with the cloned clock gate
+  (the rtl check leaves 41 of 28,938 compare points to random cycles).
 - Bench: six runs fail and are listed in signoff/pending, so coverage, mutants, gatesim, power and
   IR drop are not judged by the sign-off command.
 - RTL freeze is not declared, because the recursion change is pending.
