@@ -9,28 +9,28 @@ four two-port 256x32 SRAM banks, and two 256x64 SRAMs buffer the bursts.
 
 **This revision is not signed off.** The full-size RTL runs the generated equalizer program and
 matches the bit-exact model word for word on every burst that the bench completes. Its recursion is
-exact in double precision but diverges in the 16-bit words that the requirements fix, so its decisions
-are far from exact RLS, and a burst takes 32,170 cycles against 14,500 (see Status). The block is
-routed to GDS and judged by the sign-off command. Run fp3 built the RTL and flow of commit 3e7e54c
-from an empty build folder with the lane channel widened to 52% of the core height, and took it
-through seven ECO passes. After the second, the whole sign-off run but drc passed 18 checks, LVS, routing, antenna,
-equivalence and every clock item among them, with setup 0.049 ns short on 5 endpoints; after the
-third, setup and hold were met at every corner and mode, and drc passed on its GDS. The fourth to
-sixth passes buffer the drivers near or over the capacitance limit and the unbuffered scan ports
-and let the clock port drive the trunk, and the seventh, with the stage of this revision, delays
-the clock trees that arrive too early. After the seventh the sign-off's slack (setup +0.031 ns,
-hold +0.005 ns), electrical, clocks, LVS, routing, antenna, equivalence and placement checks pass,
-drc passes on its GDS, and so do the project's own checks, with insertion 2.696 ns (limit 2.7 ns)
-and skew 0.522 ns (limit 0.6 ns). Since then the RTL check's registers were fixed in the RTL and
-synthesis, and the trunk now starts at the port. The clean build of that revision (run clean11)
-reached GDS, but a clock gate that the tree step moved across the middle SRAM row left its routed
-tree at 3.294 ns of insertion, so it was stopped. The trunk script now clones such a gate, one copy
-a side of the row, and the clean build of this revision (run clean12, `make signoff` at eight
-threads) reached GDS in 2 h 21 min with a routed tree of 2.562 ns insertion and 0.506 ns skew
-before any ECO pass. Its base read -3.669 ns of setup at sign-off, its first ECO pass -1.288 ns
-over 53 endpoints and its second -0.614 ns over 39, with hold met and the clock tree at 2.634 ns
-and 0.525 ns, so no routed database of this revision passes yet; the build was in its third ECO
-pass when these figures were written.
+exact in double precision but diverges in the 16-bit words that the requirements fix, so its
+decisions are far from exact RLS, and a burst takes 32,170 cycles against 14,500 (see Status). The
+block is routed to GDS and judged by the sign-off command. Run fp3 built the RTL and flow of commit
+3e7e54c from an empty build folder with the lane channel widened to 52% of the core height, and took
+it through seven ECO passes. After the second, the whole sign-off run but drc passed 18 checks, LVS,
+routing, antenna, equivalence and every clock item among them, with setup 0.049 ns short on 5
+endpoints; after the third, setup and hold were met at every corner and mode, and drc passed on its
+GDS. The fourth to sixth passes buffer the drivers near or over the capacitance limit and the
+unbuffered scan ports and let the clock port drive the trunk, and the seventh, with the stage of
+this revision, delays the clock trees that arrive too early. After the seventh the sign-off's slack
+(setup +0.031 ns, hold +0.005 ns), electrical, clocks, LVS, routing, antenna, equivalence and
+placement checks pass, drc passes on its GDS, and so do the project's own checks, with insertion
+2.696 ns (limit 2.7 ns) and skew 0.522 ns (limit 0.6 ns). Since then the RTL check's registers were
+fixed in the RTL and synthesis, and the trunk now starts at the port. The clean build of that
+revision (run clean11) reached GDS, but a clock gate that the tree step moved across the middle SRAM
+row left its routed tree at 3.294 ns of insertion, so it was stopped. The trunk script now clones
+such a gate, one copy a side of the row, and the clean build of commit 5843fe1, whose RTL and flow
+this revision keeps (run clean12, `make signoff` at eight threads), reached GDS in 2 h 21 min with a
+routed tree of 2.562 ns insertion and 0.506 ns skew before any ECO pass. Its base read -3.669 ns of
+setup at sign-off, its first ECO pass -1.288 ns over 53 endpoints and its second -0.614 ns over 39,
+with hold met and the clock tree at 2.634 ns and 0.525 ns, so no routed database of this revision
+passes yet; the build was in its third ECO pass when these figures were written.
 
 ![Routed block, run fp3](doc/images/routed.png)
 
