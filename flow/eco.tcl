@@ -692,10 +692,30 @@ foreach inst [$block getInsts] {
 # pins left over capacitance were buf_1 cells that repair_design had put on
 # nets whose routes came out longer than its Steiner estimate (350 and
 # 325 fF against the buf_1's 300 fF). A buf_4 may drive 1.2 pF.
+#
+# With buf_1 and buf_2 barred, repair_design took sg13g2_dlygate4sd3_1, a
+# delay cell, for every fanout buffer that it inserted: 12 in clean12's
+# first pass and 11 more in its second, where one of them drove eight loads
+# on the worst setup path with 1.45 ns of delay. The delay cells are barred
+# here too and freed again for the hold repair, and a fanout buffer that an
+# earlier pass left as a delay cell becomes a buf_4.
+set delay_cells [get_lib_cells */sg13g2_dlygate*]
+set fanout_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[regexp {^fanout[0-9]+$} [$inst getName]]
+        && [string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+        $inst swapMaster $fanout_buffer
+        incr swapped
+    }
+}
+puts "ECO: $swapped fanout delay cells made buf_4"
 set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 set_dont_use $small_buffers
+set_dont_use $delay_cells
 repair_design -verbose
 unset_dont_use $small_buffers
+unset_dont_use $delay_cells
 repair_timing -setup -repair_tns 100 -max_passes 100 -skip_buffering -skip_buffer_removal \
     -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

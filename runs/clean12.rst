@@ -177,3 +177,50 @@ cell, a buffer by function, as its smallest buffer. The fix (bar the delay cells
 for the hold repair, and make an earlier pass's delay-cell fanout buffers buf_4) is commit 99df824,
 off the main line until it has run in a pass. The third pass was still running with the
 stage of commit 5843fe1 when this was written.
+
+7 Third pass, and the fanout buffer fix
+=======================================
+
+The build was stopped during the third pass when a working session ended, and ``make signoff
+NUM_CORES=8`` in the same clone resumed it at that pass (the passes are file targets), with the
+stage of commit 5843fe1. Its log::
+
+    ECO: skew trim over 175 trees, 8464 clk pins, latest 2.766 ns
+    ECO: clock_trim_0 at the top of clock_balance_2/A (233 pins, 2.214 to 2.375 ns)
+    ECO: 1 skew trim stages
+    ECO: 0 port buffers
+    ECO: 1 detour buffers
+
+and the flow's final report read -0.25 ns of setup, TNS -1.24 ns (nominal extraction). The whole
+sign-off run of ``make signoff`` judged this database (section 8); its slack check read::
+
+    FAIL  slack        38 of 39 items passed, 454 s
+          fail setup/func/slow_1p08V_125C: -0.49836 ns (at least 0), u_core.u_sequencer.clear_next_q[1]$_DFF_PN0_/Q to u_core.u_bank_b.read_address_q[4]$_DFFE_PP_/D; 23 of 18057 endpoints miss, by 6.093 ns in all
+
+Hold was met (worst +0.040 ns at fast). Of the 23 endpoints, 18 run from the sequencer's
+``clear_next_q`` to the four banks' read address registers and pair B's network region, and 5
+from lane 1's result to the regressor's FTF line. The pairs' network index paths of the first two
+passes are met.
+
+The fix of section 6 ran as a pass of its own (run fix3): the ECO stage of commit 99df824 on the
+second pass's database and its parasitics, at six threads beside the third pass, so from the same
+input as the third pass. Its log::
+
+    ECO: 18 drive buffers
+    ECO: 23 fanout delay cells made buf_4
+
+The flow's final report read +0.06 ns and TNS 0. The command's slack, electrical and clocks checks
+on its database (four jobs)::
+
+    PASS  electrical   19 of 19 items passed, 477 s
+    FAIL  slack        38 of 39 items passed, 478 s
+          fail setup/func/slow_1p08V_125C: -0.22489 ns (at least 0), u_core.u_lane_1.result_magnitude[0]$_DFF_P_/Q to u_core.u_regressor.ftf_q[0][14]$_DFF_P_/D; 5 of 18057 endpoints miss, by 1.112 ns in all
+    PASS  clocks       16 of 16 items passed, 760 s
+
+Hold was met at every corner and mode (worst +0.041 ns at fast), and the clock tree check read
+2.632 ns of insertion and 0.451 ns of skew. The five endpoints are lane 1's result through the
+decision point's arithmetic to bits of the FTF line's newest entry south of the middle row, with
+two detour buffers (0.84 ns) on the crossing. Against the third pass from the same input the fix
+took setup from -0.498 ns over 23 endpoints to -0.225 ns over 5 and removed the sequencer paths;
+the two passes ran at different thread counts (eight and six), so they are not an exact pair.
+The fix is on the main line as the cherry-pick of 99df824.

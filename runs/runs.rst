@@ -594,3 +594,21 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - not read
+   * - clean12 (ECO pass 3)
+     - the same stage on pass 2's database (make signoff, resumed in a new session)
+     - ECO to GDS; the whole sign-off run (runs/clean12.rst, sections 7 and 8)
+     - -0.498 (sign-off, slow)
+     - -6.09 (sign-off, slow)
+     - +0.040 (sign-off, fast)
+     - not read
+     - 0 (router)
+     - not read
+   * - fix3 (clean12.rst, section 7)
+     - ECO stage of 99df824 on clean12's pass 2 database, six threads
+     - ECO to the final report; slack, electrical and clocks; clock tree check 2.632 ns, 0.451 ns
+     - -0.225 (sign-off, slow)
+     - -1.11 (sign-off, slow)
+     - +0.041 (sign-off, fast)
+     - not read
+     - 0 (router)
+     - not read
