@@ -167,6 +167,13 @@ Closed in this revision:
   2.336 ns and the stages from 728 to 690, and the clean build of the change (run clean12) read
   2.562 ns of insertion and 0.506 ns of skew on its routed base before any ECO pass, the first base
   to meet both limits (fp3's: 2.926 ns and 0.753 ns).
+- Delay cells as fanout buffers (commit 7a896bf). With buf_1 and buf_2 barred, the ECO stage's
+  repair_design took sg13g2_dlygate4sd3_1 for every fanout buffer it inserted (23 after clean12's
+  second pass, one with 1.45 ns on the worst path). The stage now bars the delay cells there too,
+  frees them for the hold repair, and makes an earlier pass's delay-cell fanout buffers buf_4. From
+  clean12's second-pass database the pass read -0.225 ns over 5 endpoints at sign-off, with
+  electrical and clocks passing, where the former stage's third pass read -0.498 ns over 23 (run
+  fix3, runs/clean12.rst, section 7).
 
 Open:
 - The recursion. The three-channel fast transversal form diverges once its vectors are rounded to
@@ -207,10 +214,6 @@ Open:
   channel trees come out 0.2 to 0.3 ns later (runs/trunk1.rst). The trunk now starts at the port and
   splits the south spine (commit 6029bcd), which lowered the target by 27 ps and the routed
   insertion before any ECO pass from 2.926 to 2.862 ns on the same placement (run trunk1).
-- Delay cells as fanout buffers: barred from buf_1 and buf_2, the ECO stage's repair_design takes
-  sg13g2_dlygate4sd3_1 for every fanout buffer it inserts (23 after clean12's second pass), and one
-  of them gave 1.45 ns to the worst setup path there. The fix, commit 99df824, has not run in a
-  pass and is not on the main line (runs/clean12.rst, section 6).
 - Hold margin after fp3's seventh pass is 5 ps at fast, on bank F's address inputs behind the
   pass's new clock stage: a pass times the nets that it adds on estimates, so its 0.05 ns hold
   margin holds only once another pass sees them routed. No eighth pass was run.
