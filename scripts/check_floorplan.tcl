@@ -41,6 +41,7 @@ set units [$block getDbUnitsPerMicron]
 set area 0.0
 set tie_area 0.0
 set clock_gates_before 0
+set floorplan_gates [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
@@ -49,7 +50,10 @@ foreach inst [$block getInsts] {
     } else {
         set area [expr {$area + $cell_area}]
     }
-    if {[$master getName] eq "sg13g2_slgcp_1"} { incr clock_gates_before }
+    if {[$master getName] eq "sg13g2_slgcp_1"} {
+        incr clock_gates_before
+        dict set floorplan_gates [$inst getName] 1
+    }
 }
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
@@ -207,13 +211,31 @@ foreach inst [$block getInsts] {
 result scan_flops [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
     "$scan_flops scan flops, [llength $plain_flops] without scan [lrange $plain_flops 0 3]"
 
-# Clock gates instantiated in the RTL survive repair
+# Clock gates instantiated in the RTL survive repair. The trunk script
+# clones a gate whose registers lie on both sides of the middle SRAM row and
+# names the copy after it with the suffix _north (flow/trunk.tcl); any other
+# gate that the floorplan did not hold, and any floorplan gate that is gone,
+# is a miss.
 set clock_gates 0
+set kept 0
+set copies {}
+set strays {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { incr clock_gates }
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} { continue }
+    incr clock_gates
+    set name [$inst getName]
+    if {[dict exists $floorplan_gates $name]} {
+        incr kept
+    } elseif {[regexp {^(.*)_north$} $name -> original] && [dict exists $floorplan_gates $original]} {
+        lappend copies $name
+    } else {
+        lappend strays $name
+    }
 }
-result clock_gates [expr {$clock_gates > 0 && $clock_gates == $clock_gates_before}] \
-    "$clock_gates sg13g2_slgcp_1 placed, $clock_gates_before at floorplan"
+set lost [expr {$clock_gates_before - $kept}]
+result clock_gates [expr {$clock_gates_before > 0 && $lost == 0 && [llength $strays] == 0}] \
+    "$clock_gates sg13g2_slgcp_1 placed: $kept of $clock_gates_before from the floorplan,\
+ [llength $copies] trunk copies [lrange $copies 0 3], [llength $strays] others [lrange $strays 0 3]"
 
 # ============================================================================
 # Routing layers and supply
