@@ -224,3 +224,80 @@ two detour buffers (0.84 ns) on the crossing. Against the third pass from the sa
 took setup from -0.498 ns over 23 endpoints to -0.225 ns over 5 and removed the sequencer paths;
 the two passes ran at different thread counts (eight and six), so they are not an exact pair.
 The fix is on the main line as the cherry-pick of 99df824.
+
+8 Whole sign-off run and the project's own checks
+=================================================
+
+After the third pass ``make signoff`` wrote the views of the ECO database (SPEF, slow and fast
+Liberty, one corner a session, and the LEF), ran the command over every check
+(``signoff run signoff/nance_dfe.toml -D variant=eco``, both modes, three corners, the command's
+default jobs) and then the project's own checks. The command's checks, in the order they ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    OPEN  coverage     1 of 2 items passed, 68 s
+    OPEN  bench        9 of 15 items passed, 69 s
+    PASS  size         2 of 2 items passed, 90 s
+    PASS  placement    3 of 3 items passed, 97 s
+    OPEN  mutants      0 of 1 items passed, 108 s
+    PASS  structure    7 of 7 items passed, 115 s
+    PASS  antenna      1 of 1 items passed, 193 s
+    PASS  crossings    8 of 8 items passed, 218 s
+    PASS  equiv        6 of 6 items passed, 252 s
+    PASS  grid         7 of 7 items passed, 345 s
+    PASS  macros       11 of 11 items passed, 372 s
+    PASS  electrical   19 of 19 items passed, 431 s
+    PASS  parasitics   3 of 3 items passed, 435 s
+    FAIL  slack        38 of 39 items passed, 454 s
+    PASS  corners      12 of 12 items passed, 470 s
+    PASS  exceptions   3 of 3 items passed, 799 s
+    PASS  constrained  19 of 19 items passed, 800 s
+    PASS  clocks       16 of 16 items passed, 800 s
+    OPEN  gatesim      10 of 22 items passed, 813 s
+    PASS  sdc          21 of 21 items passed, 816 s
+    OPEN  power        0 of 1 items passed, 820 s
+    OPEN  ir           0 of 1 items passed, 820 s
+    PASS  routing      6 of 6 items passed, 1585 s
+    PASS  rtl          7 of 7 items passed, 1628 s
+    PASS  lvs          11 of 11 items passed, 1970 s
+    PASS  drc          3 of 3 items passed, 10212 s
+    OPEN  goals        0 of 1 items passed, 0 s
+    FAIL  record       14 of 15 items passed, 0 s
+          fail wire_length_um: 5.3977e+06, recorded as 5.1893e+06 (within 1.04e+05)
+    SIGNOFF FAIL nance_dfe (not signed off): 21 passed; failed: slack, record; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: frozen, rebuilt, levels, faults
+
+The slack failure is the third pass's setup (section 7). The record check compared a whole run with
+runs/signoff.csv for the first time: that file holds eco4's figures, from the floorplan before the
+lane channel was widened, and the wire length is 4.0% longer now. The open checks are the pending
+rows of the bench (six runs fail on the 2% decision limit, the workload run also on its timeslot),
+and coverage, mutants, gatesim, power, IR drop and the burst-cycle goal, which wait on those runs.
+drc passed on the GDS (main and extra rules; density not checked) and LVS on the netlist, as on
+fp3's. Both new misses, slack and record, are listed in signoff/pending with their figures.
+
+The project's own checks on the same database::
+
+    scan_shift: PASS, 8 chains, 8782 flops, 2452 shift cycles
+    four_state: 39619 clk and 11881 pclk samples, 392 words accepted, 116 decisions, 0 unknown
+    four_state: PASS
+    utilization: all targets met (52.16% of the routed core, outline 2183.52 x 1451.52 um, aspect 1.504)
+    FAIL clock_gates            139 sg13g2_slgcp_1 placed, 138 at floorplan
+    check_floorplan: 1 targets missed
+    ok   insertion  2.632 ns, limit 2.700 ns
+    ok   skew       0.451 ns, limit 0.600 ns
+    ok   0 flops (0.00%) more than 10 um from their site, limit 2.0%
+
+The floorplan check's clock gate count failed on the copy that the trunk script makes of pair F's
+regressor gate (``u_core.u_pair_f.u_gate_regressor.u_cell_north``), which the check predated. The
+check now counts a copy named after a floorplan gate with the suffix ``_north`` as that gate and
+still fails on a gate lost or of unknown origin (commit 09af3b2). Run again on this database it
+reads ``ok clock_gates 139 sg13g2_slgcp_1 placed: 138 of 138 from the floorplan, 1 trunk copies``,
+and on a copy of the database with one stray clock gate added it fails (``1 others
+u_core.stray_gate``).
+
+The whole build took, by the file times of its results, 2 h 21 min to the routed base and GDS;
+the passes ended at 19:20, 20:14 and 21:56 (the third restarted at 21:06 in a new session, with
+the base's and the second pass's views extracted between passes); the third pass's GDS and views
+were written by 22:09, the sign-off run ended at 00:59 (2 h 50 min, its drc check alone 10,212 s)
+and the own checks at 01:10.
+The layout picture in the README is this database (scripts/layout_dump.tcl and
+scripts/layout_picture.py).
