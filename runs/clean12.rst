@@ -301,3 +301,25 @@ were written by 22:09, the sign-off run ended at 00:59 (2 h 50 min, its drc chec
 and the own checks at 01:10.
 The layout picture in the README is this database (scripts/layout_dump.tcl and
 scripts/layout_picture.py).
+
+9 Further passes from fix3
+==========================
+
+Two more passes ran from fix3's database, each on the previous pass's database and parasitics at
+four threads, to see whether the fanout buffer fix converges on clean12's block.
+
+- fix4, the stage of commit 99df824: the pass opened at -0.313 ns on fix3's parasitics, its setup
+  repair ended at +0.001 ns (86 cells resized), and the flow's final report read +0.16 ns. At
+  sign-off: setup -0.118 ns over the same 5 endpoints (TNS -0.58 ns), hold +0.047 ns at fast,
+  electrical and clocks pass; clock tree 2.631 ns and 0.450 ns.
+- fix5, the same stage with the setup repair aimed 0.2 ns past zero (commit 1bbe550, off the main
+  line): the repair ended at +0.181 ns (131 cells resized) and the final report read +0.13 ns, but
+  the sign-off read -0.151 ns over 5 endpoints (TNS -0.665 ns), now from lane 1's
+  ``result_magnitude[7]``; hold +0.048 ns, electrical and clocks pass.
+
+The margin did not help: each pass resizes the arithmetic between lane 1's result and the FTF
+line, and the routed crossing of the middle row (placement and detour buffers, about 1.3 ns of the
+path) reads 0.1 to 0.3 ns worse than the repair's estimate whatever the target. The margin commit
+stays off the main line. The path runs from lane 1's result through the decision point's
+arithmetic and across the middle row into the FTF line in one cycle, so it is a matter of the
+schedule or the floorplan more than of sizing; where its cells lie was not measured.

@@ -612,3 +612,21 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - not read
+   * - fix4 (clean12.rst, section 9)
+     - the stage of 99df824 on fix3's database, four threads
+     - ECO to the final report; slack, electrical and clocks; clock tree check 2.631 ns, 0.450 ns
+     - -0.118 (sign-off, slow)
+     - -0.58 (sign-off, slow)
+     - +0.047 (sign-off, fast)
+     - not read
+     - 0 (router)
+     - not read
+   * - fix5 (clean12.rst, section 9)
+     - the stage with a 0.2 ns setup margin (1bbe550, not on the main line) on fix4's database
+     - ECO to the final report; slack, electrical and clocks
+     - -0.151 (sign-off, slow)
+     - -0.665 (sign-off, slow)
+     - +0.048 (sign-off, fast)
+     - not read
+     - 0 (router)
+     - not read
