@@ -178,8 +178,9 @@ Open:
   (pending). Each pass times the nets that it changes with wire load models (EST-0027), so its own
   estimate is optimistic: the repair ended at +0.013 ns in fix3 and +0.001 ns in fix4, which read
   -0.225 and -0.118 ns at sign-off on the same paths (lane 1's result through the decision point's
-  arithmetic to the FTF line south of the middle row). The three passes of this revision's stage
-  have not run from a routed base.
+  arithmetic to the FTF line south of the middle row). A repair aimed 0.2 ns past zero did not
+  help (run fix5: -0.151 ns). The three passes of this revision's stage have not run from a routed
+  base.
 - Floorplan (review finding L1). The middle SRAM row still splits the logic: on fp3's routed base
   240 of the 305 failing endpoints run through a net with pins on both sides of the row, whose route
   goes round it, and 94% of the regressor lies south of the row. On clean12's base and first ECO
