@@ -6,7 +6,7 @@ SIGNOFF_CONFIG = signoff/nance_dfe.toml
 PYTHON        ?= python3
 
 .PHONY: all microcode schedule cases bench early ci
-.PHONY: signoff own-checks scan-shift four-state utilization floorplan-final
+.PHONY: signoff own-checks scan-shift four-state utilization floorplan-final regressor-copy
 
 all: place
 
@@ -84,4 +84,9 @@ floorplan-final:
 # Continuous integration
 # ============================================================================
 
-ci: bench place early check-floorplan
+# The regressor address copy in the pair control, proved against its source
+# registers (and seen to fail on a copy that steps by two)
+regressor-copy:
+	scripts/regressor_copy.sh
+
+ci: bench regressor-copy place early check-floorplan

@@ -164,6 +164,13 @@ Two rules cannot be seen at the ports, and the bench does not reach inside the b
 decision-loop bound of finding R4 and the rule that no bank word is read in its write cycle. They are
 assertions in the RTL, so every run evaluates them and fails on a violation.
 
+The pair control drives the regressor's read port from a copy of its network index register, so
+that the placer can put the copy beside the regressor. An assertion in the RTL says that the copy
+equals the original while an operation is active; every run evaluates it, and
+``scripts/regressor_copy.sh`` (``make regressor-copy``, part of ``make ci``) proves it by temporal
+induction on the pair control with every input free, then runs the same proof on a copy of the RTL
+whose index steps by two and requires it to fail.
+
 4 Figures
 =========
 

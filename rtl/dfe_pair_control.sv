@@ -378,7 +378,31 @@ module dfe_pair_control #(
     logic [31:0] regressor_q;
     logic [15:0] regressor_late_q;
 
-    assign regressor_address = {regressor_line_q, network_index_q};
+    // The regressor's read port takes its index from a copy of the network
+    // index register. The pair's control sits in the lane channel and the
+    // regressor south of the middle SRAM row, and the index decode fans out
+    // to every entry of the port's multiplexer, so from the index register
+    // itself the address crossed the row and then the decode tree on each
+    // entry's path (run clean12: 25 of the 39 endpoints that missed setup
+    // after the second ECO pass ran from network_index_q to regressor_q).
+    // The copy takes the original's next value in every cycle, without an
+    // enable of its own, so that synthesis does not merge the two, and it
+    // equals the original from the first issue onwards. The line bit is not
+    // copied: synthesis merged such a copy with regressor_line_q, and no
+    // failing path started there.
+    logic [3:0] regressor_index_q;
+
+    always_ff @(posedge clk) begin
+        if (issue) begin
+            regressor_index_q <= word_network_start;
+        end else if (active_q && entry_end) begin
+            regressor_index_q <= network_index_q + 4'd1;
+        end else begin
+            regressor_index_q <= network_index_q;
+        end
+    end
+
+    assign regressor_address = {regressor_line_q, regressor_index_q};
     assign regressor_sample  = active_q & (op_q == V_DOT) & (slot_q == 2'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -660,6 +684,14 @@ module dfe_pair_control #(
     // ========================================================================
     // Checks
     // ========================================================================
+
+    // The regressor index copy equals the network index while an operation
+    // is active
+    always_ff @(posedge clk) begin
+        if (active_q) begin
+            assert (regressor_index_q == network_index_q);
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (issue) begin
