@@ -630,3 +630,13 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - not read
+   * - dup1
+     - 0cad493 (regressor index copy) from an empty build folder, eight threads; make signoff from
+       global routing on with b6f9d3e and 1bbe550
+     - routed base; slack, electrical and clocks on it; clock tree check 2.643 ns, 0.574 ns
+     - -2.004 (sign-off, slow)
+     - -247.4 (sign-off, slow)
+     - -0.024 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - not read

@@ -22,8 +22,12 @@ check's clock gate count, which predated the trunk script's gate copies and is c
 09af3b2), with insertion 2.632 ns and skew 0.451 ns. Since then the ECO stage no longer takes delay
 cells for fanout buffers: from clean12's second-pass database a pass with the fix read -0.225 ns
 over 5 endpoints and a further pass -0.118 ns over 5, electrical and clocks passing (runs fix3 and
-fix4). No routed database of this revision's RTL meets setup yet; run fp3, before the reciprocal
-register change, met it after seven passes.
+fix4). This revision also gives the regressor's read port a copy of each pair's network index
+register (commit 82202a4), since the index paths across the middle SRAM row were clean12's worst;
+its build from an empty folder (run dup1) read -2.004 ns on its routed base at sign-off against
+clean12's -3.669 ns, and its ECO passes were still running when these figures were written. No
+routed database of this revision's RTL meets setup yet, and none has been through `make signoff`;
+run fp3, before the reciprocal register change, met setup after seven passes.
 
 ![Routed block, run clean12](doc/images/routed.png)
 
@@ -205,6 +209,14 @@ Open:
   channel trees come out 0.2 to 0.3 ns later (runs/trunk1.rst). The trunk now starts at the port and
   splits the south spine (commit 6029bcd), which lowered the target by 27 ps and the routed
   insertion before any ECO pass from 2.926 to 2.862 ns on the same placement (run trunk1).
+- Regressor index copy (commit 82202a4). The pair control drives the regressor's read port from a
+  copy of network_index_q, proved equal to it by `make regressor-copy`; the bench prints the same,
+  and equiv and rtl pass on its floorplan database. In run dup1 the copies lie south of the middle
+  row beside the regressor and the originals north of it. Its routed base read -2.004 ns over 467
+  endpoints (TNS -247.4 ns) at sign-off against clean12's -3.669 ns over 219 (TNS -250.7 ns): the
+  index paths start at the copy now, whose net the base leaves unbuffered, and 328 endpoints run
+  from the sequencer's clear to the regressor's lines (8 in clean12), a placement difference
+  (runs/dup1.rst). Whether the change helps after the ECO passes is not known yet.
 - Hold margin after fp3's seventh pass is 5 ps at fast, on bank F's address inputs behind the
   pass's new clock stage: a pass times the nets that it adds on estimates, so its 0.05 ns hold
   margin holds only once another pass sees them routed. No eighth pass was run.
