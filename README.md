@@ -45,7 +45,7 @@ and the project's own checks (runs/clean12.rst, sections 7 and 8). Since then th
 delay cells as fanout buffers (commit 7a896bf); its pass on clean12's second-pass database and a
 further pass are runs fix3 and fix4. fp3 (commit 3e7e54c, before the reciprocal register change) is
 the earlier build that met setup, after seven passes. The bench and schedule figures are from
-commit 5d51a10; since then the bench prints the same on every run (runs rtl1 and clean12).
+commit 5d51a10; since then the bench prints the same on every run (runs rtl1, clean12 and dup1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -252,13 +252,14 @@ NumPy. `make schedule` also needs OR-Tools.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: lock, design and bench checks, the regressor copy proof, the flow through placement, `signoff run --early` on the placed database, and the floorplan check |
 | `make bench` | `signoff run signoff/nance_dfe.toml --only lock,design,bench,coverage` |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | flow stages into build/flow |
 | `make views` | LEF, slow and fast Liberty and SPEF from the final database, beside its GDS, netlist and SDC |
 | `make eco` | the ECO stage in three passes on the routed base, into the flow variants eco_1, eco_2 and eco (run fp3) |
 | `make signoff NUM_CORES=8` | the flow to GDS, the three ECO passes, the views, the whole sign-off run on the ECO database and the project's own checks (run clean12, eight threads) |
 | `make power-sources` | prints the TopMetal1 feed points of the sign-off configuration from the floorplan database |
+| `make regressor-copy` | proves the regressor address copy equal to its source register, and sees the proof fail on a mutant |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make microcode` | regenerates rtl/dfe_microcode.sv from the stored kernel placement and checks it |
 | `make schedule` | searches the kernel placement again |
