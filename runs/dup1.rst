@@ -89,3 +89,34 @@ copy's Q drives 451 fF with 2.82 ns of slew and the nor2_1 after it 157 fF: the 
 the regressor, but its net was not buffered for the routed load, which is the ECO stage's
 weak-driver and capacitance repair. The clear flop lies in the lane channel in both runs, at
 x = 737 um here and 1,052 um in clean12.
+
+5 First ECO pass
+================
+
+``make signoff`` went on to the first ECO pass (the stage with the fanout buffer fix and the 0.2 ns
+setup margin). Its log::
+
+    ECO: skew trim over 177 trees, 8480 clk pins, latest 2.775 ns
+    ECO: clock_trim_0 at the top of u_core.u_recip.u_gate.u_cell/GCLK (489 pins, 2.172 to 2.414 ns)
+    ECO: 202 drivers at 90% of their capacitance limit or more, besides the weak drivers
+
+and the setup repair opened at -1.999 ns (TNS -252.1 ns) and ended at +0.204 ns on estimates. The
+command's slack, electrical and clocks checks on the pass's database (four jobs)::
+
+    FAIL  electrical   7 of 19 items passed, 358 s
+          fail slew/func/slow_1p08V_125C: 30 pins over; worst u_core.u_lane_1.u_gate_result.u_cell_north/GATE 3.78 ns (at most 2.507), _249597_/B_N 3.773 ns (at most 2.507)
+          fail capacitance/func/slow_1p08V_125C: 3 pins over; worst place32303/X 409.6 fF (at most 300), u_burst_buffer.u_buf0.u_mem/A_DOUT[34] 70.56 fF (at most 64)
+    FAIL  slack        38 of 39 items passed, 359 s
+          fail setup/func/slow_1p08V_125C: -0.8394 ns (at least 0), u_core.u_pair_k.active_q$_DFF_PN0_/Q to u_core.u_pair_k.u_gate_regressor.u_cell/GATE; 9 of 18091 endpoints miss, by 3.718 ns in all
+    PASS  clocks       16 of 16 items passed, 550 s
+
+Hold is met (+0.025 ns at fast). The clock tree check read 2.671 ns of insertion and 0.479 ns of
+skew. The nine endpoints: pair K's ``active_q`` to its regressor clock gate's enable (-0.839 ns),
+seven bits of the FTF line from lane 0's result (-0.32 to -0.66 ns) and one sequencer ROM address
+bit (-0.021 ns). No path starts at a network index or its copy.
+
+clean12's first pass, from its own base and with the stage of commit 5843fe1, read -1.288 ns over
+53 endpoints (TNS -12.95 ns), 18 of them from the network index registers, with 28 slew and 2
+capacitance pins at slow and a clock tree of 2.619 ns and 0.508 ns. The comparison is not a clean
+one: dup1's pass also has the fanout buffer fix and the margin, and the two bases differ in
+placement. The second and third passes were running when this was written.

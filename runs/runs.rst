@@ -640,3 +640,12 @@ each run is in the file that the first column names.
      - 0
      - 0 (router)
      - not read
+   * - dup1 (ECO pass 1)
+     - the ECO stage of 1bbe550 (fanout fix and 0.2 ns margin) on dup1's base, eight threads
+     - ECO to the final report; slack, electrical and clocks; clock tree check 2.671 ns, 0.479 ns
+     - -0.839 (sign-off, slow)
+     - -3.72 (sign-off, slow)
+     - +0.025 (sign-off, fast)
+     - not read
+     - 0 (router)
+     - not read

@@ -25,7 +25,8 @@ over 5 endpoints and a further pass -0.118 ns over 5, electrical and clocks pass
 fix4). This revision also gives the regressor's read port a copy of each pair's network index
 register (commit 82202a4), since the index paths across the middle SRAM row were clean12's worst;
 its build from an empty folder (run dup1) read -2.004 ns on its routed base at sign-off against
-clean12's -3.669 ns, and its ECO passes were still running when these figures were written. No
+clean12's -3.669 ns, and -0.839 ns over 9 endpoints after its first ECO pass against clean12's
+-1.288 ns over 53; its later passes were still running when these figures were written. No
 routed database of this revision's RTL meets setup yet, and none has been through `make signoff`;
 run fp3, before the reciprocal register change, met setup after seven passes.
 
@@ -216,7 +217,11 @@ Open:
   endpoints (TNS -247.4 ns) at sign-off against clean12's -3.669 ns over 219 (TNS -250.7 ns): the
   index paths start at the copy now, whose net the base leaves unbuffered, and 328 endpoints run
   from the sequencer's clear to the regressor's lines (8 in clean12), a placement difference
-  (runs/dup1.rst). Whether the change helps after the ECO passes is not known yet.
+  (runs/dup1.rst). After the first ECO pass (with the fanout fix and a 0.2 ns repair margin that
+  the main line does not have) setup read -0.839 ns over 9 endpoints (TNS -3.72 ns), none from the
+  index or its copy, against clean12's -1.288 ns over 53 (TNS -12.95 ns); 30 slew and 3
+  capacitance pins at slow, worst the enable of lane 1's cloned result gate. Its later passes and
+  its whole sign-off run have not ended.
 - Hold margin after fp3's seventh pass is 5 ps at fast, on bank F's address inputs behind the
   pass's new clock stage: a pass times the nets that it adds on estimates, so its 0.05 ns hold
   margin holds only once another pass sees them routed. No eighth pass was run.
