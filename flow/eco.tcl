@@ -313,6 +313,129 @@ foreach top $trim_tops {
 }
 puts "ECO: $trim_stages skew trim stages"
 
+# Useful skew at the launch of the worst setup paths. On clean12's block
+# after its ECO passes (runs fix3 and fix4) every failing endpoint was an
+# FTF line register fed from lane 1's result magnitude through the
+# decision's arithmetic and the crossing of the middle row, and sizing did
+# not close it. Lane 1's result tree had three balance stages below its
+# gate, its registers' own inputs had 1.76 ns of setup to spare, and every
+# tree of clk read within the skew window. So a tree that launches a path
+# with less than useful_slack of setup slack loses the balance stage at its
+# top when its earliest pin stays inside the skew trim's window, when its
+# registers' inputs keep useful_setup_keep of setup slack past the stage's
+# delay, and when the paths that it launches lose no more than
+# useful_hold_loss below zero hold slack, which the hold repair below
+# takes. One stage a tree a pass. The threshold lies above zero since a
+# pass's routed result reads 0.1 to 0.3 ns worse than its repair's
+# estimate on the paths it repaired (runs fix3 and fix4).
+# On fix4's database lane 1's result tree read 1.761 ns of setup at its
+# inputs and 0.055 ns of hold on the paths it launches, against a stage of
+# 0.140 ns late and 0.052 ns fast; the worst of those hold paths at the
+# sign-off's fast corner end on scan inputs (SCD) of lane 1's registers.
+# With the failing paths alone (threshold zero) a pass from fix4 took that
+# stage and read -0.069 ns over 5 endpoints at sign-off against fix4's
+# -0.118 ns, the worst now from lane 0's result, whose paths the pass had
+# estimated above zero (run fix6). With the threshold a further pass from
+# fix6 took three more stages (lane 0's result tree, the scalar unit's
+# second stage and one tap tree) and read +0.030 ns of setup and +0.048 ns
+# of hold at sign-off, electrical and clocks passing (run fix7).
+set useful_slack      0.20
+set useful_setup_keep 0.30
+set useful_hold_loss  0.10
+
+# Register name to its tree, over the trees of the skew trim
+set register_top [dict create]
+set top_index 0
+foreach top $trim_tops {
+    foreach pin [lindex $top 2] {
+        dict set register_top [get_full_name [get_cells -of_objects $pin]] $top_index
+    }
+    incr top_index
+}
+
+# Balance stage at a tree's top: the gate's only load, or the tap's
+# tree root itself, when it is a balance buffer
+proc useful_stage {top} {
+    lassign $top kind iterm pins
+    if {$kind eq "gate"} {
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads $load }
+        }
+        if {[llength $loads] == 1 && [string match clock_balance_* [[[lindex $loads 0] getInst] getName]]} {
+            return [[lindex $loads 0] getInst]
+        }
+    } elseif {$kind eq "tree" && [string match clock_balance_* [[$iterm getInst] getName]]} {
+        return [$iterm getInst]
+    }
+    return NULL
+}
+
+set launch_tops [dict create]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $useful_slack] {
+    # The startpoint of a register's path is its output pin
+    set start [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
+    if {[dict exists $register_top $start]} {
+        dict set launch_tops [dict get $register_top $start] 1
+    }
+}
+set useful_stages 0
+foreach index [lsort -integer [dict keys $launch_tops]] {
+    set top [lindex $trim_tops $index]
+    lassign $top kind iterm pins
+    set label "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set stage [useful_stage $top]
+    if {$stage eq "NULL"} {
+        puts "ECO: useful skew: $label has no balance stage at its top"
+        continue
+    }
+    set stage_in  [get_pins [$stage getName]/A]
+    set stage_out [get_pins [$stage getName]/X]
+    set late_delay [expr {[get_property $stage_out arrival_max_rise] - [get_property $stage_in arrival_max_rise]}]
+    set fast_delay [expr {[get_property $stage_out arrival_min_rise] - [get_property $stage_in arrival_min_rise]}]
+    lassign [trim_span $pins] early late
+    set cells {}
+    foreach pin $pins {
+        lappend cells [get_cells -of_objects $pin]
+    }
+    set setup_in 1e9
+    foreach path_end [find_timing_paths -path_delay max -to $cells -group_path_count 1] {
+        set setup_in [expr {min($setup_in, [get_property $path_end slack])}]
+    }
+    set hold_out 1e9
+    foreach path_end [find_timing_paths -path_delay min -from $cells -group_path_count 1] {
+        set hold_out [expr {min($hold_out, [get_property $path_end slack])}]
+    }
+    set verdict [format "%s: %d pins %.3f to %.3f ns, stage %s %.3f ns (fast %.3f), setup in %.3f, hold out %.3f" \
+        $label [llength $pins] $early $late [$stage getName] $late_delay $fast_delay $setup_in $hold_out]
+    if {$early - $late_delay < $trim_latest - $skew_window} {
+        puts "ECO: useful skew kept, window: $verdict"
+        continue
+    }
+    if {$setup_in < $late_delay + $useful_setup_keep} {
+        puts "ECO: useful skew kept, setup: $verdict"
+        continue
+    }
+    if {$hold_out - $fast_delay < -$useful_hold_loss} {
+        puts "ECO: useful skew kept, hold: $verdict"
+        continue
+    }
+    set in_net  [[$stage findITerm A] getNet]
+    set out_net [[$stage findITerm X] getNet]
+    foreach load [$out_net getITerms] {
+        if {[$load getInst] ne $stage} {
+            $load disconnect
+            $load connect $in_net
+        }
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $out_net
+    puts "ECO: useful skew removed: $verdict"
+    incr useful_stages
+}
+puts "ECO: $useful_stages balance stages removed for useful skew"
+
 # Nets on failing setup paths whose routes detour round a macro row. On
 # full2's block after one pass (run eco4), three buffers that placement
 # repair had put on nets from the lane channel to the regressor drove
