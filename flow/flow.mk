@@ -61,12 +61,17 @@ $(RESULTS)/nance_dfe.lef: $(RESULTS)/nance_dfe_slow.lib
 # ECO on the routed block
 # ============================================================================
 
-# The ECO runs in three passes, each a flow variant of its own. Pass 1 starts
+# The ECO runs in four passes, each a flow variant of its own. Pass 1 starts
 # from the routed base and its extracted parasitics; each later pass repeats
 # the stage on the previous pass's routed database with parasitics extracted
 # again, since a pass times the nets that it changes with estimates (run
 # eco4: -0.25 ns estimated, -0.63 ns at sign-off). In run fp3 the passes
 # read -0.383, -0.049 and 0 ns at sign-off (setup met after the third).
+# On clean12's block every pass gained up to the sixth: -1.288 and
+# -0.614 ns after the first two, then -0.225 ns after a third with the
+# fanout buffer fix (-0.498 ns with the former stage), -0.118 ns after the
+# fourth, and -0.069 and +0.030 ns after two more with the useful skew
+# step (runs clean12, fix3, fix4, fix6 and fix7), so a fourth pass runs.
 # Each pass repairs timing in place and goes through the final report; the
 # last one also writes the GDS. A pass loads the synthesis SDC, which the ECO
 # script replaces with the flow's constraints after the tree: reading those
@@ -86,7 +91,8 @@ ORFS_PASS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 # at the pass that did not end
 ECO_PASS_1 = $(FLOW_RESULTS)/eco_1/6_final.odb
 ECO_PASS_2 = $(FLOW_RESULTS)/eco_2/6_final.odb
-ECO_PASS_3 = $(FLOW_RESULTS)/eco/6_final.odb
+ECO_PASS_3 = $(FLOW_RESULTS)/eco_3/6_final.odb
+ECO_PASS_4 = $(FLOW_RESULTS)/eco/6_final.odb
 
 eco: $(FLOW_RESULTS)/eco/6_final.gds
 
@@ -103,9 +109,13 @@ $(ECO_PASS_2): $(ECO_PASS_1)
 
 $(ECO_PASS_3): $(ECO_PASS_2)
 	$(MAKE) FLOW_VARIANT=eco_2 $(FLOW_RESULTS)/eco_2/6_final_slow.spef $(FLOW_RESULTS)/eco_2/6_final_fast.spef
-	$(MAKE) eco-pass ECO_FROM=eco_2 ECO_TO=eco
+	$(MAKE) eco-pass ECO_FROM=eco_2 ECO_TO=eco_3
 
-$(FLOW_RESULTS)/eco/6_final.gds: $(ECO_PASS_3)
+$(ECO_PASS_4): $(ECO_PASS_3)
+	$(MAKE) FLOW_VARIANT=eco_3 $(FLOW_RESULTS)/eco_3/6_final_slow.spef $(FLOW_RESULTS)/eco_3/6_final_fast.spef
+	$(MAKE) eco-pass ECO_FROM=eco_3 ECO_TO=eco
+
+$(FLOW_RESULTS)/eco/6_final.gds: $(ECO_PASS_4)
 	$(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 		WORK_HOME=$(WORK_HOME) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) do-gds
 
