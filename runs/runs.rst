@@ -649,3 +649,22 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - not read
+   * - fix6 (skew1.rst)
+     - a first version of the useful skew step (failing paths only, not committed) on fix4's
+       database
+     - ECO to the final report; slack, electrical and clocks; clock tree check 2.632 ns, 0.451 ns
+     - -0.069 (sign-off, slow)
+     - -0.332 (sign-off, slow)
+     - +0.048 (sign-off, fast)
+     - not read
+     - 0 (router)
+     - not read
+   * - fix7 (skew1.rst)
+     - the useful skew step of a773614 on fix6's database
+     - ECO to the final report; slack, electrical and clocks; clock tree check 2.631 ns, 0.450 ns
+     - +0.030 (sign-off, slow)
+     - 0
+     - +0.048 (sign-off, fast)
+     - not read
+     - 0 (router)
+     - not read

@@ -20,15 +20,18 @@ record of main figures (wire length 4% over a record from the former floorplan),
 that wait on the bench's failing runs stayed open. The own checks passed but for the floorplan
 check's clock gate count, which predated the trunk script's gate copies and is corrected (commit
 09af3b2), with insertion 2.632 ns and skew 0.451 ns. Since then the ECO stage no longer takes delay
-cells for fanout buffers: from clean12's second-pass database a pass with the fix read -0.225 ns
-over 5 endpoints and a further pass -0.118 ns over 5, electrical and clocks passing (runs fix3 and
-fix4). This revision also gives the regressor's read port a copy of each pair's network index
-register (commit 82202a4), since the index paths across the middle SRAM row were clean12's worst;
-its build from an empty folder (run dup1) read -2.004 ns on its routed base at sign-off against
-clean12's -3.669 ns, and -0.839 ns over 9 endpoints after its first ECO pass against clean12's
--1.288 ns over 53; its later passes were still running when these figures were written. No
-routed database of this revision's RTL meets setup yet, and none has been through `make signoff`;
-run fp3, before the reciprocal register change, met setup after seven passes.
+cells for fanout buffers, and it gives the trees that launch the worst setup paths an earlier clock
+by taking out a balance stage where their own inputs have room (useful skew, commit a773614). On
+clean12's block, passes from its second-pass database read -0.225 and -0.118 ns with the fanout fix
+(runs fix3 and fix4) and then -0.069 and +0.030 ns with the useful skew step (runs fix6 and fix7),
+setup and hold met at every corner in both modes after the last, electrical and clocks passing.
+`make eco` now runs four passes (commit 1f30dbe). This revision also gives the regressor's read
+port a copy of each pair's network index register (commit 82202a4), since the index paths across
+the middle SRAM row were clean12's worst; its build from an empty folder (run dup1) read -2.004 ns
+on its routed base at sign-off against clean12's -3.669 ns, and -0.839 ns over 9 endpoints after
+its first ECO pass against clean12's -1.288 ns over 53. Run clean13, `make signoff` of this
+revision from a clean clone, is under way; until it ends no routed database of this revision's
+RTL has met setup or been through `make signoff`.
 
 ![Routed block, run clean12](doc/images/routed.png)
 
@@ -44,13 +47,14 @@ NUM_CORES=8` from a clean clone of commit 5843fe1, to GDS, three ECO passes with
 stage, the views, the whole sign-off run on the third pass's database (both modes, three corners)
 and the project's own checks (runs/clean12.rst, sections 7 and 8). Since then the ECO stage bars
 delay cells as fanout buffers (commit 7a896bf); its pass on clean12's second-pass database and a
-further pass are runs fix3 and fix4. fp3 (commit 3e7e54c, before the reciprocal register change) is
+further pass are runs fix3 and fix4, and two passes with the useful skew step (commit a773614)
+after them runs fix6 and fix7 (runs/skew1.rst). fp3 (commit 3e7e54c, before the reciprocal register change) is
 the earlier build that met setup, after seven passes. The bench and schedule figures are from
 commit 5d51a10; since then the bench prints the same on every run (runs rtl1, clean12 and dup1).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | not met: setup -0.498 ns over 23 of 18,057 endpoints after three passes (TNS -6.09 ns), the sequencer's clear_next_q to the banks' read addresses and lane 1's result to the regressor's FTF line; routed base -3.669 ns over 219, passes -1.288 and -0.614 ns. With the fanout buffer fix from the second pass's database: -0.225 ns over 5, then -0.118 ns over 5. fp3 met setup after seven passes (+0.031 ns) | clean12, fix3, fix4, fp3 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | not met: setup -0.498 ns over 23 of 18,057 endpoints after three passes (TNS -6.09 ns), the sequencer's clear_next_q to the banks' read addresses and lane 1's result to the regressor's FTF line; routed base -3.669 ns over 219, passes -1.288 and -0.614 ns. With the fanout buffer fix from the second pass's database: -0.225 ns over 5, then -0.118 ns over 5; with the useful skew step two more passes read -0.069 ns over 5, then +0.030 ns with hold +0.048 ns (met in both modes at every corner, on clean12's RTL, not the main line's). fp3 met setup after seven passes (+0.031 ns) | clean12, fix3, fix4, fix6, fix7, fp3 |
 | Hold | met at every corner | met in both modes at every corner, worst +0.040 ns at fast | clean12 |
 | Placement timing bar | WNS no worse than -0.375 ns | -0.31 ns, TNS -1.61 ns with placement parasitics; clean12's flow report after detailed placement reads -0.51 ns, TNS -12.05 ns, which is not the same measurement | fp3, clean12 |
 | Timing at global routing and routed | | -0.069 ns (TNS -0.18 ns) at global routing with no overflow, and -2.74 ns routed (flow report, nominal extraction); the gap is the detours of nets that cross the middle SRAM row (runs/fp3.rst, section 3.1) | clean12 |
@@ -170,6 +174,15 @@ Closed in this revision:
   clean12's second-pass database the pass read -0.225 ns over 5 endpoints at sign-off, with
   electrical and clocks passing, where the former stage's third pass read -0.498 ns over 23 (run
   fix3, runs/clean12.rst, section 7).
+- Useful skew in the ECO stage (commit a773614). A tree that launches a setup path under 0.2 ns of
+  slack loses the balance stage at its top when its registers' inputs keep 0.3 ns of setup past
+  the stage's delay, the paths it launches lose at most 0.1 ns of hold (which the hold repair
+  takes), and its earliest pin stays inside the skew trim's window. On clean12's block two passes
+  from fix4 took lane 1's, then lane 0's result trees, the scalar unit's second-stage tree and one
+  lane channel tap tree a stage earlier, and setup from -0.118 ns to -0.069 ns and then +0.030 ns
+  at sign-off, hold +0.048 ns, electrical and clocks passing, insertion and skew unchanged at
+  2.631 ns and 0.450 ns (runs fix6 and fix7, runs/skew1.rst). `make eco` runs four passes since
+  commit 1f30dbe.
 
 Open:
 - The recursion. The three-channel fast transversal form diverges once its vectors are rounded to
@@ -184,8 +197,9 @@ Open:
   estimate is optimistic: the repair ended at +0.013 ns in fix3 and +0.001 ns in fix4, which read
   -0.225 and -0.118 ns at sign-off on the same paths (lane 1's result through the decision point's
   arithmetic to the FTF line south of the middle row). A repair aimed 0.2 ns past zero did not
-  help (run fix5: -0.151 ns). The three passes of this revision's stage have not run from a routed
-  base.
+  help (run fix5: -0.151 ns); the useful skew step met setup on clean12's block after six passes
+  in all (run fix7: +0.030 ns). The four passes of this revision's stage run in clean13 and have
+  not yet ended; the margin on the worst path is 30 ps.
 - Floorplan (review finding L1). The middle SRAM row still splits the logic: on fp3's routed base
   240 of the 305 failing endpoints run through a net with pins on both sides of the row, whose route
   goes round it, and 94% of the regressor lies south of the row. On clean12's base and first ECO
@@ -261,8 +275,8 @@ NumPy. `make schedule` also needs OR-Tools.
 | `make bench` | `signoff run signoff/nance_dfe.toml --only lock,design,bench,coverage` |
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | flow stages into build/flow |
 | `make views` | LEF, slow and fast Liberty and SPEF from the final database, beside its GDS, netlist and SDC |
-| `make eco` | the ECO stage in three passes on the routed base, into the flow variants eco_1, eco_2 and eco (run fp3) |
-| `make signoff NUM_CORES=8` | the flow to GDS, the three ECO passes, the views, the whole sign-off run on the ECO database and the project's own checks (run clean12, eight threads) |
+| `make eco` | the ECO stage in four passes on the routed base, into the flow variants eco_1, eco_2, eco_3 and eco |
+| `make signoff NUM_CORES=8` | the flow to GDS, the four ECO passes, the views, the whole sign-off run on the ECO database and the project's own checks (run clean12, eight threads) |
 | `make power-sources` | prints the TopMetal1 feed points of the sign-off configuration from the floorplan database |
 | `make regressor-copy` | proves the regressor address copy equal to its source register, and sees the proof fail on a mutant |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
