@@ -196,7 +196,10 @@ stages until its latest register is within half a stage of the latest register o
 0.2 ns on the registers, which relieves the bank read path, because the SRAM inputs have setup to spare.
 The stages are counted on placement estimates, and the routed south channel trees come out 0.2 to
 0.3 ns later than the rest, so the ECO stage gives one more buf_4 stage to each tree whose earliest pin
-arrives over 0.55 ns (derated) before the latest clk pin.
+arrives over 0.55 ns (derated) before the latest clk pin. The same stage also takes the balance
+stage at the top of a tree that launches a setup path under 0.2 ns of slack, when the tree's own
+inputs keep 0.3 ns of setup past the stage's delay and its earliest pin stays inside that window
+(useful skew; runs/skew1.rst).
 Clock nets are routed on Metal4 and Metal5 only. The limits are 2.7 ns of insertion delay and 0.6 ns of
 skew at the slow corner, measured over every register and SRAM clock pin of clk by
 scripts/clock_tree.tcl.
