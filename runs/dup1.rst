@@ -120,3 +120,12 @@ clean12's first pass, from its own base and with the stage of commit 5843fe1, re
 capacitance pins at slow and a clock tree of 2.619 ns and 0.508 ns. The comparison is not a clean
 one: dup1's pass also has the fanout buffer fix and the margin, and the two bases differ in
 placement. The second and third passes were running when this was written.
+
+6 End of the run
+================
+
+dup1's ``make signoff`` stopped with the session during its second pass's detailed routing, and
+was not resumed: its ECO passes carry the 0.2 ns margin, which the main line does not, and run
+clean13 builds the same RTL from a clean checkout with the main line's stage (its routed base is
+identical to dup1's, runs/clean13.rst). The second pass's log shows that it gave ``place32303``
+a drive buffer (2.588 ns of slew on the first pass's parasitics).

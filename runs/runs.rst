@@ -668,3 +668,13 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - not read
+   * - clean13 (ECO pass 1)
+     - make signoff NUM_CORES=8 from a clean clone, 1f30dbe (regressor index copy, useful skew,
+       four passes); base identical to dup1's
+     - first ECO pass; slack, electrical and clocks; clock tree check 2.677 ns, 0.480 ns
+     - -0.769 (sign-off, slow)
+     - -6.84 (sign-off, slow)
+     - +0.030 (sign-off, fast)
+     - not read
+     - 0 (router)
+     - not read

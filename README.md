@@ -30,8 +30,10 @@ port a copy of each pair's network index register (commit 82202a4), since the in
 the middle SRAM row were clean12's worst; its build from an empty folder (run dup1) read -2.004 ns
 on its routed base at sign-off against clean12's -3.669 ns, and -0.839 ns over 9 endpoints after
 its first ECO pass against clean12's -1.288 ns over 53. Run clean13, `make signoff` of this
-revision from a clean clone, is under way; until it ends no routed database of this revision's
-RTL has met setup or been through `make signoff`.
+revision's flow (commit 1f30dbe) from a clean clone, is under way: its routed base is identical to
+dup1's, and its first of four ECO passes read -0.769 ns over 24 endpoints at sign-off, with 24 slew
+and 4 capacitance pins at slow and a clock tree of 2.677 ns and 0.480 ns. Until it ends no routed
+database of this revision's RTL has met setup or been through `make signoff`.
 
 ![Routed block, run clean12](doc/images/routed.png)
 
@@ -198,8 +200,10 @@ Open:
   -0.225 and -0.118 ns at sign-off on the same paths (lane 1's result through the decision point's
   arithmetic to the FTF line south of the middle row). A repair aimed 0.2 ns past zero did not
   help (run fix5: -0.151 ns); the useful skew step met setup on clean12's block after six passes
-  in all (run fix7: +0.030 ns). The four passes of this revision's stage run in clean13 and have
-  not yet ended; the margin on the worst path is 30 ps.
+  in all (run fix7: +0.030 ns), with 30 ps to spare on the worst path. The four passes of this
+  revision's stage run in clean13: the first read -0.769 ns over 24 endpoints (14 from the
+  sequencer's ROM address, 6 from lane 1's result to the FTF line), and the others have not
+  ended (runs/clean13.rst).
 - Floorplan (review finding L1). The middle SRAM row still splits the logic: on fp3's routed base
   240 of the 305 failing endpoints run through a net with pins on both sides of the row, whose route
   goes round it, and 94% of the regressor lies south of the row. On clean12's base and first ECO
@@ -234,8 +238,8 @@ Open:
   (runs/dup1.rst). After the first ECO pass (with the fanout fix and a 0.2 ns repair margin that
   the main line does not have) setup read -0.839 ns over 9 endpoints (TNS -3.72 ns), none from the
   index or its copy, against clean12's -1.288 ns over 53 (TNS -12.95 ns); 30 slew and 3
-  capacitance pins at slow, worst the enable of lane 1's cloned result gate. Its later passes and
-  its whole sign-off run have not ended.
+  capacitance pins at slow, worst the enable of lane 1's cloned result gate. dup1 stopped in its
+  second pass and was not resumed; run clean13 builds the same RTL with the main line's stage.
 - Hold margin after fp3's seventh pass is 5 ps at fast, on bank F's address inputs behind the
   pass's new clock stage: a pass times the nets that it adds on estimates, so its 0.05 ns hold
   margin holds only once another pass sees them routed. No eighth pass was run.
