@@ -91,3 +91,28 @@ fix7 is the sixth pass on clean12's block (eco_1 and eco_2 of clean12, then fix3
 fix7), with the RTL of commit 5843fe1, so it is not a build of the main line: the main line has
 the regressor index copy (commit 82202a4) and runs four passes from its routed base (commit
 1f30dbe, since every pass on clean12's block gained). Run clean13 is that build.
+
+4 Whole sign-off run on fix7
+============================
+
+``signoff run signoff/nance_dfe.toml -D variant=fix7 -j 6`` after the flow's GDS step on fix7,
+beside run clean13 (2 h 42 min, drc the longest at 8,964 s)::
+
+    SIGNOFF FAIL nance_dfe (not signed off): 21 passed; failed: equiv, record; open: bench, coverage, mutants, gatesim, power, ir, goals; not applicable: frozen, rebuilt, levels, faults
+
+Passed: lock, design, size, structure, placement, antenna, crossings, grid, parasitics,
+electrical, slack (39 of 39), corners, clocks, constrained, exceptions, sdc, routing, macros, lvs,
+rtl and drc (main and extra rules, density not checked). The open checks are those that wait on
+the bench's failing runs, as in clean12.
+
+- equiv failed (162 of 8,785 registers, 2 and 2 without a partner) because the checkout that ran
+  it took the synthesized netlist from its own older build folder, not clean12's. The check alone,
+  from a checkout of commit 5843fe1 whose synthesized netlist is clean12's, passed 6 of 6 items
+  (55 s). It is a fault of the run's set-up, not of the database.
+- record failed on setup slack (+0.030 ns against eco4's recorded -0.630 ns, band 0.15 ns) and on
+  wire length (5.400e6 um against 5.189e6 um), as clean12 did on wire length; the record is
+  renewed only from a whole ``make signoff`` run.
+
+This is a whole run on a database of clean12's RTL made by six passes, not a build of the main
+line, so its figures do not stand for the main line's; they show that the useful skew step's
+database keeps every physical check passing.

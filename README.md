@@ -24,7 +24,8 @@ cells for fanout buffers, and it gives the trees that launch the worst setup pat
 by taking out a balance stage where their own inputs have room (useful skew, commit a773614). On
 clean12's block, passes from its second-pass database read -0.225 and -0.118 ns with the fanout fix
 (runs fix3 and fix4) and then -0.069 and +0.030 ns with the useful skew step (runs fix6 and fix7),
-setup and hold met at every corner in both modes after the last, electrical and clocks passing.
+setup and hold met at every corner in both modes after the last, electrical and clocks passing;
+a whole sign-off run on that database passed 21 checks, drc and LVS among them (runs/skew1.rst).
 `make eco` now runs four passes (commit 1f30dbe). This revision also gives the regressor's read
 port a copy of each pair's network index register (commit 82202a4), since the index paths across
 the middle SRAM row were clean12's worst; its build from an empty folder (run dup1) read -2.004 ns
