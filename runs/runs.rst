@@ -678,3 +678,13 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - not read
+   * - fix7 (whole sign-off, skew1.rst section 4)
+     - the whole sign-off run on fix7's database and GDS, six jobs
+     - SIGNOFF FAIL: 21 checks pass (drc 8,964 s, LVS); equiv failed on a stale synthesized netlist
+       and passes alone on clean12's; record fails on wire length and slack
+     - +0.030 (sign-off, slow)
+     - 0
+     - +0.048 (sign-off, fast)
+     - not read
+     - 0 (router)
+     - not read
