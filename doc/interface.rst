@@ -141,7 +141,8 @@ on the second rising edge of its clock after the reset pin rises. In scan
 mode the raw reset pins drive the flops directly.
 
 While ``rst_n`` is low, and until the core has left reset, ``smp_ready`` and
-``dec_valid`` are 0 and no sample or decision is transferred. While
+``dec_valid`` are 0 and no sample or decision is transferred. ``smp_ready``
+rises on the first rising edge of ``clk`` after the core has left reset. While
 ``presetn`` is low, and until the APB side has left reset, ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` are 0, so no APB transfer completes. A
 master must ignore ``apb_pready`` during an APB reset.
@@ -159,7 +160,8 @@ Held registers              No effect                                       Retu
 Committed set (APB side)    Kept, sent again after the core leaves reset    Forgotten, no resend until the next COMMIT
 Config transfer in flight   Abandoned, then resent after release            Either completes or is lost, never mixed
 Status counters             Cleared to 0 and sent once after release        Kept in the core, sent again after release
-Status registers            Show 0 once the core has sent them              Read 0 until the core has sent them again
+Status registers            Keep their values until the core sends 0        Read 0 until the core has sent them again
+                            after release
 APB transfers               Complete as normal (section 7.4)                Not accepted during reset
 ==========================  ==============================================  ==============================================
 
@@ -285,16 +287,23 @@ over, even when the other buffer is free.
 4.4 Stall bound
 ---------------
 
+A burst's processing time P runs from the transfer of its last word, or from
+the transfer of the previous burst's ``dec_last`` if that is later, to the
+transfer of its own ``dec_last``, with ``dec_ready`` held high. P is 32,161
+cycles for a burst that finds the core idle and 32,170 cycles for a burst that
+follows another without a gap (Nance-DFE datapath specification, section 8.7).
+F is the fill time of a burst at the full input rate, 624 cycles for 156 words
+at 4 cycles each.
+
 With four carriers aligned to a timeslot, the first two bursts fill the two
-buffers and the third and fourth wait. Let P be the processing time of one
-burst (at most 14,500 cycles with ``dec_ready`` held high) and F the fill time
-of a burst at the full input rate (156 words at 4 cycles, 624 cycles). The
-third burst's first word is accepted when the first burst's buffer is freed,
-at most P after the first burst was handed over. The fourth waits for the
-second burst's buffer, at most 2P after that hand-over. The channelizer must
-therefore hold a waiting burst for up to about 14,500 and 29,000 cycles, and
-all four bursts are finished within 4P + 2F, about 59,250 cycles, which is
-well inside the 76,730-cycle timeslot.
+buffers and the third and fourth wait, each for the buffer that the core frees
+as it finishes reading a burst. At the full input rate the third burst's first
+word is accepted 31,466 cycles after the transfer of the first burst's last
+word, and the fourth burst's first word 63,006 cycles after the transfer of the
+second burst's last word. The channelizer must hold a waiting burst for that
+long. The four bursts take 129,292 cycles from the first word to the last
+``dec_last``, about 4P + F, against a timeslot of 76,730 cycles. Four aligned
+carriers therefore overrun the timeslot while P exceeds 14,500 cycles.
 
 5 Decision stream
 =================
@@ -329,8 +338,10 @@ output and in the core are lost. An APB reset has no effect on the stream.
 
 The slave follows APB3 with ``apb_pready`` and ``apb_pslverr``. Address bits 1
 and 0 are ignored. Reads and writes complete with no wait state, that is in
-the access phase that follows the setup phase, with one exception: a write to
-COMMIT waits while a configuration transfer is in flight (section 7.2).
+the access phase that follows the setup phase, with two exceptions. A write to
+COMMIT waits while a configuration transfer is in flight (section 7.2). A
+transfer whose setup phase begins before the APB side has left reset is held
+with ``apb_pready`` low until it has, and then completes as normal.
 ``apb_prdata`` is valid with ``apb_pready`` on reads and is 0 on writes.
 Reads return the register as it was at the end of the setup phase. A write
 takes effect at the end of the cycle before the one in which ``apb_pready``
@@ -390,8 +401,10 @@ Bit  Name             1 when
 Bits 0 and 2 are the core's state seen through a synchronizer, so they lag
 the core by up to 3 ``pclk`` cycles. After ``presetn`` is released they read
 1 and 0 until the synchronizers have sampled the core, which also takes up to
-3 ``pclk`` cycles. Bit 1 is set by the COMMIT write and cleared when the core
-acknowledges the set.
+3 ``pclk`` cycles. The first transfer after the APB side leaves reset reads
+STATE as 0x1 and BURSTS, RESCUES and DROPS as 0. Bit 1 is set by a COMMIT
+write, and when the APB side sees a core reset while it holds a committed set,
+and is cleared when the core acknowledges the set.
 
 7 Configuration and status transfers
 ====================================
@@ -407,7 +420,9 @@ APB side and sends that set to the core as one transfer. The core loads the
 whole set into its shadow registers in one ``clk`` cycle.
 
 The core takes the set from its shadow at the start of each burst's
-processing and uses it for the whole burst. A set that reaches the core while
+processing and uses it for the whole burst. When the core is idle, a burst's
+processing starts, and takes the set that the core then holds, 9 ``clk``
+cycles after the transfer of its last word. A set that reaches the core while
 a burst is processed applies from the next burst. A burst is not processed
 while the core holds no set, so after power-up the samples wait in the
 buffers, and then at ``smp_ready``, until the first COMMIT has reached the
@@ -441,10 +456,15 @@ COMMIT completes to core holding the set                 3 ``pclk`` cycles
 COMMIT completes to STATE bit 1 clear                    6 ``pclk`` cycles
 Counter event in the core to the register showing it     16 ``pclk`` cycles
 ``rst_n`` released to STATE bit 0 clear                  4 ``pclk`` cycles
+``rst_n`` released to STATE bit 1 clear                  11 ``pclk`` cycles
 ``rst_n`` released to the resent set loaded in the core  8 ``pclk`` cycles
 ``rst_n`` released to the status registers reading 0     6 ``pclk`` cycles
 ``presetn`` released to the status registers restored    16 ``pclk`` cycles
 =======================================================  ====================
+
+A drop is counted in the core 2 ``clk`` cycles after the transfer of the word
+that causes it, the second count of a double drop one cycle later, and a burst
+1 cycle after the transfer of its ``dec_last``.
 
 7.4 Transfers and resets
 ------------------------
