@@ -131,7 +131,21 @@ def commit():
     return [first, second]
 
 
-CASES = [workload, backpressure, low_level, rescue, drop, reset, commit]
+def low_energy():
+    case = Case('low_energy', 808, energy=0x198000)
+    case.burst(0, 6, channel='flat', snr_db=25.0, level_dbfs=-30.0)
+    case.burst(1, 6, channel='urban', snr_db=25.0, level_dbfs=-30.0)
+    return [case]
+
+
+def high_energy():
+    case = Case('high_energy', 909, energy=0x1D8000)
+    case.burst(2, 7, channel='flat', snr_db=25.0, level_dbfs=-6.0)
+    case.burst(3, 7, channel='urban', snr_db=25.0, level_dbfs=-6.0)
+    return [case]
+
+
+CASES = [workload, backpressure, low_level, rescue, drop, reset, commit, low_energy, high_energy]
 
 
 # ----------------------------------------------------------------------------
