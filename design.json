@@ -76,7 +76,8 @@
       "+test=drops +seed=1 +case=drop",
       "+test=rescue +case=rescue",
       "+test=low_level +case=low_level",
-      "+test=commit_race +seed=1 +case=commit +case2=commit_alt"
+      "+test=commit_race +seed=1 +case=commit +case2=commit_alt",
+      "+test=decisions +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -76,6 +76,7 @@ module nance_dfe_tb;
   real         apb_reset_ns;
   longint      timeslot_cycles;
   longint      watchdog_cycles = 200_000;
+  bit          judge_limit = 1'b0;
   bit          settings_ready = 1'b0;
 
   // ==========================================================================
@@ -211,7 +212,7 @@ module nance_dfe_tb;
 
   task automatic finish_run();
     if (have_rls)
-      check_reference();
+      void'(check_reference(case_first_burst, judge_limit));
     $display("RESULT test %s seed %0d case %s: %0d errors in %0d cycles", test_name, seed,
              case_stem == "" ? "none" : case_stem, error_count, cycle);
     if (error_count == 0)
@@ -290,6 +291,8 @@ module nance_dfe_tb;
   endfunction
 
   task automatic load_case();
+    source_count = 0;
+    source_valid = 0;
     for (int i = 0; i < CASE_WORDS; i++) begin
       case_smp[i] = '1;
       alt_smp[i]  = '1;
@@ -493,6 +496,7 @@ module nance_dfe_tb;
   logic [79:0] plan_words [PLAN_WORDS];
   int          plan_count = 0;
   int          plan_word_count = 0;
+  int          case_first_burst = 0;
 
   function automatic int plan_open(int words, longint offer_cycle);
     int index;
@@ -1194,8 +1198,10 @@ module nance_dfe_tb;
   endtask
 
   // The limit holds where the reference itself decides well, over every
-  // decision that the run compared.
-  task automatic check_reference();
+  // decision that the run compared from the given burst on. It is a datapath
+  // figure, so only the workload and decisions runs judge it, and a miss of
+  // the recursion cannot hide a failure of the stream or register checks.
+  function automatic bit check_reference(input int first_burst, input bit judge);
     int compared;
     int differences;
     int errors;
@@ -1205,25 +1211,32 @@ module nance_dfe_tb;
     compared = 0;
     differences = 0;
     errors = 0;
-    for (int i = 0; i < plan_count; i++)
+    for (int i = first_burst; i < plan_count; i++)
       if (plan[i].rls_base >= 0) begin
         compared += plan[i].received;
         differences += burst_differences(i);
         errors += burst_reference_errors(i);
       end
     if (compared == 0)
-      return;
+      return 1'b0;
     difference_percent = 100.0 * differences / compared;
     error_percent = 100.0 * errors / compared;
-    $display("NOTE RLS reference: %0d symbol errors (%0.1f%%), %0d decisions differ (%0.1f%%), %0d compared",
-             errors, error_percent, differences, difference_percent, compared);
-    if (100 * errors >= REFERENCE_ERROR_LIMIT * compared)
+    $display("NOTE case %s RLS reference: %0d symbol errors (%0.1f%%), %0d decisions differ (%0.1f%%), %0d compared",
+             case_stem, errors, error_percent, differences, difference_percent, compared);
+    if (100 * errors >= REFERENCE_ERROR_LIMIT * compared) begin
       $display("NOTE the reference makes %0d%% or more symbol errors, so the difference limit is not applied",
                REFERENCE_ERROR_LIMIT);
-    else if (100 * differences > DIFFERENCE_LIMIT * compared)
-      fail($sformatf("%0.1f%% of the decisions differ from the RLS reference, more than %0d%%",
-                     difference_percent, DIFFERENCE_LIMIT));
-  endtask
+      return 1'b0;
+    end
+    if (!judge) begin
+      $display("NOTE the difference limit is judged in the workload and decisions runs, not in this one");
+      return 1'b0;
+    end
+    if (100 * differences > DIFFERENCE_LIMIT * compared)
+      fail($sformatf("case %s: %0.1f%% of the decisions differ from the RLS reference, more than %0d%%",
+                     case_stem, difference_percent, DIFFERENCE_LIMIT));
+    return 1'b1;
+  endfunction
 
   task automatic finish_stream(input string what);
     wait_stream_idle(60_000, what);
@@ -1939,6 +1952,57 @@ module nance_dfe_tb;
   endtask
 
   // ==========================================================================
+  // Test: decisions
+  // ==========================================================================
+  // Each case starts from both resets with its own set, and the given bursts
+  // are played with dec_ready high. The decision limit is judged over each
+  // case alone. A case whose reference makes too many symbol errors to be
+  // judged fails the run, because the run would then assert nothing on it.
+  localparam int DECISION_CASES = 6;
+
+  task automatic test_decisions();
+    string names [DECISION_CASES] = '{"backpressure", "reset", "commit", "commit_alt", "low_energy",
+                                      "high_energy"};
+    int    firsts [DECISION_CASES] = '{1, 0, 0, 0, 0, 0};
+    int    bursts [DECISION_CASES] = '{1, 1, 1, 1, 2, 2};
+    int    total;
+
+    total = 0;
+    for (int k = 0; k < DECISION_CASES; k++)
+      total += bursts[k];
+    watchdog_cycles = cycle + 100_000 + longint'(total) * 60_000;
+    ready_mode = READY_HIGH;
+    drive_enable = 1'b1;
+
+    for (int k = 0; k < DECISION_CASES; k++) begin
+      if (k > 0) begin
+        to_async_point();
+        pulse_resets(1'b1, 1'b1, 0.0);
+        @(apb_cb);
+        idle_pclk(CORE_RELEASE_TO_ALIVE + 1);
+      end
+
+      case_stem = names[k];
+      load_case();
+      configure(1'b0);
+      case_first_burst = plan_count;
+      for (int i = firsts[k]; i < source_count && plan_count - case_first_burst < bursts[k]; i++)
+        if (source[i].valid)
+          void'(plan_burst(i, 0));
+      if (plan_count - case_first_burst != bursts[k])
+        fail($sformatf("case %s has fewer than %0d bursts from burst %0d", case_stem, bursts[k],
+                       firsts[k]));
+
+      finish_stream(case_stem);
+      if (!check_reference(case_first_burst, 1'b1))
+        fail($sformatf("case %s is not judged", case_stem));
+      case_first_burst = plan_count;
+    end
+    case_stem = "";
+    report_bursts(1'b0);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
@@ -1954,6 +2018,7 @@ module nance_dfe_tb;
     core_reset_ns = 14 * period_ns > 4 * PCLK_PERIOD_NS ? 14 * period_ns : 4 * PCLK_PERIOD_NS;
     apb_reset_ns = 7 * period_ns > 2 * PCLK_PERIOD_NS ? 7 * period_ns : 2 * PCLK_PERIOD_NS;
     timeslot_cycles = longint'(TIMESLOT_NS / period_ns);
+    judge_limit = test_name == "workload" || test_name == "decisions";
     settings_ready = 1'b1;
 
     if (case_stem != "")
@@ -2000,6 +2065,7 @@ module nance_dfe_tb;
         "low_level":    test_replay(1'b0);
         "rescue":       test_replay(1'b1);
         "commit_race":  test_commit_race();
+        "decisions":    test_decisions();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
     end
