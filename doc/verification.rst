@@ -38,8 +38,7 @@ a correct prefix, and expects the next decision to carry ``dec_first``.
 ========
 
 The checks below run in every run. Each rule comes from the Nance-DFE interface specification, in
-the section named in the table, except the last, which comes from the Nance-DFE datapath
-specification.
+the section named in the table.
 
 .. list-table::
    :header-rows: 1
@@ -69,16 +68,17 @@ specification.
      - 6.2, 7.3
    * - RESCUES equals the model's count where the case is replayed exactly, and 0 where the model expects none
      - 6.2
-   * - The decision-error limit of the datapath specification holds over the decisions that the run compares
-     - Datapath 2.5
 
-The decision-error limit is applied in every run that completes bursts of a case with an RLS file,
-which is every run except ``registers``. Over all decisions that the run accepts from case bursts,
-including those of bursts that a reset cuts, the bench counts the decisions whose symbol differs from
-the RLS reference and the reference decisions whose symbol differs from the transmitted one. A burst
-that followed the second set throughout is counted against the reference of that set. Where the
-reference's own symbol errors reach the bound of the datapath specification, the run prints a note and
-the limit is not applied, because the reference is then no fair measure of the recursion.
+The decision-error limit of the Nance-DFE datapath specification (section 2.5) measures the
+recursion rather than the ports, so it is judged only in the ``workload`` and ``decisions`` runs.
+Over the decisions that a run accepts from the bursts of a case, including those of bursts that a
+reset cuts, the bench counts the decisions whose symbol differs from the RLS reference and the
+reference decisions whose symbol differs from the transmitted one. A burst that followed the second
+set throughout is counted against the reference of that set. The run prints both counts and their
+shares in a ``NOTE case`` line for each case. Where the reference's own symbol errors reach the bound
+of the datapath specification, the limit is not applied, because the reference is then no fair
+measure of the recursion. Every other run prints the same line without counting the limit, so its
+verdict rests on the checks of the table above.
 
 A run ends with ``BENCH PASS`` only when no check failed. The watchdog ends a run with
 ``BENCH FAIL`` when it runs past its cycle budget, and every wait on the streams or on ``apb_pready``
@@ -101,8 +101,9 @@ Nance-DFE design review record.
      - The case's first timeslot of 576.9 us (76,923 cycles at 7.5 ns), its four carriers offered
        together at the slot boundary, ``dec_ready`` held high. Prints ``burst_cycles``,
        ``carrier_stall_cycles`` and ``rls_decision_differences``, and fails when a burst finishes
-       after the end of the slot. Activity for power. The run ends with the last decision, so the
-       activity is that of continuous processing and overstates the slot average.
+       after the end of the slot or when the case exceeds the decision-error limit. Activity for
+       power. The run ends with the last decision, so the activity is that of continuous processing
+       and overstates the slot average.
      - R1, R6, S2
    * - ``+test=backpressure +seed=1 +case=backpressure``
      - Three bursts with random ``smp_valid`` gaps and phased random ``dec_ready``, a ``dec_ready``
@@ -159,6 +160,14 @@ Nance-DFE design review record.
        running burst's ``dec_last`` left, and otherwise either set whole. A COMMIT during a core
        reset sets the burst after it.
      - S5
+   * - ``+test=decisions +seed=1``
+     - Six cases one after another, each from both resets with its own set and with ``dec_ready``
+       held high: burst 1 of ``backpressure`` (three-path, -15 dBFS), burst 0 of ``reset``,
+       ``commit`` and ``commit_alt`` (flat, -14 and -16 dBFS), and both bursts of ``low_energy``
+       (-30 dBFS, initial energy 2^-8) and ``high_energy`` (-6 dBFS, 2^-4), each on the flat and
+       the three-path channel at SNR 25 dB. The decision-error limit is judged over each case
+       alone, and a case that cannot be judged fails the run.
+     - S1, P1
 
 Two rules cannot be seen at the ports, and the bench does not reach inside the block: the
 decision-loop bound of finding R4 and the rule that no bank word is read in its write cycle. They are
@@ -188,7 +197,7 @@ Figure                          Definition
                                 ``smp_ready`` in the workload run.
 ``rls_decision_differences``    Decisions whose symbol differs from that of the exact RLS
                                 equalizer with the burst's own set, summed over the run. The
-                                decision-error limit of section 2 judges it.
+                                ``NOTE case`` lines of section 2 give it for each case.
 ==============================  ===================================================================
 
 5 Test cases
@@ -217,7 +226,7 @@ A run without its case's decision or status file fails.
 ======================
 
 The sign-off command judges coverage and mutants only when every run passes with no mutant on, so
-neither is judged while the runs of the signoff/pending list fail. They were measured once on a copy
+neither is judged while the ``workload`` and ``decisions`` runs fail. They were measured once on a copy
 of the bench in which the decision-error limit and the timeslot check only print. On that copy the
 runs reached 98.1% of the lines (1,953 of 1,990) and 98.3% of the branches (940 of 956). The 16
 branches not reached are datapath modes that the present program never issues (``V_MOVE``,
@@ -241,3 +250,8 @@ Mutant   Change                               Reason not caught
                                               the ports cannot show it
 110      Reciprocal write to F10              The program never writes a reciprocal to F10
 =======  ===================================  ======================================================
+
+``tests/cases/stat_resend_removed.patch`` takes ``~apb_up`` out of the condition that marks the
+core's status for sending, so the counters are not sent again after an APB reset alone. Applied to
+a copy of the project with ``git apply``, it makes the ``apb_reset`` run and both ``reset_sweep``
+runs fail on DROPS read after the APB reset.
