@@ -102,7 +102,8 @@ plan and to the records under runs/.
        regressor, replaces it. In double precision it gives the decisions of exact RLS, but in
        16-bit words it diverges (finding P1). Open.
      - Floating-point study in the specification (section 2.4), and the bench limit of 2% of
-       tracking decisions against the matched RLS reference, which six runs fail.
+       tracking decisions against the matched RLS reference, which the workload and decisions runs
+       fail.
    * - S2
      - The dependent steps of one update (forward error, extended gain and gain, then the weight and
        backward updates) take more than 80 cycles in series.
@@ -148,8 +149,7 @@ plan and to the records under runs/.
        holds 16-bit words within the 2% limit in all 108 measured cases, at about 430 complex
        products an update. It is not a fast transversal update, which the requirements name, so the
        datapath keeps the present form until the requirement is settled. Open.
-     - Precision measurement of the specification (section 2.7) and the bench's decision-error
-       limit.
+     - Precision measurement of the specification (section 2.7) and the bench's decisions run.
 
    * - L1
      - Logic placed in the south channel connects through the middle SRAM row, which blocks Metal2
