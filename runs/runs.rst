@@ -688,3 +688,14 @@ each run is in the file that the first column names.
      - not read
      - 0 (router)
      - not read
+   * - bench2
+     - e487990, the bench check at four jobs; the stat_resend_removed patch on copies of d11c946
+       and e487990
+     - bench check OPEN, 14 of 16 items (d11c946: 9 of 15); with the patch FAIL, 11 of 16 items
+       (d11c946: OPEN, 9 of 15)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
