@@ -23,12 +23,12 @@ alone, showed this on commit d11c946. Three runs failed on DROPS, and the check 
 ========
 
 The limit is judged only in the workload run and in a new run, ``+test=decisions +seed=1``
-(commit e487990). Every other run prints the same figures in a ``NOTE case`` line and does not
+(commit 49661a4). Every other run prints the same figures in a ``NOTE case`` line and does not
 count them. The decisions run plays six cases one after another, each from both resets with its
 own set and ``dec_ready`` held high, and judges each case alone. A case whose reference cannot be
 judged fails the run. It takes about 5 s of the bench's 30 s of simulation.
 
-Two cases were added to model/make_cases.py (commit 86f7547), at the extremes of input level and
+Two cases were added to model/make_cases.py (commit 8072d32), at the extremes of input level and
 initial energy of the specification's precision study. Each has a flat and a three-path burst at
 SNR 25 dB. The generator writes the 48 former case files byte for byte as before. The decisions
 run gave the following figures for its cases.
@@ -56,7 +56,7 @@ applied to a copy of each revision. The five other runs are registers, drops, re
 and commit_race.
 
 ==================================  ==================================  ==================================
-Item                                d11c946                             e487990
+Item                                d11c946                             49661a4
 ==================================  ==================================  ==================================
 Bench check                         OPEN, 9 of 15 items                 OPEN, 14 of 16 items
 workload                            fail, open (overrun, 69.4%)         the same
@@ -70,7 +70,7 @@ Mutant                              OPEN, 9 of 15 items                 FAIL, 11
 Wall time, all runs                 49 s, 25.2 s of simulation          55 s, 29.6 s of simulation
 ==================================  ==================================  ==================================
 
-With the mutant on e487990 the command read::
+With the mutant on 49661a4 the command read::
 
     FAIL  bench        11 of 16 items passed, 53 s
         fail run/test=apb_reset,seed=1,case=reset: BENCH FAIL, after: ERROR at 245361.811 ns, cycle 32715: DROPS restored after APB reset: register 028 reads 00000000, expected 00000001
