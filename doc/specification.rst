@@ -246,15 +246,14 @@ Exact RLS of section 2.5, weights rounded to Q6.10       1 of 41         2.6 %
 Scaling a burst by the power of two that brings its largest half between 0.5 and 1 takes its input
 level to -3 .. -12 dBFS, because the RMS level of the test bursts lies 2.9 to 5.8 dB below their
 largest half. When the initial energies of the sample entries are scaled by the square of the same
-power, the decisions of section 2.5 do not change. The three-channel recursion gains nothing from
-it. With scaled bursts, 16-bit words (w in Q5.11, A2 and A3 in Q4.12, B1 in Q7.9, B2 and B3 in
+power, the decisions of section 2.5 do not change. With only the sample entries' energies scaled, the
+three-channel recursion gains nothing from it. With scaled bursts, 16-bit words (w in Q5.11, A2 and A3 in Q4.12, B1 in Q7.9, B2 and B3 in
 Q3.13), gain mantissas under the ideal exponent with three bits of headroom and exact scalars, all
 41 cases exceed 2 %.
 
-The requirements fix weights and gains at 16 bits, and the recursion needs 14 fraction bits of weight
-and 18 bits of gain mantissa even with every other quantity exact. No 16-bit format, with or without
-block exponents or a scaled input, brings the three-channel recursion within section 2.5, so the
-formats of section 1 stay as they are and the recursion has to change.
+With the initial correlation of section 2.3, the recursion needs 14 fraction bits of weight and 18 bits
+of gain mantissa even with every other quantity exact, so no 16-bit format of these vectors brings the
+three-channel recursion within section 2.5. Section 2.8 gives the cause and a start that removes it.
 
 The conventional recursion, which updates the inverse correlation matrix P itself, holds 16-bit
 rounding. It was measured on scaled bursts as above, with P kept as its upper triangle and the lower
@@ -316,16 +315,67 @@ headroom (--headroom 1), so that the datapath could set it before the write, eve
 exceeds 2 %, because the gains grow by more than a factor of two in one update at the start of training
 and saturate.
 
-No fast transversal form, with or without error feedback, holds 16-bit words within section 2.5, so the
-recursion is to be replaced by the conventional update of P described above. It meets the limit in all
-108 cases with one reciprocal an update, at about 430 complex MACs against 229, and like the present
-form it does not fit 80 cycles an update with eight lanes. Because it is not a fast transversal update,
-the requirement that names one must be changed before the datapath follows. The lattice with one
-exponent a coefficient, which is normalized from its exact value like a float, also meets the limit with
-no differing decision, and it is the fallback where a fast least-squares form is required. It needs the
-reciprocal of every reference energy, 67 an update against 8, and the conversion factors of its 14
-backward errors form a chain of 14 reciprocals in series, whose latency alone (14 times 8 cycles,
-section 7.3) exceeds the 80 cycles an update of section 2.4.
+With the initial correlation of section 2.3, no fast transversal form, with or without error feedback,
+holds 16-bit words within section 2.5. The conventional update of P meets the limit in all 108 cases
+with one reciprocal an update, but it is not a fast transversal update and takes about 430 complex MACs
+against 229. The lattice with one exponent a coefficient, which is normalized from its exact value like
+a float, also meets the limit with no differing decision. It needs the reciprocal of every reference
+energy, 67 an update against 8, and the conversion factors of its 14 backward errors form a chain of 14
+reciprocals in series, whose latency alone (14 times 8 cycles, section 7.3) exceeds the 80 cycles an
+update of section 2.4.
+
+2.8 Scaled bursts
+-----------------
+
+The bits of section 2.7 are lost where the decision entries meet the sample entries. Section 2.3 starts
+every entry from E0, while a decision has unit power and E0 may be as low as 2^-8. In the first
+training updates the decision entries of the gain rise to about 1 / E0, and the oldest-decision stage
+later cancels them to about 10 while their rounding errors stay.
+
+The burst scale s is the largest left shift, at most 7, that keeps every half of the derotated burst
+within 16 bits, so the largest half of a scaled burst lies from 0.5 to 1 unless the limit applies. A recursion over the scaled
+burst that starts every entry, the decision entries too, from the initial correlation of section 2.3
+with E0 4^s in place of E0 keeps the sample entries' problem as it was and starts the decision entries
+from E0 4^s. The exact RLS over this initial correlation makes 6.08 % symbol errors over the grid of
+section 2.7, against 7.53 % with that of section 2.3. By initial energy it makes 3.14, 4.24 and 9.30 %
+at 2^-8, 2^-6 and 2^-4, against 2.95, 4.75 and 12.50 %, and at -30 dBFS 13.4 % against 19.1 %.
+
+The following table gives runs of model/precision.py with --scale over the grid of section 2.7, each
+judged against the exact RLS over the same initial correlation. Of its 144 cases, 105 have a reference
+under 5 % symbol errors, against 108 with the initial correlation of section 2.3. In the rows with fixed formats, w, A2, A3, B2 and B3 are Q4.12 or Q3.13 as
+stated, B1 is Q4.12, and the gains are mantissas under one exponent a pass that holds gains up to 2 / (E0
+4^s), rounded up to a power of two (--fraction and --gain-headroom 1). Lane scalars are 16-bit mantissas
+under ideal exponents, as in section 2.7.
+
+================================  ================================  ==========  =======  ========
+Form                              Vectors                           Over 2 %    Largest  Rescues
+================================  ================================  ==========  =======  ========
+Form of section 2.1               ideal exponents, split            0 of 105    0.0 %    553
+Feedback                          ideal exponents, split            0 of 105    0.0 %    0
+Form of section 2.1               exponent from the last version,   81 of 105   55.5 %   18,502
+                                  1 bit of headroom
+Form of section 2.1               the same, 2 bits of headroom      26 of 105   27.6 %   6,850
+Form of section 2.1               fixed, Q4.12                      4 of 105    9.2 %    5,832
+Form of section 2.1               fixed, Q3.13                      3 of 105    4.0 %    4,718
+Feedback                          fixed, Q4.12                      1 of 105    3.7 %    0
+Feedback                          fixed, Q3.13                      0 of 105    1.7 %    0
+Feedback, k3 = 0                  fixed, Q3.13                      0 of 105    1.7 %    396
+Feedback, direct al               fixed, Q3.13                      1 of 105    3.7 %    0
+================================  ================================  ==========  =======  ========
+
+A lane cannot give its scalar an ideal exponent. It adds the product of a gain mantissa k = K 2^G and a
+lane scalar L, both below 1 in magnitude, so a scalar c that multiplies a gain in a weight or predictor
+update (xi g, ef2 / al1, ef3 / al2 and each backward error divided by its factor) is held as L = c 2^(-G - a),
+where a is the alignment of the gain half (3 when it is read as Q4.12). Both stay below 1 only while
+K c < 2^a. In exact arithmetic over scaled bursts the gain reaches 1.56 / (E0 4^s), these scalars reach
+1.25 and their product 12.2, and over unscaled bursts the product reaches 141 (model/precision.py
+--ranges). One gain exponent a pass therefore cannot serve a pass whose scaled initial energy is below
+about 1, because the gain at the start of the pass and the scalars set opposite bounds on G. The
+datapath of section 3 brings the three-channel form within section 2.5 only once it scales the burst,
+starts every entry from E0 4^s, holds the weights and predictors in the formats above with error
+feedback, and either gives each lane scalar an exponent of its own, applied as a shift of its products,
+or moves the gain exponent with the gain from update to update. Until then it keeps the formats of
+section 1 and the limit of section 2.5 is not met.
 
 3 Arithmetic
 ============

@@ -126,6 +126,71 @@ class Rounded:
         return self.scalar(1.0 / x)
 
 
+GAINS = ('k1', 'k2', 'k3', 'r1', 'r2', 'kt')
+
+
+class Fixed(Rounded):
+    """vectors in fixed formats, gains as mantissas under one exponent a pass
+
+    fraction gives the fraction bits of each predictor and the weights. The gain exponent of
+    a pass makes the largest gain that a mantissa can hold 2^headroom divided by the pass's
+    initial energy, rounded up to a power of two."""
+
+    def __init__(self, fraction, headroom, bits=16):
+        super().__init__(bits=bits)
+        self.fraction = fraction
+        self.headroom = headroom
+        self.energy = 1.0
+
+    def block(self, name, v):
+        base = name.split()[0]
+        if base in GAINS:
+            top_value = 2.0 ** math.ceil(math.log2(2.0 ** self.headroom / self.energy))
+            lsb = top_value * 2.0 ** (1 - self.bits)
+        else:
+            lsb = 2.0 ** -self.fraction[base]
+        top = 2 ** (self.bits - 1)
+        re = np.round(v.real / lsb)
+        im = np.round(v.imag / lsb)
+        if max(re.max(), im.max()) > top - 1 or min(re.min(), im.min()) < -top:
+            self.saturated[base] += 1
+            re = np.clip(re, -top, top - 1)
+            im = np.clip(im, -top, top - 1)
+        return (re + 1j * im) * lsb
+
+
+class Ranges(Exact):
+    """exact values, with the largest gain entry and lane scalars of each update
+
+    The lane scalars of an update come in a fixed order. The gain steps and the leaving
+    entries (sf1, sf2, sf3, mu1, mu2, mu3) are gain entries, and the others are errors times
+    a conversion factor, which multiply a gain vector in a weight or predictor update."""
+
+    GAIN_LANES = (1, 2, 4, 6, 8, 10)
+    ERROR_LANES = (0, 3, 5, 7, 9, 11)
+
+    def __init__(self):
+        self.lanes = []
+        self.largest_gain = 0.0
+        self.updates = []
+
+    def vector(self, name, v, decisions=0, unit_head=False):
+        if name in GAINS and len(v):
+            self.largest_gain = max(self.largest_gain, np.max(np.abs(np.concatenate([v.real, v.imag]))))
+        return v
+
+    def lane(self, x):
+        self.lanes.append(max(abs(x.real), abs(x.imag)))
+        return np.complex128(x)
+
+    def end_update(self):
+        gain = max([self.largest_gain] + [self.lanes[i] for i in self.GAIN_LANES])
+        error = max(self.lanes[i] for i in self.ERROR_LANES)
+        self.updates.append((gain * self.energy, error, gain * error))
+        self.lanes = []
+        self.largest_gain = 0.0
+
+
 # ----------------------------------------------------------------------------
 # Three-channel fast transversal recursion
 # ----------------------------------------------------------------------------
@@ -133,7 +198,7 @@ class Rounded:
 class Transversal:
     """sequential FAEST update, with optional error feedback on the backward errors"""
 
-    def __init__(self, energy, rounding, feedback=None, direct_alpha=False):
+    def __init__(self, energy, rounding, feedback=None, direct_alpha=False, decision=1.0):
         self.r = rounding
         self.feedback = feedback
         self.direct_alpha = direct_alpha
@@ -145,8 +210,8 @@ class Transversal:
         self.a3 = np.zeros(17, complex)
         self.a3[0] = 1
         self.backward = [np.zeros(16, complex), np.zeros(15, complex), np.zeros(14, complex)]
-        self.forward_energy = [energy] * 3
-        self.backward_energy = [energy * lam ** -4, energy * lam ** -5, energy * lam ** -5]
+        self.forward_energy = [decision * energy, energy, energy]
+        self.backward_energy = [decision * energy * lam ** -4, energy * lam ** -5, energy * lam ** -5]
         self.alpha = 1.0
         self.inverse_alpha = 1.0
         self.samples = np.zeros(N_FF, complex)
@@ -255,6 +320,8 @@ class Transversal:
         else:
             self.inverse_alpha = r.inverse(self.alpha)
         self.history.append(self.gain)
+        if hasattr(r, 'end_update'):
+            r.end_update()
 
 
 def transversal_pass(r, order, training, energy, direction, out, make):
@@ -441,20 +508,29 @@ def lattice_pass(r, order, training, energy, direction, out, make):
 # ----------------------------------------------------------------------------
 
 FORMS = {
-    'ftf':       (transversal_pass, lambda e, r: Transversal(e, r)),
-    'sftf':      (transversal_pass, lambda e, r: Transversal(e, r, FEEDBACK)),
-    'sftf-alpha': (transversal_pass, lambda e, r: Transversal(e, r, FEEDBACK, direct_alpha=True)),
-    'lattice':   (lattice_pass, lambda e, r: Lattice(e, r)),
+    'ftf':        (transversal_pass, lambda e, r, f, d: Transversal(e, r, decision=d)),
+    'sftf':       (transversal_pass, lambda e, r, f, d: Transversal(e, r, f, decision=d)),
+    'sftf-alpha': (transversal_pass, lambda e, r, f, d: Transversal(e, r, f, direct_alpha=True,
+                                                                   decision=d)),
+    'lattice':    (lattice_pass, lambda e, r, f, d: Lattice(e, r)),
 }
 
 
-def equalize(form, words, energy, rounding):
+def equalize(form, words, energy, rounding, scale=False, decision=1.0, feedback=FEEDBACK):
     run, build = FORMS[form]
     r = rls.samples_of(words)
+    if scale:
+        shift = rls.burst_scale(words)
+        r = r * 2.0 ** shift
+        energy = energy * 4.0 ** shift
+    rounding.energy = energy
     training = {61 + k: s for k, s in enumerate(channel.TSC0)}
     out = {}
-    left = run(r, rls.MIDAMBLE[::-1] + rls.LEFT, training, energy, -1, out, lambda e: build(e, rounding))
-    right = run(r, rls.MIDAMBLE + rls.RIGHT, training, energy, 1, out, lambda e: build(e, rounding))
+
+    def make(e):
+        return build(e, rounding, feedback, decision)
+    left = run(r, rls.MIDAMBLE[::-1] + rls.LEFT, training, energy, -1, out, make)
+    right = run(r, rls.MIDAMBLE + rls.RIGHT, training, energy, 1, out, make)
     return out, (left, right)
 
 
@@ -469,12 +545,13 @@ def energy_register(e0):
     return ((33 + e0) << 16) | 0x8000
 
 
-def reference(key, words):
-    path = os.path.join(CACHE, '%s_%d_%d_%d_%d.json' % key)
+def reference(key, words, scale=False, decision=1.0):
+    path = os.path.join(CACHE, '%s_%d_%d_%d_%d' % key + ('_scaled' if scale else '') +
+                        ('_d%g' % decision if decision != 1.0 else '') + '.json')
     if os.path.exists(path):
         with open(path) as f:
             return json.load(f)
-    out = rls.equalize(words, 0xFAE1, energy_register(key[3]), channel.TSC0)
+    out = rls.equalize(words, 0xFAE1, energy_register(key[3]), channel.TSC0, scale, decision)
     decisions = [int(out[m][0]) for m in TRACK]
     with open(path, 'w') as f:
         json.dump(decisions, f)
@@ -557,12 +634,20 @@ def grid(levels, snrs, seeds):
 
 
 def job(task):
-    form, split, bits, headroom, key = task
+    options, key = task
     chan, snr, level, e0, seed = key
     transmitted, words = burst(chan, snr, level, seed)
-    expected = reference(key, words)
-    rounding = Rounded(split=split, bits=bits, headroom=headroom)
-    out, passes = equalize(form, words, 2.0 ** e0, rounding)
+    expected = reference(key, words, options.scale, options.decision_energy)
+    if options.fraction:
+        rounding = Fixed(options.fraction, options.gain_headroom, bits=options.bits)
+    else:
+        rounding = Rounded(split=options.split, bits=options.bits, headroom=options.headroom)
+    if options.ranges:
+        rounding = Ranges()
+    out, passes = equalize(options.form, words, 2.0 ** e0, rounding, options.scale,
+                           options.decision_energy, options.feedback)
+    if options.ranges:
+        return key[:4], rounding.updates
     decisions = [int(out[m][0]) for m in TRACK]
     rescues = sum(p[0].rescues for p in passes)
     differ = sum(a != b for a, b in zip(decisions, expected))
@@ -570,10 +655,43 @@ def job(task):
     return key[:4], differ, reference_errors, rescues, dict(rounding.saturated)
 
 
-def measure(form, split, bits, headroom, points, processes):
+def describe(options):
+    words = ('%d-bit words' % options.bits, )
+    if options.fraction:
+        words += ('fixed formats %s, gain mantissas under an exponent a pass with %d bits of '
+                  'headroom' % (','.join('%s=Q%d.%d' % (k, options.bits - v, v)
+                                         for k, v in options.fraction.items()), options.gain_headroom),)
+    elif options.headroom is None:
+        words += ('ideal exponents',)
+    else:
+        words += ('exponents with %d bits of headroom' % options.headroom,)
+    if options.split:
+        words += ('split',)
+    if options.scale:
+        words += ('scaled bursts',)
+    if options.decision_energy != 1.0:
+        words += ('decision energy x%g' % options.decision_energy,)
+    if options.form != 'ftf' and options.feedback != FEEDBACK:
+        words += ('feedback %g, %g, %g' % (options.feedback['k1'], options.feedback['k2'],
+                                           options.feedback['k3']),)
+    return options.form + ', ' + ', '.join(words)
+
+
+def report_ranges(options, results):
+    rows = np.array([row for _, updates in results for row in updates])
+    print('%s: %d updates; largest gain entry times the initial energy %.2f, largest error lane '
+          'scalar %.2f, largest product of the two %.2f' % (describe(options), len(rows),
+                                                            rows[:, 0].max(), rows[:, 1].max(),
+                                                            rows[:, 2].max()))
+
+
+def measure(options, points):
     os.makedirs(CACHE, exist_ok=True)
-    with Pool(processes) as pool:
-        results = pool.map(job, [(form, split, bits, headroom, p) for p in points], chunksize=2)
+    with Pool(options.processes) as pool:
+        results = pool.map(job, [(options, p) for p in points], chunksize=2)
+    if options.ranges:
+        report_ranges(options, results)
+        return
     cases = collections.defaultdict(lambda: [0, 0, 0, 0])
     saturated = collections.Counter()
     for key, differ, reference_errors, rescues, counts in results:
@@ -586,10 +704,11 @@ def measure(form, split, bits, headroom, points, processes):
     covered = [(c[0] / c[2], k) for k, c in cases.items() if c[1] / c[2] < 0.05]
     over = sorted((x for x in covered if x[0] > 0.02), reverse=True)
     largest = max(covered)
-    exponents = 'ideal exponents' if headroom is None else 'exponents with %d bits of headroom' % headroom
-    print('%s%s, %d-bit words, %s: %d of %d cases over 2 %%, largest %.1f %% at %s, rescues %d, saturations %s' % (
-        form, ' split' if split else '', bits, exponents, len(over), len(covered), 100 * largest[0], largest[1],
-        sum(c[3] for c in cases.values()), dict(saturated) or 'none'))
+    symbol_errors = sum(c[1] for c in cases.values()) / sum(c[2] for c in cases.values())
+    print('%s: %d of %d cases over 2 %%, largest %.1f %% at %s, rescues %d, saturations %s, '
+          'reference symbol errors %.2f %%' % (
+              describe(options), len(over), len(covered), 100 * largest[0], largest[1],
+              sum(c[3] for c in cases.values()), dict(saturated) or 'none', 100 * symbol_errors))
     for share, key in over:
         print('    %-7s %2d dB %4d dBFS E0 2^%d: %.1f %%' % (key + (100 * share,)))
 
@@ -604,6 +723,19 @@ def main():
     parser.add_argument('--headroom', type=int)
     parser.add_argument('--lowest-energy', type=int, default=-8)
     parser.add_argument('--processes', type=int, default=2)
+    parser.add_argument('--scale', action='store_true',
+                        help='shift each burst by its scale and every initial energy by twice that')
+    parser.add_argument('--decision-energy', type=float, default=1.0,
+                        help='factor on the initial energy of the decision entries')
+    parser.add_argument('--fraction', type=lambda text: {k: int(v) for k, v in
+                                                         (item.split('=') for item in text.split(','))},
+                        help='fixed formats, fraction bits by vector: w=13,A2=13,A3=13,B1=12,B2=13,B3=13')
+    parser.add_argument('--gain-headroom', type=int, default=1)
+    parser.add_argument('--feedback', type=lambda text: dict(zip(('k1', 'k2', 'k3'),
+                                                                 map(float, text.split(',')))),
+                        default=FEEDBACK, help='feedback constants k1,k2,k3 of the backward stages')
+    parser.add_argument('--ranges', action='store_true',
+                        help='largest gain entries and lane scalars in exact arithmetic')
     args = parser.parse_args()
     warnings.filterwarnings('ignore')
     np.seterr(all='ignore')
@@ -615,7 +747,7 @@ def main():
     else:
         points = grid((-6, -12, -18, -24, -30), (15, 20, 25), 3)
     points = [p for p in points if p[3] >= args.lowest_energy]
-    measure(args.form, args.split, args.bits, args.headroom, points, args.processes)
+    measure(args, points)
 
 
 if __name__ == '__main__':

@@ -29,10 +29,10 @@ def samples_of(words):
     return r
 
 
-def initial_energies(lam, energy):
+def initial_energies(lam, energy, decision=1.0):
     """diagonal of the initial correlation, graded so that every time shift of the window agrees"""
     ff = energy * lam ** -(np.arange(N_FF) // 2)
-    fb = energy * lam ** -np.arange(N_FB)
+    fb = decision * energy * lam ** -np.arange(N_FB)
     return np.concatenate([ff, fb])
 
 
@@ -42,8 +42,8 @@ def fixed_output(y):
     return i, q
 
 
-def run_pass(r, order, training, lam, energy, direction, out):
-    p = np.diag(1.0 / initial_energies(lam, energy))
+def run_pass(r, order, training, lam, energy, direction, out, decision=1.0):
+    p = np.diag(1.0 / initial_energies(lam, energy, decision))
     w = np.zeros(N, complex)
     line = np.zeros(N_FF, complex)
     feedback = np.zeros(N_FB, complex)
@@ -73,15 +73,36 @@ def run_pass(r, order, training, lam, energy, direction, out):
         feedback = np.concatenate([[d], feedback[:-1]])
 
 
-def equalize(words, lam_register, energy_register, train_symbols):
-    """decisions {symbol index: (symbol, reliability)} of one burst"""
+def burst_scale(words):
+    """largest left shift, up to 7, that keeps every half of the burst in range"""
+    bits = 0
+    for word in words:
+        for k in range(4):
+            half = (word >> (16 * k)) & 0xFFFF
+            bits |= half ^ (0xFFFF if half & 0x8000 else 0)
+    scale = 0
+    while scale < 7 and not bits & (0x4000 >> scale):
+        scale += 1
+    return scale
+
+
+def equalize(words, lam_register, energy_register, train_symbols, scale=False, decision=1.0):
+    """decisions {symbol index: (symbol, reliability)} of one burst
+
+    With scale, the samples are shifted by the burst scale and every initial energy by twice
+    that, which leaves the sample entries' problem as it was and raises the decision entries'
+    initial energy by the square of the scale. decision multiplies the decision entries' energy."""
     r = samples_of(words)
     lam = lam_register / 65536.0
     energy = arith.fvalue(arith.ffrom_energy(energy_register)).real
+    if scale:
+        shift = burst_scale(words)
+        r = r * 2.0 ** shift
+        energy = energy * 4.0 ** shift
     training = {61 + k: s for k, s in enumerate(train_symbols)}
     out = {}
-    run_pass(r, MIDAMBLE[::-1] + LEFT, training, lam, energy, -1, out)
-    run_pass(r, MIDAMBLE + RIGHT, training, lam, energy, +1, out)
+    run_pass(r, MIDAMBLE[::-1] + LEFT, training, lam, energy, -1, out, decision)
+    run_pass(r, MIDAMBLE + RIGHT, training, lam, energy, +1, out, decision)
     return out
 
 

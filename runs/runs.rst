@@ -689,10 +689,21 @@ each run is in the file that the first column names.
      - 0 (router)
      - not read
    * - bench2
-     - e487990, the bench check at four jobs; the stat_resend_removed patch on copies of d11c946
-       and e487990
+     - 49661a4, the bench check at four jobs; the stat_resend_removed patch on copies of d11c946
+       and 49661a4
      - bench check OPEN, 14 of 16 items (d11c946: 9 of 15); with the patch FAIL, 11 of 16 items
        (d11c946: OPEN, 9 of 15)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
+   * - precision2
+     - the commit that adds this record; model/precision.py over the 144-case grid, six processes
+     - model study: with scaled bursts and every entry from E0 4^s, 0 of 105 cases over 2% under
+       ideal exponents and 0 of 105 (largest 1.7%) with error feedback in fixed Q3.13 formats; the
+       datapath is unchanged
      - not timed
      - not timed
      - not timed

@@ -1,0 +1,83 @@
+=========================================================
+precision2: scaled bursts and the lost bits of the gain
+=========================================================
+
+1 Cause
+=======
+
+The bit-exact datapath decides about as well as chance on the bench's cases (52 to 82% of the
+decisions differ from exact RLS in the decisions run), and the precision study of the Nance-DFE
+datapath specification, section 2.7, found no 16-bit format for the three-channel recursion. That
+study kept the initial correlation of section 2.3, in which every entry starts from E0. A decision
+has unit power, and E0 lies from 2^-8 to 2^-4, so in the first training updates the decision
+entries of the gain rise to about 1 / E0 and the oldest-decision stage later cancels them, with
+their rounding errors left behind.
+
+Two runs of model/precision.py with a larger initial energy on the decision entries alone showed
+this (ideal split exponents, 16-bit words)::
+
+    ftf, 16-bit words, ideal exponents, split, decision energy x16: 3 of 106 cases over 2 %, largest 3.7 %
+    ftf, 16-bit words, ideal exponents, split, decision energy x256: 0 of 101 cases over 2 %, largest 0.3 %
+
+against 33 of 108 cases and 34.8% for the same form with the initial correlation of section 2.3.
+
+2 Change
+========
+
+model/precision.py gained the options --scale (the burst is shifted by its burst scale s and every
+entry starts from E0 4^s), --decision-energy, --fraction and --gain-headroom (fixed formats for
+the weights and predictors, one gain exponent a pass), --feedback and --ranges. model/rls.py gained
+the same scaling and decision-entry factor as options. Without them both give the former results
+(the ftf and sftf-alpha --split rows of section 2.7 were run again and agree, and model/make_cases.py
+writes every case file byte for byte as before). The specification's section 2.8 gives the results.
+
+With scaled bursts the exact RLS over the new initial correlation makes 6.08% symbol errors over
+the 432 bursts of the grid, against 7.53% before, and 105 of the 144 cases have a reference under
+5% against 108. The runs, each over the whole grid at six processes:
+
+==================================================================  ==========  =======
+Arguments                                                           Over 2 %    Largest
+==================================================================  ==========  =======
+ftf --split --scale                                                 0 of 105    0.0%
+sftf --split --scale                                                0 of 105    0.0%
+ftf --scale --headroom 1                                            81 of 105   55.5%
+ftf --scale --headroom 2                                            26 of 105   27.6%
+ftf --scale, fixed Q4.12                                            4 of 105    9.2%
+ftf --scale, fixed Q3.13 (B1 Q4.12)                                 3 of 105    4.0%
+sftf --scale, fixed Q4.12                                           1 of 105    3.7%
+sftf --scale, fixed Q3.13 (B1 Q4.12)                                0 of 105    1.7%
+sftf --scale, fixed Q3.13 (B1 Q4.12), --feedback 1.5,2.5,0          0 of 105    1.7%
+sftf-alpha --scale, fixed Q3.13 (B1 Q4.12)                          1 of 105    3.7%
+==================================================================  ==========  =======
+
+The fixed rows take --fraction w=13,A2=13,A3=13,B1=12,B2=13,B3=13 (or 12 throughout) and
+--gain-headroom 1. The --ranges runs read, in exact arithmetic::
+
+    ftf, 16-bit words, ideal exponents, scaled bursts: 76896 updates; largest gain entry times the initial energy 1.56, largest error lane scalar 1.25, largest product of the two 12.18
+    ftf, 16-bit words, ideal exponents: 76896 updates; largest gain entry times the initial energy 1.44, largest error lane scalar 1.33, largest product of the two 141.53
+
+3 Trial of the bit-exact datapath
+=================================
+
+A trial on a copy of the model, whose code is not in the repository, gave the datapath the burst
+scale at the word load, the scaled energy at the ENERGY source, shift codes 4 to 7 for Q3.13 halves,
+w, A2, A3, B2 and B3 in Q3.13, a pass gain exponent with three bits more range and the scalar
+adjusts to match. The generator placed the same 174-cycle kernel (31,803 cycles a burst, 365 ROM
+words) and its program-order check passed on four bursts. Over the small grid (three levels, SNR 15
+and 25 dB, two bursts a case) 24 of 41 judged cases exceeded 2% (largest 68.1%), against 41 of 41
+before. Counting on 19 bursts showed the cause: the lane scalars of the predictor and weight
+updates saturated (lb1 1,779 times, lb2 1,153, lb3 1,196, lc2 1,044, lc3 966, lcw 130), and the
+backward predictors and the gain saturated after them. A second trial that read the gain half of
+those updates with Q4.12 or Q3.13 alignment and moved the gain exponent one bit further still
+saturated them (lb1 1,092, lb2 875, lb3 957, lc2 755, lc3 748, lcw 86), and its grid was not run. The --ranges figures explain it, as the
+specification's section 2.8 sets out: with one gain exponent a pass the gain at the start of a pass
+and the error scalars set opposite bounds on the exponent.
+
+4 Not done
+==========
+
+The datapath, the RTL and the bench are unchanged, so the bench's figures stand as in run bench2.
+The lane scalar exponent (or a gain exponent that follows the gain), error feedback in the kernel
+and the burst scale in the RTL are not designed. The lane scalars of the fixed-format rows are
+16-bit mantissas under ideal exponents, so those rows bound what the datapath can reach with these
+formats and do not predict it. The grid was not run with other seeds.
