@@ -344,8 +344,10 @@ The following table gives runs of model/precision.py with --scale over the grid 
 judged against the exact RLS over the same initial correlation. Of its 144 cases, 105 have a reference
 under 5 % symbol errors, against 108 with the initial correlation of section 2.3. In the rows with fixed formats, w, A2, A3, B2 and B3 are Q4.12 or Q3.13 as
 stated, B1 is Q4.12, and the gains are mantissas under one exponent a pass that holds gains up to 2 / (E0
-4^s), rounded up to a power of two (--fraction and --gain-headroom 1). Lane scalars are 16-bit mantissas
-under ideal exponents, as in section 2.7.
+4^s), rounded up to a power of two (--fraction and --gain-headroom 1). In the rows fixed by part, the
+sample and decision parts of a vector take formats of their own, set from their largest values over the
+grid in exact arithmetic: w Q3.13, A2 and A3 Q3.13 and Q1.15, B1 Q5.11 and Q4.12, B2 and B3 Q2.14 and
+Q1.15. Lane scalars are 16-bit mantissas under ideal exponents, as in section 2.7.
 
 ================================  ================================  ==========  =======  ========
 Form                              Vectors                           Over 2 %    Largest  Rescues
@@ -361,6 +363,9 @@ Feedback                          fixed, Q4.12                      1 of 105    
 Feedback                          fixed, Q3.13                      0 of 105    1.7 %    0
 Feedback, k3 = 0                  fixed, Q3.13                      0 of 105    1.7 %    396
 Feedback, direct al               fixed, Q3.13                      1 of 105    3.7 %    0
+Form of section 2.1               fixed by part                     7 of 105    6.3 %    5,995
+Feedback                          fixed by part                     1 of 105    2.0 %    0
+Feedback, k3 = 0                  fixed by part                     0 of 105    0.9 %    495
 ================================  ================================  ==========  =======  ========
 
 A lane cannot give its scalar an ideal exponent. It adds the product of a gain mantissa k = K 2^G and a
@@ -372,10 +377,12 @@ K c < 2^a. In exact arithmetic over scaled bursts the gain reaches 1.56 / (E0 4^
 --ranges). One gain exponent a pass therefore cannot serve a pass whose scaled initial energy is below
 about 1, because the gain at the start of the pass and the scalars set opposite bounds on G. The
 datapath of section 3 brings the three-channel form within section 2.5 only once it scales the burst,
-starts every entry from E0 4^s, holds the weights and predictors in the formats above with error
+starts every entry from E0 4^s, holds the weights and predictors in fixed formats by part with error
 feedback, and either gives each lane scalar an exponent of its own, applied as a shift of its products,
-or moves the gain exponent with the gain from update to update. Until then it keeps the formats of
-section 1 and the limit of section 2.5 is not met.
+or moves the gain exponent with the gain from update to update. Error feedback needs the direct
+backward error of each backward stage, a dot product over 16, 15 and 14 entries, which adds 45 complex
+MACs and 90 pair cycles to the 521 of the present kernel's 696 (section 8.3). Until then the datapath keeps
+the formats of section 1 and the limit of section 2.5 is not met.
 
 3 Arithmetic
 ============

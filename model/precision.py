@@ -132,7 +132,8 @@ GAINS = ('k1', 'k2', 'k3', 'r1', 'r2', 'kt')
 class Fixed(Rounded):
     """vectors in fixed formats, gains as mantissas under one exponent a pass
 
-    fraction gives the fraction bits of each predictor and the weights. The gain exponent of
+    fraction gives the fraction bits of each predictor and the weights, or with split those of
+    their sample and decision parts under the names with s and d added. The gain exponent of
     a pass makes the largest gain that a mantissa can hold 2^headroom divided by the pass's
     initial energy, rounded up to a power of two."""
 
@@ -148,7 +149,8 @@ class Fixed(Rounded):
             top_value = 2.0 ** math.ceil(math.log2(2.0 ** self.headroom / self.energy))
             lsb = top_value * 2.0 ** (1 - self.bits)
         else:
-            lsb = 2.0 ** -self.fraction[base]
+            part = name.split()[1][0] if len(name.split()) > 1 else ''
+            lsb = 2.0 ** -self.fraction.get(base + part, self.fraction.get(base))
         top = 2 ** (self.bits - 1)
         re = np.round(v.real / lsb)
         im = np.round(v.imag / lsb)
@@ -640,6 +642,7 @@ def job(task):
     expected = reference(key, words, options.scale, options.decision_energy)
     if options.fraction:
         rounding = Fixed(options.fraction, options.gain_headroom, bits=options.bits)
+        rounding.split = options.split
     else:
         rounding = Rounded(split=options.split, bits=options.bits, headroom=options.headroom)
     if options.ranges:

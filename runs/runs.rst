@@ -700,7 +700,7 @@ each run is in the file that the first column names.
      - not routed
      - not synthesized
    * - precision2
-     - the commit that adds this record; model/precision.py over the 144-case grid, six processes
+     - e7044de and the commit after it; model/precision.py over the 144-case grid, six processes
      - model study: with scaled bursts and every entry from E0 4^s, 0 of 105 cases over 2% under
        ideal exponents and 0 of 105 (largest 1.7%) with error feedback in fixed Q3.13 formats; the
        datapath is unchanged
