@@ -9,8 +9,11 @@ four two-port 256x32 SRAM banks, and two 256x64 SRAMs buffer the bursts.
 
 **This revision is not signed off.** The full-size RTL runs the generated equalizer program and
 matches the bit-exact model word for word on every burst that the bench completes. Its recursion is
-exact in double precision but diverges in the 16-bit words that the requirements fix, so its
-decisions are far from exact RLS, and a burst takes 32,170 cycles against 14,500 (see Status). The
+exact in double precision but loses its bits in the 16-bit words of the present datapath, so 26 to
+82% of its decisions differ from exact RLS, and a burst takes 32,170 cycles against 14,500 (see
+Status). The float model of the recursion places the loss at the decision entries' initial energy
+and follows exact RLS in 16-bit words once each burst is scaled and every entry starts from the
+scaled energy (specification, section 2.8); the datapath does not do this yet. The
 block is routed to GDS and judged by the sign-off command. Run clean12 is the first `make signoff`
 from a clean checkout to run end to end (commit 5843fe1, eight threads, over two sessions): GDS,
 three ECO passes, the views, the whole sign-off run in both modes and the project's own checks.
@@ -31,10 +34,12 @@ port a copy of each pair's network index register (commit 82202a4), since the in
 the middle SRAM row were clean12's worst; its build from an empty folder (run dup1) read -2.004 ns
 on its routed base at sign-off against clean12's -3.669 ns, and -0.839 ns over 9 endpoints after
 its first ECO pass against clean12's -1.288 ns over 53. Run clean13, `make signoff` of this
-revision's flow (commit 1f30dbe) from a clean clone, is under way: its routed base is identical to
-dup1's, and its first of four ECO passes read -0.769 ns over 24 endpoints at sign-off, with 24 slew
-and 4 capacitance pins at slow and a clock tree of 2.677 ns and 0.480 ns. Until it ends no routed
-database of this revision's RTL has met setup or been through `make signoff`.
+revision's flow (commit 1f30dbe) from a clean clone, built a routed base identical to dup1's, and its
+first of four ECO passes read -0.769 ns over 24 endpoints at sign-off, with 24 slew and 4
+capacitance pins at slow and a clock tree of 2.677 ns and 0.480 ns; its build folder was lost with
+the machine during the second pass. Run clean14 builds the same RTL and flow again from a clean
+clone of d11c946. Until it ends no routed database of this revision's RTL has met setup or been
+through `make signoff`.
 
 ![Routed block, run clean12](doc/images/routed.png)
 
@@ -52,8 +57,9 @@ and the project's own checks (runs/clean12.rst, sections 7 and 8). Since then th
 delay cells as fanout buffers (commit 7a896bf); its pass on clean12's second-pass database and a
 further pass are runs fix3 and fix4, and two passes with the useful skew step (commit a773614)
 after them runs fix6 and fix7 (runs/skew1.rst). fp3 (commit 3e7e54c, before the reciprocal register change) is
-the earlier build that met setup, after seven passes. The bench and schedule figures are from
-commit 5d51a10; since then the bench prints the same on every run (runs rtl1, clean12 and dup1).
+the earlier build that met setup, after seven passes. The schedule figures are from commit
+5d51a10, and the bench figures from commit 49661a4, where the decision limit moved into runs of its
+own (run bench2); the RTL has not changed since run dup1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -68,8 +74,8 @@ commit 5d51a10; since then the bench prints the same on every run (runs rtl1, cl
 | Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | clean12 |
 | No unknown control output after reset | four-state simulation | passes (116 decisions, 0 unknown) | clean12 |
 | Burst cycles | at most 14,500 | 32,170 (bench FIGURE burst_cycles; the generator gives 31,803) | bench |
-| Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 52 to 77% in the six runs whose reference is under 5% symbol errors | bench |
-| Testbench | BENCH PASS on every run | 9 of 15 items pass; six runs fail on the decision limit, the workload run also on timeslot overrun | clean12 |
+| Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 25.9 to 82.3% in the six cases of the decisions run, whose reference makes no symbol error, and 69.4% in the workload run | bench2 |
+| Testbench | BENCH PASS on every run | 14 of 16 items pass; the decisions run fails on the decision limit, the workload run on the limit and on timeslot overrun | bench2 |
 | Cells (planned) | 31,000 | 74,353 without buffers, by hierarchical synthesis of commit f2e408f | trial2 |
 | Utilization | 52% | 52.16% at floorplan and routed, aspect 1.504 | clean12 |
 | Detailed routing | no violation | 0 on the base and after each pass | clean12 |
@@ -186,13 +192,25 @@ Closed in this revision:
   at sign-off, hold +0.048 ns, electrical and clocks passing, insertion and skew unchanged at
   2.631 ns and 0.450 ns (runs fix6 and fix7, runs/skew1.rst). `make eco` runs four passes since
   commit 1f30dbe.
+- The decision limit in runs of its own (run bench2). Only the workload run and the decisions run,
+  which plays six cases from both resets each and judges every case alone, count the 2% limit; the
+  reset and back-pressure runs judge everything else and pass, so they gate CI again. A core that
+  no longer sends its status again after an APB reset alone (tests/cases/stat_resend_removed.patch)
+  now fails the bench check, where it used to read OPEN.
+- The interface specification gives the processing time P that the block meets (32,161 cycles with
+  the core idle, 32,170 back to back) and says that four aligned carriers overrun the timeslot
+  while P exceeds 14,500 cycles.
 
 Open:
-- The recursion. The three-channel fast transversal form diverges once its vectors are rounded to
-  16 bits, and no format, block exponent, input scaling or error feedback brings it within the 2%
-  limit (specification, section 2.7). The conventional update of P meets the limit but is not the
-  fast transversal update that the requirements name, so the datapath keeps the present form until
-  that requirement is settled (review finding P1).
+- The recursion (review finding P1). The datapath rounds the three-channel form's vectors to the
+  fixed formats of the specification's section 1 and starts every entry from E0, and 26 to 82% of
+  its decisions differ from exact RLS. The float model places the loss at the decision entries'
+  initial energy: with bursts scaled by their burst scale s and every entry started from E0 4^s,
+  the form follows exact RLS under ideal exponents (0 of 105 cases over 2%), and with error
+  feedback in fixed formats by vector part it stays within 0.9% (section 2.8, run precision2).
+  The datapath needs scaled bursts, lane scalars with an exponent of their own and error
+  feedback, which adds 90 pair cycles to a kernel that uses 521 of its 696. A bit-exact trial of
+  the first two, not kept, read 5 of 105 cases over 2% (largest 2.9%).
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
 - Setup. clean12's three passes with the stage of commit 5843fe1 left -0.498 ns over 23 endpoints
@@ -202,9 +220,9 @@ Open:
   arithmetic to the FTF line south of the middle row). A repair aimed 0.2 ns past zero did not
   help (run fix5: -0.151 ns); the useful skew step met setup on clean12's block after six passes
   in all (run fix7: +0.030 ns), with 30 ps to spare on the worst path. The four passes of this
-  revision's stage run in clean13: the first read -0.769 ns over 24 endpoints (14 from the
-  sequencer's ROM address, 6 from lane 1's result to the FTF line), and the others have not
-  ended (runs/clean13.rst).
+  revision's stage ran in clean13, whose first read -0.769 ns over 24 endpoints (14 from the
+  sequencer's ROM address, 6 from lane 1's result to the FTF line) and whose build was lost in the
+  second (runs/clean13.rst). Run clean14 builds the same revision again.
 - Floorplan (review finding L1). The middle SRAM row still splits the logic: on fp3's routed base
   240 of the 305 failing endpoints run through a net with pins on both sides of the row, whose route
   goes round it, and 94% of the regressor lies south of the row. On clean12's base and first ECO
@@ -261,8 +279,9 @@ Open:
   fixed in this revision, and the check passes on its floorplan database (run rtl1), on the
   routed database of clean12's first ECO pass and in clean12's whole run, where equiv passes too
   with the cloned clock gate (the rtl check leaves 41 of 28,938 compare points to random cycles).
-- Bench: six runs fail and are listed in signoff/pending, so coverage, mutants, gatesim, power and
-  IR drop are not judged by the sign-off command.
+- Bench: the workload and decisions runs fail on the decision limit and are listed in
+  signoff/pending, so coverage, mutants, gatesim, power and IR drop are not judged by the sign-off
+  command.
 - RTL freeze is not declared, because the recursion change is pending.
 - runs/signoff.csv holds the 13 main figures of eco4's sign-off run (every check but drc, with
   --record). clean12's whole run, the first to compare against it, failed on wire length (5.398e6
