@@ -51,6 +51,7 @@ sftf-alpha --scale, fixed Q3.13 (B1 Q4.12)                          1 of 105    
 ftf --split --scale, fixed by part                                  7 of 105    6.3%
 sftf --split --scale, fixed by part                                 1 of 105    2.0%
 sftf --split --scale, fixed by part, --feedback 1.5,2.5,0           0 of 105    0.9%
+sftf --split --scale, fixed by part, --feedback 1.5,0,0             3 of 105    3.2%
 ==================================================================  ==========  =======
 
 The fixed rows take --fraction w=13,A2=13,A3=13,B1=12,B2=13,B3=13 (or 12 throughout) and
@@ -90,7 +91,18 @@ and 0). The --ranges figures explain it, as the
 specification's section 2.8 sets out: with one gain exponent a pass the gain at the start of a pass
 and the error scalars set opposite bounds on the exponent.
 
-4 Not done
+4 Cost in the kernel
+===================
+
+The feedback on the predictor update alone (constants 1.5, 0 and 0) leaves 3 of 105 cases over 2%,
+so both corrected errors are needed. Counted against the kernel of section 8 of the specification,
+each backward stage then needs two dot words over the sample and decision lines (three for the
+oldest decision, whose leaving entry lies outside B1's region), the loads and sum of their results
+and five scalar words (difference, two products with the constants, two sums), some 33 words in all
+against the 34 issue slots that the 140-word kernel leaves free in 174 cycles, and 90 pair cycles,
+of which pair F would take 74 on top of its 140. No placement was attempted.
+
+5 Not done
 ==========
 
 The datapath, the RTL and the bench are unchanged, so the bench's figures stand as in run bench2.
