@@ -87,12 +87,27 @@ exceeded 2% (largest 2.9%), and one burst whose reference erred on fewer than 6 
 pass on, more in each later update: 851 reciprocals of a non-positive operand and 430 conversion
 factors out of range (354 not real and positive, 76 below 1). This is the drift that error feedback
 removes in the float runs above (no rescue with the constants 1.5, 2.5 and 1, 495 with 1.5, 2.5
-and 0). The --ranges figures explain it, as the
+and 0).
+
+A fourth trial added error feedback to the third (constants 1.5, 2.5 and 0). Each backward stage
+computes the direct backward error from two dot words over the sample and decision lines and, for
+the oldest decision, a third over the unit word, and five scalar words form the two corrected
+errors. B2 moved from bank F to bank B, since pair F would otherwise carry 214 cycles. The kernel has
+179 words, and the solver placed it at 199 cycles (36,286 cycles a burst) and found no placement at
+198 in 90 s. Over the whole grid 0 of 105 cases exceeded 2% (largest 1.7%), no burst whose
+reference erred on fewer than 6 symbols differed on more than 2 of 116, and 393 updates were
+rescued. A fifth trial cut the kernel to 170 words by placing a -1 word at the leaving sample of
+B2 and B3, so that their dot products give the direct error at once, and by forming one corrected
+error from the other. Its bounds are 170 issue slots and 172 pair cycles (pair F), and the solver
+placed it at 190 cycles (34,663 a burst) and found none at 189 in 240 s. It read 1 of 105 cases
+over 2% (2.0%), with one burst differing on 29 of 116, so the changed rounding cost margin. With
+A3's decision part moved to bank K (pair bounds 148 to 167) the solver had placed nothing between 186
+and 170 when this record was written. The --ranges figures explain it, as the
 specification's section 2.8 sets out: with one gain exponent a pass the gain at the start of a pass
 and the error scalars set opposite bounds on the exponent.
 
 4 Cost in the kernel
-===================
+====================
 
 The feedback on the predictor update alone (constants 1.5, 0 and 0) leaves 3 of 105 cases over 2%,
 so both corrected errors are needed. Counted against the kernel of section 8 of the specification,
@@ -106,7 +121,8 @@ of which pair F would take 74 on top of its 140. No placement was attempted.
 ==========
 
 The datapath, the RTL and the bench are unchanged, so the bench's figures stand as in run bench2.
-The lane scalar exponent (or a gain exponent that follows the gain), error feedback in the kernel
-and the burst scale in the RTL are not designed. The lane scalars of the fixed-format rows are
-16-bit mantissas under ideal exponents, so those rows bound what the datapath can reach with these
-formats and do not predict it. The grid was not run with other seeds.
+The trials' code is kept outside the repository, and none of their changes is in the RTL. The
+lane scalars of the fixed-format float rows are 16-bit mantissas under ideal exponents, so those
+rows bound what the datapath can reach with these formats and do not predict it. The formats by
+part were not tried in the bit-exact model. The grid was not run with other seeds, so every
+figure rests on the same 432 bursts that chose the formats.
