@@ -385,9 +385,10 @@ MACs and 90 pair cycles to the 521 of the present kernel's 696 (section 8.3). Ea
 dot words over the sample and decision lines, the loads of their results and a few scalar words to
 form the corrected errors, some 24 to 33 words against the 34 issue slots that the kernel's 140 words
 leave free in 174 cycles. A bit-exact model of such a datapath, with lane scalar exponents from 0 to 7
-and B2 moved to bank B, meets section 2.5 over the grid (0 of 105 cases over 2 %, largest 1.7 %), but
-its kernel was placed at 199 cycles, and at 190 cycles with fewer words, which lengthens the burst by
-9 % or more (run precision2). Until the kernel holds its period the datapath keeps the formats of
+and B2 moved to bank B, meets section 2.5 over the grid (0 of 105 cases over 2 %, largest 1.7 %, and
+1.1 % with formats by part), but its conversion factor still drifts out of range in a few bursts whose
+cases the grid does not judge, and its kernel was placed at 199 cycles, and at 190 cycles with fewer
+words, which lengthens the burst by 9 % or more (run precision2). Until the kernel holds its period the datapath keeps the formats of
 section 1 and the limit of section 2.5 is not met.
 
 3 Arithmetic

@@ -101,8 +101,20 @@ B2 and B3, so that their dot products give the direct error at once, and by form
 error from the other. Its bounds are 170 issue slots and 172 pair cycles (pair F), and the solver
 placed it at 190 cycles (34,663 a burst) and found none at 189 in 240 s. It read 1 of 105 cases
 over 2% (2.0%), with one burst differing on 29 of 116, so the changed rounding cost margin. With
-A3's decision part moved to bank K (pair bounds 148 to 167) the solver had placed nothing between 186
-and 170 when this record was written. The --ranges figures explain it, as the
+A3's decision part moved to bank K (pair bounds 148 to 167) the solver found no placement at 186
+in 300 s, so the bounds do not set the period.
+
+A sixth trial took the fifth's kernel at 190 cycles with the formats by part of section 2 (B1
+wholly Q5.11, so that one copy factor serves it), through alignment fields of the trial's own
+beside the SHIFT code. Over the grid 0 of 105 cases exceeded 2% (largest 1.1%), and 959 updates
+were rescued. Two bursts whose reference erred on one symbol differed on 36 of 116: the three-path
+burst of seed 2 at SNR 20 dB, at -6 dBFS with 2^-4 and at -12 dBFS with 2^-6, which are one problem
+once scaled. Its left pass is rescued from update 40 on and in every update from 78, with the
+conversion factor out of range and its reciprocal's operand not positive; lane scalar exponents up
+to 11 instead of 7 changed nothing. Their cases are not judged, because the other bursts' reference
+errs on 5% or more, but the bench judges a case of one or two bursts, so the form still drifts
+there. The float runs with the constants 1.5, 2.5 and 1, which correct the conversion factor too,
+rescued no update. The --ranges figures explain it, as the
 specification's section 2.8 sets out: with one gain exponent a pass the gain at the start of a pass
 and the error scalars set opposite bounds on the exponent.
 

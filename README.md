@@ -210,10 +210,10 @@ Open:
   feedback in fixed formats by vector part it stays within 0.9% (section 2.8, run precision2).
   The datapath needs scaled bursts, lane scalars with an exponent of their own and error
   feedback. Bit-exact trials outside the repository read 5 of 105 cases over 2% (largest 2.9%)
-  without the feedback at the present 174 cycles an update, and 0 of 105 (largest 1.7%) with it,
-  but that kernel was placed at 199 cycles (190 with fewer words and 1 case at 2.0%), a burst 9%
-  or more longer, because the feedback's dot products load pairs F and B to 172 and 167 of 174
-  cycles.
+  without the feedback at the present 174 cycles an update, and 0 of 105 (largest 1.7%, 1.1%
+  with formats by part) with it, but a few bursts of cases that the grid does not judge still
+  drift, and that kernel was placed at 199 cycles (190 with fewer words), a burst 9% or more
+  longer, because the feedback's dot products load pairs F and B to 172 and 167 of 174 cycles.
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
 - Setup. clean12's three passes with the stage of commit 5843fe1 left -0.498 ns over 23 endpoints
