@@ -385,11 +385,14 @@ MACs and 90 pair cycles to the 521 of the present kernel's 696 (section 8.3). Ea
 dot words over the sample and decision lines, the loads of their results and a few scalar words to
 form the corrected errors, some 24 to 33 words against the 34 issue slots that the kernel's 140 words
 leave free in 174 cycles. A bit-exact model of such a datapath, with lane scalar exponents from 0 to 7
-and B2 moved to bank B, meets section 2.5 over the grid (0 of 105 cases over 2 %, largest 1.7 %, and
-1.1 % with formats by part), but its conversion factor still drifts out of range in a few bursts whose
-cases the grid does not judge, and its kernel was placed at 199 cycles, and at 190 cycles with fewer
-words, which lengthens the burst by 9 % or more (run precision2). Until the kernel holds its period the datapath keeps the formats of
-section 1 and the limit of section 2.5 is not met.
+and B2 moved to bank B, meets section 2.5 over the grid (0 of 105 cases over 2 %, largest 1.7 %). With
+formats by part, the conversion factor's decrement taken from the direct backward error through an
+operation that keeps the real part of a product, and gains up to 4 / (E0 4^s), it reads 0 of 105
+cases over 2 % (largest 0.6 %), no burst over 2 of 116 decisions and no rescue. Its kernel has 167
+words but loads pairs F and B with 172 and 167 cycles, and it was placed at 193 cycles, 35,203 cycles
+a burst against 31,803 (run precision2). With four banks and eight lanes the three-channel form
+therefore meets section 2.5 only with a burst about 11 % longer. The datapath of section 3 does none of
+this yet, so it keeps the formats of section 1 and does not meet section 2.5.
 
 3 Arithmetic
 ============

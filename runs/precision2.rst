@@ -114,7 +114,21 @@ conversion factor out of range and its reciprocal's operand not positive; lane s
 to 11 instead of 7 changed nothing. Their cases are not judged, because the other bursts' reference
 errs on 5% or more, but the bench judges a case of one or two bursts, so the form still drifts
 there. The float runs with the constants 1.5, 2.5 and 1, which correct the conversion factor too,
-rescued no update. The --ranges figures explain it, as the
+rescued no update.
+
+A seventh trial took the conversion factor's decrement as the real part of the conjugate leaving
+gain entry times the direct backward error (constants 1.5, 2.5 and 1), through a scalar operation
+of the trial's own that keeps the real part of a product, in place of the absolute square and the
+product with the energy. The kernel has 167 words, and the solver placed it at 193 cycles (35,203
+cycles a burst) and found none at 192 in 300 s. With the gain exponent of section 2 (gains up to
+2 / (E0 4^s)) the grid read 0 of 105 cases over 2% (largest 0.0%) and no rescue, but the three-path
+burst above still differed on 32 of 116 at -6 dBFS. Its left pass decides wrongly from the first
+tracking symbol on, with no saturated word and no rescue, and the float model with the same formats
+does the same there (30 differences) and not with one more bit of gain headroom. With gains up to
+4 / (E0 4^s) the bit-exact grid read 0 of 105 cases over 2% (largest 0.6%), no burst whose
+reference erred on fewer than 6 symbols differed on more than 2 of 116, and no update was rescued.
+The float model with these formats and headroom reads 2 of 105 cases over 2% (largest 3.2%), so the
+margin depends on roundings that neither model bounds. The --ranges figures explain it, as the
 specification's section 2.8 sets out: with one gain exponent a pass the gain at the start of a pass
 and the error scalars set opposite bounds on the exponent.
 

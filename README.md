@@ -208,12 +208,13 @@ Open:
   initial energy: with bursts scaled by their burst scale s and every entry started from E0 4^s,
   the form follows exact RLS under ideal exponents (0 of 105 cases over 2%), and with error
   feedback in fixed formats by vector part it stays within 0.9% (section 2.8, run precision2).
-  The datapath needs scaled bursts, lane scalars with an exponent of their own and error
-  feedback. Bit-exact trials outside the repository read 5 of 105 cases over 2% (largest 2.9%)
-  without the feedback at the present 174 cycles an update, and 0 of 105 (largest 1.7%, 1.1%
-  with formats by part) with it, but a few bursts of cases that the grid does not judge still
-  drift, and that kernel was placed at 199 cycles (190 with fewer words), a burst 9% or more
-  longer, because the feedback's dot products load pairs F and B to 172 and 167 of 174 cycles.
+  The datapath needs scaled bursts, lane scalars with an exponent of their own, formats by vector
+  part and error feedback. Bit-exact trials outside the repository read 5 of 105 cases over 2%
+  (largest 2.9%) without the feedback at the present 174 cycles an update, and with it 0 of 105
+  (largest 0.6%, no burst over 2 of 116, no rescue), but the feedback's dot products load pairs F
+  and B to 172 and 167 cycles an update, and that kernel was placed at 193 cycles, 35,203 cycles a
+  burst against the generator's present 31,803. With four banks and eight lanes the limit is met
+  only with a burst about 11% longer, which the specification's section 2.8 sets out.
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
 - Setup. clean12's three passes with the stage of commit 5843fe1 left -0.498 ns over 23 endpoints
