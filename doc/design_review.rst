@@ -141,14 +141,15 @@ plan and to the records under runs/.
    * - P1
      - The three-channel fast transversal recursion is exact only while its vectors are exact. With
        16-bit words its gains and predictors drift from update to update, and the bit-exact
-       decisions differ from the matched RLS reference on 52 to 77% of the tracking decisions of the
-       bench runs.
+       decisions differ from the matched RLS reference on 26 to 82% of the tracking decisions of the
+       decisions run's cases.
      - High
-     - No 16-bit format, block exponent or input scaling holds it, and error feedback halves the
-       failures without removing them (specification, section 2.7). The conventional update of P
-       holds 16-bit words within the 2% limit in all 108 measured cases, at about 430 complex
-       products an update. It is not a fast transversal update, which the requirements name, so the
-       datapath keeps the present form until the requirement is settled. Open.
+     - The decision entries start from E0 against a unit decision power and lose their bits in the
+       first training updates. Scaled bursts with every entry started from E0 4^s, formats by vector
+       part, lane scalars with an exponent and error feedback meet the limit over the measured grid
+       in a bit-exact trial, but the feedback loads pairs F and B to 172 and 167 cycles an update and
+       the kernel takes 193 cycles (specification, section 2.8). The datapath keeps the present form
+       until the longer burst or a fifth lane pair and bank is settled. Open.
      - Precision measurement of the specification (section 2.7) and the bench's decisions run.
 
    * - L1
@@ -187,7 +188,7 @@ The floating-point study of finding S1 is given in the specification (section 2.
 gain is aligned with the regressor converged, but the block-diagonal forms, which leave out the
 correlation between the samples and the decisions, stayed far from exact RLS after 26 training
 symbols. The three-channel form followed exact RLS in double precision and was chosen. Finding P1
-then showed that it cannot be built in 16-bit words, and that the conventional update of P can. That
-change replaces the fast transversal update that the requirements name and costs about 430 complex
-products an update against 229, so it needs the requirement settled and a review of its schedule
-before the datapath follows. Findings S1, S2 and P1 stay open until then.
+then showed that it loses its bits in 16-bit words. The cause and a form that holds 16-bit words are
+given in the specification's section 2.8, at the price of a kernel of 193 cycles with four pairs, so
+the choice between a longer burst and a fifth lane pair with its own bank, and a review of either,
+come before the datapath follows. Findings S1, S2 and P1 stay open until then.
