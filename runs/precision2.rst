@@ -120,7 +120,7 @@ A seventh trial took the conversion factor's decrement as the real part of the c
 gain entry times the direct backward error (constants 1.5, 2.5 and 1), through a scalar operation
 of the trial's own that keeps the real part of a product, in place of the absolute square and the
 product with the energy. The kernel has 167 words, and the solver placed it at 193 cycles (35,203
-cycles a burst) and found none at 192 in 300 s. With the gain exponent of section 2 (gains up to
+cycles a burst) and found none at 192 in 300 s or at 184 in 1,500 s. With the gain exponent of section 2 (gains up to
 2 / (E0 4^s)) the grid read 0 of 105 cases over 2% (largest 0.0%) and no rescue, but the three-path
 burst above still differed on 32 of 116 at -6 dBFS. Its left pass decides wrongly from the first
 tracking symbol on, with no saturated word and no rescue, and the float model with the same formats
