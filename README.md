@@ -13,7 +13,9 @@ exact in double precision but loses its bits in the 16-bit words of the present 
 82% of its decisions differ from exact RLS, and a burst takes 32,170 cycles against 14,500 (see
 Status). The float model of the recursion places the loss at the decision entries' initial energy
 and follows exact RLS in 16-bit words once each burst is scaled and every entry starts from the
-scaled energy (specification, section 2.8); the datapath does not do this yet. The
+scaled energy, and a bit-exact trial with error feedback meets the 2% limit, but with four banks and
+eight lanes its update takes 193 cycles, a burst about 11% longer (specification, section 2.8). The
+datapath does not do this yet. The
 block is routed to GDS and judged by the sign-off command. Run clean12 is the first `make signoff`
 from a clean checkout to run end to end (commit 5843fe1, eight threads, over two sessions): GDS,
 three ECO passes, the views, the whole sign-off run in both modes and the project's own checks.
