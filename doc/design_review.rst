@@ -148,8 +148,8 @@ plan and to the records under runs/.
        first training updates. Scaled bursts with every entry started from E0 4^s, formats by vector
        part, lane scalars with an exponent and error feedback meet the limit over the measured grid
        in a bit-exact trial, but the feedback loads pairs F and B to 172 and 167 cycles an update and
-       the kernel takes 193 cycles (specification, section 2.8). The datapath keeps the present form
-       until the longer burst or a fifth lane pair and bank is settled. Open.
+       the kernel was placed at 193 cycles, none at 174 (specification, section 2.8). The datapath keeps
+       the present form until a longer burst, or more issue or operand bandwidth, is chosen. Open.
      - Precision measurement of the specification (section 2.7) and the bench's decisions run.
 
    * - L1
@@ -189,6 +189,6 @@ gain is aligned with the regressor converged, but the block-diagonal forms, whic
 correlation between the samples and the decisions, stayed far from exact RLS after 26 training
 symbols. The three-channel form followed exact RLS in double precision and was chosen. Finding P1
 then showed that it loses its bits in 16-bit words. The cause and a form that holds 16-bit words are
-given in the specification's section 2.8, at the price of a kernel of 193 cycles with four pairs, so
-the choice between a longer burst and a fifth lane pair with its own bank, and a review of either,
-come before the datapath follows. Findings S1, S2 and P1 stay open until then.
+given in the specification's section 2.8, at the price of a kernel placed at 193 cycles with four
+pairs and one word issued a cycle, so the choice between a longer burst and more issue or operand
+bandwidth, and a review of either, come before the datapath follows. Findings S1, S2 and P1 stay open until then.

@@ -389,9 +389,11 @@ and B2 moved to bank B, meets section 2.5 over the grid (0 of 105 cases over 2 %
 formats by part, the conversion factor's decrement taken from the direct backward error through an
 operation that keeps the real part of a product, and gains up to 4 / (E0 4^s), it reads 0 of 105
 cases over 2 % (largest 0.6 %), no burst over 2 of 116 decisions and no rescue. Its kernel has 167
-words but loads pairs F and B with 172 and 167 cycles, and it was placed at 193 cycles, 35,203 cycles
-a burst against 31,803 (run precision2). With four banks and eight lanes the three-channel form
-therefore meets section 2.5 only with a burst about 11 % longer. The datapath of section 3 does none of
+words, which fill 96 % of the issue slots of a 174-cycle update, and loads pair F with 172 cycles, 99 %
+of its cycles. It was placed at 193 cycles, 35,203 cycles a burst against 31,803, and no placement was
+found at 174, 184 or 192 cycles (run precision2). With four banks, eight lanes and one word issued a
+cycle, no form that meets section 2.5 is known to keep the 174-cycle update, so the choice lies
+between a burst about 11 % longer and more issue or operand bandwidth. The datapath of section 3 does none of
 this yet, so it keeps the formats of section 1 and does not meet section 2.5.
 
 3 Arithmetic

@@ -136,19 +136,45 @@ and the error scalars set opposite bounds on the exponent.
 ====================
 
 The feedback on the predictor update alone (constants 1.5, 0 and 0) leaves 3 of 105 cases over 2%,
-so both corrected errors are needed. Counted against the kernel of section 8 of the specification,
-each backward stage then needs two dot words over the sample and decision lines (three for the
-oldest decision, whose leaving entry lies outside B1's region), the loads and sum of their results
-and five scalar words (difference, two products with the constants, two sums), some 33 words in all
-against the 34 issue slots that the 140-word kernel leaves free in 174 cycles, and 90 pair cycles,
-of which pair F would take 74 on top of its 140. No placement was attempted.
+so both corrected errors are needed. Counted against the kernel of section 8 of the specification
+before the trials, each backward stage then needs two dot words over the sample and decision lines
+(three for the oldest decision, whose leaving entry lies outside B1's region), the loads and sum of
+their results and five scalar words (difference, two products with the constants, two sums), some
+33 words in all against the 34 issue slots that the 140-word kernel leaves free in 174 cycles, and
+90 pair cycles, of which pair F would take 74 on top of its 140. The fourth to seventh trials of
+section 3 placed such kernels.
 
-5 Not done
+5 Placement at 174 cycles
+=========================
+
+The seventh trial's change to the model, with the script that runs its core over the grid
+(model/trial_grid.py), is kept as runs/precision2_trial7.patch. On a clone of commit 698a9ee with
+the patch applied, the patched generator wrote the same ROM image as the trial (430 words), and the
+grid at four processes read again::
+
+    update cycles        193
+    burst cycles         35203
+    kernel words         167 in 2 stages
+    pair cycles          W 150, K 128, F 172, B 167
+    lower bounds         167 issue slots, 172 pair cycles, 99 recurrence
+    reference symbol errors 6.08 %; 0 of 105 cases over 2%, largest 0.6% at ('urban', 15, -18, -4); worst single burst 2 of 116; rescues 0
+
+The longest chain of dependent words in one update is 166 cycles, well inside the two stages of a
+174-cycle period, so the chain does not set the period. The kernel's 167 words take 96% of the
+issue slots of a 174-cycle period and pair F's 172 cycles take 99% of its pair cycles, with bank
+ports and lane registers on top. The solver, given its placement model without the register limits
+and three workers, found no placement at 174 cycles in 900 s and none at 186 cycles in 600 s
+(status UNKNOWN, so neither is a proof). With the register limits and the 193-cycle placement as a
+start, the generator found none at 192 in 300 s and at 184 in 1,500 s (section 3). A bench burst
+takes 367 cycles more than the generator's figure, so holding the present 32,170 cycles needs an
+update of at most 174 cycles.
+
+6 Not done
 ==========
 
 The datapath, the RTL and the bench are unchanged, so the bench's figures stand as in run bench2.
-The trials' code is kept outside the repository, and none of their changes is in the RTL. The
-lane scalars of the fixed-format float rows are 16-bit mantissas under ideal exponents, so those
-rows bound what the datapath can reach with these formats and do not predict it. The formats by
-part were not tried in the bit-exact model. The grid was not run with other seeds, so every
-figure rests on the same 432 bursts that chose the formats.
+Only the seventh trial's code is kept (section 5), and none of the trials' changes is in the RTL.
+The lane scalars of the fixed-format float rows are 16-bit mantissas under ideal exponents, so
+those rows bound what the datapath can reach with these formats and do not predict it. The grid was
+not run with other seeds, so every figure rests on the same 432 bursts that chose the formats. No
+placement of the seventh trial's kernel below 193 cycles was found, and none was proved impossible.

@@ -710,3 +710,15 @@ each run is in the file that the first column names.
      - not routed
      - not routed
      - not synthesized
+   * - precision2, trial 7 again
+     - 698a9ee with runs/precision2_trial7.patch; the generator, the grid at four processes, and
+       CP-SAT at three workers
+     - model study: the same ROM (430 words, 193 cycles an update, 35,203 a burst) and 0 of 105
+       cases over 2%, largest 0.6%, no rescue; no placement at 174 cycles in 900 s or at 186 in
+       600 s without the register limits
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized

@@ -13,9 +13,11 @@ exact in double precision but loses its bits in the 16-bit words of the present 
 82% of its decisions differ from exact RLS, and a burst takes 32,170 cycles against 14,500 (see
 Status). The float model of the recursion places the loss at the decision entries' initial energy
 and follows exact RLS in 16-bit words once each burst is scaled and every entry starts from the
-scaled energy, and a bit-exact trial with error feedback meets the 2% limit, but with four banks and
-eight lanes its update takes 193 cycles, a burst about 11% longer (specification, section 2.8). The
-datapath does not do this yet. The
+scaled energy, and a bit-exact trial with error feedback meets the 2% limit, but its update was
+placed at 193 cycles against 174, a burst about 11% longer, and no placement that keeps 174 cycles
+with four banks, eight lanes and one word issued a cycle is known (specification, section 2.8). The
+datapath does not do this yet, since it waits on the choice between a longer burst and more issue or
+operand bandwidth. The
 block is routed to GDS and judged by the sign-off command. Run clean12 is the first `make signoff`
 from a clean checkout to run end to end (commit 5843fe1, eight threads, over two sessions): GDS,
 three ECO passes, the views, the whole sign-off run in both modes and the project's own checks.
@@ -215,8 +217,11 @@ Open:
   (largest 2.9%) without the feedback at the present 174 cycles an update, and with it 0 of 105
   (largest 0.6%, no burst over 2 of 116, no rescue), but the feedback's dot products load pairs F
   and B to 172 and 167 cycles an update, and that kernel was placed at 193 cycles, 35,203 cycles a
-  burst against the generator's present 31,803. With four banks and eight lanes the limit is met
-  only with a burst about 11% longer, which the specification's section 2.8 sets out.
+  burst against the generator's present 31,803. Its 167 words and pair F's 172 cycles fill 96% and
+  99% of a 174-cycle update, and no placement was found at 174, 184 or 192 cycles, so the limit is
+  met only with a burst about 11% longer unless the update gets more issue or operand bandwidth
+  (specification, section 2.8). The trial's change to the model is kept as
+  runs/precision2_trial7.patch (commit 698a9ee), and its figures were read again from it.
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
 - Setup. clean12's three passes with the stage of commit 5843fe1 left -0.498 ns over 23 endpoints
