@@ -699,6 +699,34 @@ each run is in the file that the first column names.
      - not routed
      - not routed
      - not synthesized
+   * - clean14 (routed base)
+     - make signoff NUM_CORES=8 from a clean clone of d11c946 (RTL and flow of 1f30dbe)
+     - routed base; slack, electrical and clocks; 486 slew and 184 capacitance pins at slow
+     - -2.004 (sign-off, slow)
+     - -247.4 (sign-off, slow)
+     - -0.024 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - not read
+   * - clean14 (ECO passes 1 to 3)
+     - the same build; pass 3 resumed from a clone of 698a9ee over the same build folder
+     - passes 1 to 3, each judged by slack, electrical and clocks; 24, 4 and 3 slew pins at slow
+     - -0.769, -0.414, -0.316 (sign-off, slow)
+     - -6.84, -2.32, -1.75 (sign-off, slow)
+     - +0.030, +0.033, +0.045 (sign-off, fast)
+     - not read
+     - 0 (router)
+     - not read
+   * - clean14 (ECO pass 4, whole sign-off)
+     - the same build
+     - GDS, views, whole sign-off (SIGNOFF FAIL, 20 checks pass, drc and LVS among them; electrical
+       fails on 3 slew pins); own checks pass, clock tree 2.687 ns and 0.493 ns
+     - -0.342 (sign-off, slow)
+     - -1.92 (sign-off, slow)
+     - +0.045 (sign-off, fast)
+     - not read
+     - 0 (drc check passes)
+     - 1,518,000
    * - precision2
      - e7044de and the commit after it; model/precision.py over the 144-case grid, six processes
      - model study: with scaled bursts and every entry from E0 4^s, 0 of 105 cases over 2% under
