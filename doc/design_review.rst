@@ -190,5 +190,66 @@ correlation between the samples and the decisions, stayed far from exact RLS aft
 symbols. The three-channel form followed exact RLS in double precision and was chosen. Finding P1
 then showed that it loses its bits in 16-bit words. The cause and a form that holds 16-bit words are
 given in the specification's section 2.8, at the price of a kernel placed at 193 cycles with four
-pairs and one word issued a cycle, so the choice between a longer burst and more issue or operand
-bandwidth, and a review of either, come before the datapath follows. Findings S1, S2 and P1 stay open until then.
+pairs and one word issued a cycle. The burst may not grow, so more issue or operand bandwidth is
+needed. Section 4 gives the review of the first such change. Findings S1, S2 and P1 stay open.
+
+4 Dual issue and kernel pushes
+==============================
+
+A change that adds a scalar issue slot, drops the home read of a zero-preload V_GAIN, moves the homes
+of A3d, B2f and B3f and pushes decisions during the forward kernel was reviewed before its RTL, by
+reviewers who had no part in it and were given the requirements, the change and the present
+specification. The following table gives the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The burst holds 32,161 cycles only with an update of at most 177 cycles (about 162 + 180 P),
+       and the best placement shown was 180 cycles without register limits, a burst of about
+       32,562 cycles. A search that times out marks no bound.
+     - High
+     - The placement model proved 177 cycles infeasible for the two-stage schedule, with the ports
+       and pairs together as the cause (run mend1). The change is not adopted as it stands, and its
+       RTL is not on the main line. Open.
+     - Run mend1, sections 4 and 6.
+   * - A2
+     - A push that waits for no room and issues two cycles after another, with dec_ready low and one
+       decision held, finds room still signalled and overruns the two-entry buffer, so a decision is
+       lost and never sent again.
+     - High
+     - Such a push takes exactly the condition that C_WAITDEC waits for (room and no push in flight),
+       in the sequencer of runs/mend1_rtl.patch.
+     - The bench's backpressure run, which passed on the patched RTL (run mend1).
+   * - A3
+     - With that condition, two kernel pushes closer than the six-cycle round trip give one push an
+       update, which leaves 27 decisions to the drain and 32,176 cycles at 177.
+     - Medium
+     - The generator keeps the two pushes at least six cycles apart on the period and checks it.
+     - model/microcode.py in runs/mend1_model.patch.
+   * - A4
+     - With dec_ready low from the forward pass on, the forward kernel runs to its end and the core
+       waits only in the drain, so the interface's statement that the core stops at a symbol
+       boundary would no longer hold.
+     - Low
+     - The interface text changes with the RTL. Open.
+     - The bench's backpressure run.
+   * - A5
+     - An alignment of 4 with a lane exponent of 7 shifts a product of 0x8000 and 0x8000 to 2^41,
+       beyond the 40-bit accumulator, which wraps instead of saturating. The model wraps the same way.
+     - Low
+     - Limit the sum of alignment and exponent, or saturate the shifted product. Open.
+     - None yet.
+   * - A6
+     - The exponent of a lane scalar register was defined only for S_TOFIX with GSEL = 2, so a register
+       reused by another write could keep a stale exponent.
+     - Low
+     - Every write of a lane register sets its exponent, 0 unless GSEL = 2, as the model does, and
+       V_GAIN applies none.
+     - The bench's word-for-word match of the trial RTL (run mend1, section 3).

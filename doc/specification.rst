@@ -391,10 +391,17 @@ operation that keeps the real part of a product, and gains up to 4 / (E0 4^s), i
 cases over 2 % (largest 0.6 %), no burst over 2 of 116 decisions and no rescue. Its kernel has 167
 words, which fill 96 % of the issue slots of a 174-cycle update, and loads pair F with 172 cycles, 99 %
 of its cycles. It was placed at 193 cycles, 35,203 cycles a burst against 31,803, and no placement was
-found at 174, 184 or 192 cycles (run precision2). With four banks, eight lanes and one word issued a
-cycle, no form that meets section 2.5 is known to keep the 174-cycle update, so the choice lies
-between a burst about 11 % longer and more issue or operand bandwidth. The datapath of section 3 does none of
-this yet, so it keeps the formats of section 1 and does not meet section 2.5.
+found at 174, 184 or 192 cycles (run precision2). The burst may not grow, so more issue or operand
+bandwidth is needed. With feedback constants of 1.5, 2 and 2 and the conversion factor's decrement
+taken from the energy's corrected error, the same datapath reads 0 of 105 cases over 2 % (largest
+0.3 %), but it still misses the limit where the initial energy lies between 1/16 and 1/4 of the input
+power, which section 1 accepts and the grid does not reach (3 to 18 % at lambda 0.95 to 0.98). With a
+second issue slot for scalar and reciprocal words, no home read for a zero-preload V_GAIN and the homes
+of A3d, B2f and B3f moved, the placement model proves an update of 177 cycles infeasible, and 177 is
+the longest that keeps the burst time of the interface specification (section 4.4) once the decisions
+leave during the forward kernel. The bank ports and the pairs set this limit together (run mend1).
+The datapath of section 3 does none of this yet, so it keeps the formats of section 1 and does not
+meet section 2.5.
 
 3 Arithmetic
 ============

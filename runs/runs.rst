@@ -750,3 +750,15 @@ each run is in the file that the first column names.
      - not routed
      - not routed
      - not synthesized
+   * - mend1
+     - runs/mend1_model.patch and runs/mend1_rtl.patch; generator, case run, grid at four
+       processes, bench (lock, design, bench), make synth, CP-SAT
+     - model and RTL study: constants 1.5, 2, 2 give 0 of 105 grid cases over 2% (largest 0.3%),
+       commit_alt 27 of 464; trial RTL matches the model on every bench run; with dual issue 177
+       cycles an update proved infeasible, best placement 211 cycles with register limits
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 1,171,516 (synthesis, without buffers)

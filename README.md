@@ -14,10 +14,14 @@ exact in double precision but loses its bits in the 16-bit words of the present 
 Status). The float model of the recursion places the loss at the decision entries' initial energy
 and follows exact RLS in 16-bit words once each burst is scaled and every entry starts from the
 scaled energy, and a bit-exact trial with error feedback meets the 2% limit, but its update was
-placed at 193 cycles against 174, a burst about 11% longer, and no placement that keeps 174 cycles
-with four banks, eight lanes and one word issued a cycle is known (specification, section 2.8). The
-datapath does not do this yet, since it waits on the choice between a longer burst and more issue or
-operand bandwidth. The
+placed at 193 cycles against 174, a burst about 11% longer (specification, section 2.8). The burst
+may not grow. Run mend1 built that datapath in RTL with new feedback constants and a second issue
+slot for scalar words. Its bench matches the model word for word and its decisions run meets the
+limit in all six cases, but its update is placed at 211 cycles (38,106 cycles a burst), initial
+energies below a quarter of the input power still miss, and the placement model proves that the
+update cannot be placed in the 177 cycles that the present burst time allows, because the bank
+ports and the pairs together set the limit. That work is kept as patches and the main line's
+datapath is unchanged. The
 block is routed to GDS and judged by the sign-off command. Run clean12 is the first `make signoff`
 from a clean checkout to run end to end (commit 5843fe1, eight threads, over two sessions): GDS,
 three ECO passes, the views, the whole sign-off run in both modes and the project's own checks.
@@ -224,7 +228,19 @@ Open:
   99% of a 174-cycle update, and no placement was found at 174, 184 or 192 cycles, so the limit is
   met only with a burst about 11% longer unless the update gets more issue or operand bandwidth
   (specification, section 2.8). The trial's change to the model is kept as
-  runs/precision2_trial7.patch (commit 698a9ee), and its figures were read again from it.
+  runs/precision2_trial7.patch (commit 698a9ee), and its figures were read again from it. Run mend1
+  then took it further. Feedback constants of 1.5, 2 and 2 give 0 of 105 grid cases over 2%
+  (largest 0.3%) and bring commit to 1 of 464 and commit_alt to 27 of 464 without rescue, but
+  initial energies of 1/16 to 1/4 of the input power, which the grid never reached, still read 3 to
+  18%. A second issue slot for scalar and reciprocal words, no home read for a zero-preload V_GAIN,
+  three vector homes moved and decisions pushed during the forward kernel were reviewed (findings A1
+  to A6) and built in RTL. With the generator's best placement under register limits, 211 cycles,
+  the bench matched the model word for word, the decisions run passed (0 differences in each case)
+  and the workload run read 3.4% and 38,106 cycles a burst. Synthesis of the datapath part read
+  10.2% more cells, with the lanes' round stage one gate level deeper. The placement model proves
+  177 cycles, the longest update that keeps the present burst time, infeasible for the two-stage
+  schedule. The model and RTL are kept as runs/mend1_model.patch and runs/mend1_rtl.patch, which
+  apply at the commit that added them (runs/mend1.rst, section 7).
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
 - Setup. clean12's three passes with the stage of commit 5843fe1 left -0.498 ns over 23 endpoints
