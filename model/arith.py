@@ -55,9 +55,31 @@ def lane_result(acc, shift):
     return sat16(rhe(acc, -shift))
 
 
-def preload_shift(home_q412, pre, dg):
+# SHIFT code: (home alignment, network alignment, result shift). An aligned half
+# is Q4.12 (3) or Q3.13 (2). Code 4 gives a Q3.13 home a Q1.15 result.
+SHIFT_FORMATS = {0: (0, 0, 15), 1: (3, 0, 18), 2: (0, 3, 15), 3: (3, 3, 18),
+                 4: (2, 0, 15), 5: (2, 0, 17), 6: (0, 2, 15), 7: (2, 2, 17)}
+
+# Burst scale: the largest left shift that keeps every half of the burst in range
+SCALE_MAX = 7
+
+
+def burst_scale(words):
+    bits = 0
+    for word in words:
+        for k in range(4):
+            half = (word >> (16 * k)) & 0xFFFF
+            bits |= half ^ (0xFFFF if half & 0x8000 else 0)
+    bits &= 0x7FFF
+    scale = 0
+    while scale < SCALE_MAX and not bits & (0x4000 >> scale):
+        scale += 1
+    return scale
+
+
+def preload_shift(home_align, pre, dg):
     """left shift of the preloaded home half, or None for a zero preload"""
-    base = 18 if home_q412 else 15
+    base = 15 + home_align
     if pre == 1:
         return base
     if pre == 2:
@@ -112,6 +134,13 @@ def fmul(a, b, negate=False):
     return fnorm(vr, vi, a[2] + b[2] - 96)
 
 
+def fmulr(a, b, negate=False):
+    vr = a[0] * b[0] - a[1] * b[1]
+    if negate:
+        vr = -vr
+    return fnorm(vr, 0, a[2] + b[2] - 96)
+
+
 def fadd(a, b, negate=False):
     low = min(a[2], b[2])
     vr = (a[0] << (a[2] - low)) + (b[0] << (b[2] - low))
@@ -137,8 +166,8 @@ def ffrom_lambda(lam):
     return fnorm(lam & 0xFFFF, 0, -16)
 
 
-def ffrom_energy(energy):
-    return fnorm(energy & 0xFFFF, 0, ((energy >> 16) & 63) - 48)
+def ffrom_energy(energy, scale=0):
+    return fnorm(energy & 0xFFFF, 0, ((energy >> 16) & 63) - 48 + 2 * scale)
 
 
 def fimm(mantissa, exponent):
@@ -151,6 +180,14 @@ def ftofix(a, adjust):
         return (0, 0)
     shift = a[2] - 33 + adjust
     return (sat16(rhe(a[0], shift)), sat16(rhe(a[1], shift)))
+
+
+def ftofix_wide(a, adjust):
+    """L(a * 2^adjust) without saturation"""
+    if a == FLOAT_ZERO:
+        return (0, 0)
+    shift = a[2] - 33 + adjust
+    return (rhe(a[0], shift), rhe(a[1], shift))
 
 
 def frange(a, low, high):

@@ -43,6 +43,13 @@ from isa import field
 ZERO2 = (0, 0)
 
 
+LANE_EXP_MAX = 7
+
+# ROM line: the scalar slot's word sits above a 64-bit word
+SCALAR_SLOT = 64
+WORD_MASK = (1 << SCALAR_SLOT) - 1
+
+
 class Datapath:
 
     def __init__(self, lam=0xFAE1, energy=isa.ENERGY_RESET, train=0, strict=False):
@@ -51,6 +58,7 @@ class Datapath:
         self.freg = [arith.FLOAT_ZERO] * 32
         self.fset = [False] * 32
         self.lreg = [ZERO2] * 8
+        self.lexp = [0] * 8
         self.gexp = [0, 0]
         self.rescue = [False, False]
         self.result = [ZERO2] * 4
@@ -97,6 +105,7 @@ class Datapath:
 
     def load_burst(self, words, carrier, slot):
         self.words = list(words)
+        self.scale = arith.burst_scale(self.words)
         self.carrier = carrier
         self.slot = slot
 
@@ -161,7 +170,14 @@ class Datapath:
     def update_of(self, word):
         return self.n - field(word, isa.F_STAGE)
 
-    def issue(self, word):
+    def issue_line(self, line):
+        """a ROM line: the scalar slot's word, if any, and the word below it in one cycle"""
+        scalar = line >> SCALAR_SLOT
+        if scalar:
+            self.issue(scalar, scalar_slot=True)
+        return self.issue(line & WORD_MASK)
+
+    def issue(self, word, scalar_slot=False):
         now = self.cycle
         self.advance(now)
         if len(self.reads) > 4096:
@@ -184,6 +200,9 @@ class Datapath:
         if cond == isa.COND_RESCUED and not self.rescue[m & 1]:
             active = False
         next_cycle = now + 1 + wait
+        if scalar_slot and unit not in (isa.UNIT_SCALAR, isa.UNIT_RECIP):
+            self.hazard('scalar slot holds unit %d' % unit)
+            active = False
         if active:
             if unit == isa.UNIT_CTL:
                 next_cycle = self.control(word, op, now, next_cycle)
@@ -195,7 +214,8 @@ class Datapath:
                 self.reciprocal(word, m, now)
             else:
                 self.io(word, op, m, now)
-        self.cycle = next_cycle
+        if not scalar_slot:
+            self.cycle = next_cycle
         return active
 
     def execute(self, word):
@@ -219,16 +239,20 @@ class Datapath:
         flip = field(word, isa.F_PP) & (m & 1)
         sa = self.lreg[field(word, isa.F_SA)]
         sb = self.lreg[field(word, isa.F_SB)]
+        ea = self.lexp[field(word, isa.F_SA)]
+        eb = self.lexp[field(word, isa.F_SB)]
         dg = self.gexp[m & 1] - self.gexp[(m - 1) & 1]
-        if shift > 3 or pre == 3 or op > isa.V_MOVE:
+        if pre == 3 or op > isa.V_MOVE:
             self.hazard('reserved code in pair word %013x' % word)
         cycles = isa.CYCLES_PER_ENTRY.get(op, 1)
         if now < self.busy[home]:
             self.hazard('pair %d issued while busy until %d' % (home, self.busy[home]))
         self.busy[home] = now + cycles * length
-        home_q412 = shift & 1
-        net_q412 = (shift >> 1) & 1
-        result_shift = 18 if home_q412 else 15
+        home_align, net_align, result_shift = arith.SHIFT_FORMATS[shift]
+        if field(word, isa.F_ALIGNON):
+            home_align = field(word, isa.F_HALIGN)
+            net_align = field(word, isa.F_NALIGN)
+            result_shift = 15 if field(word, isa.F_OUT15) else 15 + home_align
         sh = -1 if conj & 2 else 1
         sx = -1 if conj & 1 else 1
         rd_base = ((rd >> 1) ^ flip) << 4
@@ -237,7 +261,7 @@ class Datapath:
         no_write = wr & 1
         net_base = ((nreg >> 1) ^ flip) << 4
         net_start = (nreg & 1) | (field(word, (53, 3)) << 1)
-        pshift = arith.preload_shift(home_q412, pre, dg)
+        pshift = arith.preload_shift(home_align, pre, dg)
         state = {'ar': 0, 'ai': 0}
 
         def finish(j, ar, ai, result_word):
@@ -262,11 +286,11 @@ class Datapath:
             hi, hq = arith.unpack(hw)
             return hi << pshift, (sh * hq) << pshift
 
-        def mac(ar, ai, x, s):
+        def mac(ar, ai, x, s, e=0):
             # one complex term s * x' in the slot order of section 7.2
             xi, xq = x
             si, sq = s
-            k = 3 if net_q412 else 0
+            k = net_align + e
             ar += (xi * si - sx * xq * sq) << k
             ai += (xi * sq + sx * xq * si) << k
             return arith.wrap40(ar), arith.wrap40(ai)
@@ -283,7 +307,7 @@ class Datapath:
                     line = nreg >> 4
                     index = ((nreg & 15) + j) & 15
                     xi, xq = self.regressor(line, index)
-                    k = 3 if home_q412 else 0
+                    k = home_align
                     ar = state['ar'] + ((hi * xi - sh * sx * hq * xq) << k)
                     ai = state['ai'] + ((sh * hq * xi + sx * hi * xq) << k)
                     state['ar'], state['ai'] = arith.wrap40(ar), arith.wrap40(ai)
@@ -298,13 +322,14 @@ class Datapath:
                         self.hazard('V_AXPY network bank equals home bank')
                     xw = self.bank_read(nbank, net_address, t0)
                     ar, ai = preload(hw)
-                    ar, ai = mac(ar, ai, arith.unpack(xw), sa)
+                    ar, ai = mac(ar, ai, arith.unpack(xw), sa, ea)
                     finish(j, ar, ai, rounded(ar, ai))
                 self.at(t0, entry, 1)
 
             elif op == isa.V_GAIN:
                 def entry(j=j, t0=t0, home_address=home_address, net_address=net_address):
-                    hw = self.bank_read(home, home_address, t0)
+                    # a zero preload reads no home word, so its port stays free
+                    hw = self.bank_read(home, home_address, t0) if pre != isa.PRE_ZERO else 0
                     xw = self.bank_read(nbank, net_address, t0)
                     ar, ai = preload(hw)
                     ar, ai = mac(ar, ai, arith.unpack(xw), sa)
@@ -352,7 +377,7 @@ class Datapath:
         if code == isa.SRC_LAMBDA:
             return arith.ffrom_lambda(self.lam)
         if code == isa.SRC_ENERGY:
-            return arith.ffrom_energy(self.energy)
+            return arith.ffrom_energy(self.energy, self.scale)
         return arith.FLOAT_ZERO
 
     def set_float(self, dst, value, time):
@@ -397,6 +422,8 @@ class Datapath:
             value = arith.fsub(operand(isa.F_SSRCA, ca), operand(isa.F_SSRCB, cb), ng)
         elif op == isa.S_ABS2:
             value = arith.fabs2(operand(isa.F_SSRCA, 0))
+        elif op == isa.S_MULR:
+            value = arith.fmulr(operand(isa.F_SSRCA, ca), operand(isa.F_SSRCB, cb), ng)
         elif op == isa.S_CONJ:
             value = arith.fconj(operand(isa.F_SSRCA, ca))
             value = arith.fneg(value) if ng else value
@@ -405,7 +432,13 @@ class Datapath:
             value = arith.fneg(value) if ng else value
         elif op == isa.S_TOFIX:
             a = operand(isa.F_SSRCA, ca)
-            value = arith.ftofix(arith.fneg(a) if ng else a, adjust)
+            a = arith.fneg(a) if ng else a
+            exponent = 0
+            if gsel == 2:
+                # error scalars take the smallest exponent that keeps them in range
+                while exponent < LANE_EXP_MAX and arith.ftofix(a, adjust - exponent) != arith.ftofix_wide(a, adjust - exponent):
+                    exponent += 1
+            value = arith.ftofix(a, adjust - exponent)
         elif op == isa.S_IMM:
             if isa.DST_LANE <= dst < isa.DST_LANE + 8:
                 value = (arith.to_signed16(imm), 0)
@@ -436,6 +469,7 @@ class Datapath:
 
             def commit():
                 self.lreg[lane] = value
+                self.lexp[lane] = exponent if op == isa.S_TOFIX else 0
             self.at(done, commit)
         elif dst < 16 or dst >= 24:
             self.set_float(dst, value, done)
@@ -468,8 +502,8 @@ class Datapath:
             address = self.wp
             data = self.words[address] if address < isa.BURST_WORDS else 0
             self.wp = (self.wp + self.direction) & 255
-            early = arith.unpack(data)
-            late = arith.unpack(data >> 32)
+            early = tuple(h << self.scale for h in arith.unpack(data))
+            late = tuple(h << self.scale for h in arith.unpack(data >> 32))
             order = (early, late) if forward else (late, early)
 
             def commit():
@@ -509,6 +543,8 @@ class Datapath:
             if self.oc >= self.pc:
                 return
             if self.space is not None and not self.space():
+                if pmode == isa.PUSH_IF_ROOM:
+                    return
                 self.hazard('IO_PUSH without dec_space')
             stored = self.bank_read(isa.BANK_B, (base + self.oc) & 255, now) & 0x7FF
             first = self.oc == 0
@@ -547,7 +583,8 @@ class Datapath:
         elif op == isa.C_ENDLOOP:
             self.n += 1
             self.rescue[self.n & 1] = False
-            if self.n <= self.count:
+            drained = field(word, isa.F_DRAINED) and self.oc >= self.pc
+            if self.n <= self.count and not drained:
                 self.jump = field(word, isa.F_TARGET)
             else:
                 self.in_loop = False
@@ -591,7 +628,7 @@ class Datapath:
         while not self.halted:
             word = rom[address]
             self.jump = None
-            self.issue(word)
+            self.issue_line(word)
             if field(word, isa.F_UNIT) == isa.UNIT_CTL and self.jump is not None:
                 address = self.jump
             else:

@@ -24,6 +24,10 @@ F_CONJ  = (6, 2)
 F_SHIFT = (3, 3)
 F_PRE   = (1, 2)
 F_PP    = (0, 1)
+F_HALIGN = (56, 3)
+F_NALIGN = (59, 3)
+F_OUT15  = (62, 1)
+F_ALIGNON = (63, 1)
 
 # scalar and reciprocal words
 F_SDST  = (31, 5)
@@ -46,6 +50,7 @@ F_REGION = (5, 4)
 
 # control words
 F_COUNT  = (0, 8)
+F_DRAINED = (0, 1)    # C_ENDLOOP also leaves once every published decision is pushed
 F_TARGET = (8, 9)
 F_DIR    = (0, 1)     # C_PASS
 F_WP     = (1, 8)
@@ -81,6 +86,11 @@ V_MOVE  = 4     # home[j+off] = home[j]
 # SHIFT bits and PRE codes
 SHIFT_HOME_Q412 = 1
 SHIFT_NET_Q412  = 2
+SHIFT_OUT_Q313  = 4
+SHIFT_HOME_Q313 = 5
+SHIFT_NET_Q313  = 6
+SHIFT_BOTH_Q412 = 3
+SHIFT_BOTH_Q313 = 7
 PRE_ZERO  = 0
 PRE_HOME  = 1
 PRE_GEXP  = 2
@@ -97,6 +107,7 @@ S_TOFIX = 7
 S_IMM   = 8
 S_RANGE = 9
 S_GEXP  = 10
+S_MULR  = 11
 
 # scalar register codes
 SRC_LAMBDA = 16
@@ -112,6 +123,7 @@ IO_LOADWORD = 0
 IO_SLICE    = 1
 IO_CLEAR    = 2
 IO_PUSH     = 3
+PUSH_IF_ROOM = 1      # IO_PUSH PMODE: push only when the output has room, never hold
 IO_PARK     = 4
 
 # regressor lines in the V_DOT address space

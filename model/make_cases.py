@@ -199,7 +199,7 @@ def run_case(case, rom, out):
     rls_stream = []
     for (slot, carrier), words in good:
         derotated = [rls.arith.derotate_word(word, n) for n, word in enumerate(words)]
-        out_rls = rls.equalize(derotated, case.lam, case.energy, case.training)
+        out_rls = rls.equalize(derotated, case.lam, case.energy, case.training, scale=True)
         rls_stream.extend(rls.decision_stream(out_rls, slot, carrier))
     write_hex(stem + '.rls.hex', decision_lines(rls_stream), 5)
     write_hex(stem + '.sym.hex', symbol_lines(case, good), 5)

@@ -21,16 +21,32 @@ SCHEDULE = os.path.join(HERE, 'kernel_schedule.txt')
 # registers, F16..F23 at register codes 24..31.
 F_HSTART = (50, 3)
 F_NSTART = (53, 3)
-WORD_BITS = 56
+WORD_BITS = 64
 ADDRESS_BITS = 9
+
+# A ROM line holds a word of any unit in its low 64 bits and, in the kernel, a scalar or
+# reciprocal word above them, issued in the same cycle.
+SCALAR_SLOT = 64
+SCALAR_BITS = 50
+LINE_BITS = SCALAR_SLOT + SCALAR_BITS
+SCALAR_PLACE = 1 << 16
 
 F_REGISTERS = 24
 L_REGISTERS = 8
 SOURCE_CODES = {'LAMBDA': isa.SRC_LAMBDA, 'ENERGY': isa.SRC_ENERGY, 'ZERO': 18}
 DECISION_LOOP_LIMIT = 10
+
+# A push that waits for no room finds the output busy for six cycles after another push, so
+# the two pushes of an update keep that far apart on the circle of the period.
+PUSH_SPACING = 6
 READ_WINDOW = 1
 UNROLL = 4
 SOLVER_THREADS = 4
+
+
+def issue_slot(op):
+    """issue slot of a kernel word: scalar and reciprocal words take the scalar slot"""
+    return 'S' if op.unit in ('S', 'R') else 'P'
 
 
 class ScheduleError(Exception):
@@ -79,7 +95,7 @@ def pair_events(op, parity, pp):
             out.append(Event('r', ('L', name), 0))
     for j in range(op.n):
         t0 = c * j
-        if op.code != isa.V_FILL:
+        if op.code != isa.V_FILL and not dummy:
             out.append(Event('u', ('portA', bank), t0))
             if not dummy:
                 out.append(Event('r', ('word', bank, home_region * 16 + ((start + j) & 15)), t0))
@@ -156,7 +172,10 @@ def events(op, parity, pp=True):
             out += [Event('r', ('decision',), 0), Event('u', ('portB', isa.BANK_B), isa.LAT_PARK),
                     Event('w', ('parked',), isa.LAT_PARK + 1)]
         elif op.code == isa.IO_PUSH:
-            out += [Event('u', ('portA', isa.BANK_B), 0), Event('r', ('parked',), 0)]
+            # a push that waits for no room takes whatever is published when it issues
+            out.append(Event('u', ('portA', isa.BANK_B), 0))
+            if op.pmode != isa.PUSH_IF_ROOM:
+                out.append(Event('r', ('parked',), 0))
         elif op.code == isa.IO_CLEAR:
             out += [Event('w', ('line', line), 1) for line in 'SDP']
     elif op.unit == 'C':
@@ -295,7 +314,8 @@ def kernel_bounds(ops):
     for op in ops:
         if op.is_pair:
             load[op.unit] += isa.CYCLES_PER_ENTRY[op.code] * op.n
-    return max(load.values()), len(ops) + 1, load
+    slots = collections.Counter(issue_slot(op) for op in ops)
+    return max(load.values()), max(slots['P'] + 1, slots['S'] + 1), load
 
 
 class Table:
@@ -303,10 +323,10 @@ class Table:
 
     def __init__(self, period):
         self.period = period
-        self.used = {('issue', period - 1)}
+        self.used = {('issue', 'P', period - 1), ('issue', 'S', period - 1)}
 
     def keys(self, op, t, window=None):
-        keys = [('issue', t)]
+        keys = [('issue', issue_slot(op), t)]
         if window:
             keys += [(window[0], x) for x in range(window[1] + 1, t + 1)]
         for e in events(op, 0):
@@ -362,6 +382,11 @@ def check_kernel(ops, edges, period, times):
             raise ScheduleError('%s meets a busy resource in cycle %d' % (ops[k].name, times[k]))
         table.take(ops[k], times[k], window)
     check_decision_loop(ops, times)
+    pushes = [times[k] for k, op in enumerate(ops) if op.unit == 'IO' and op.code == isa.IO_PUSH]
+    for a in pushes:
+        for b in pushes:
+            if a != b and (b - a) % period < PUSH_SPACING:
+                raise ScheduleError('kernel pushes %d cycles apart' % ((b - a) % period))
     return allocate(ops, times, period)
 
 
@@ -427,11 +452,16 @@ def solver_model(ops, edges, period, registers, fixed=None, hint=None):
     model.add(t[s] + isa.LAT_SLICE - t[y] - isa.CYCLES_PER_ENTRY[isa.V_DOT] * (ops[y].n - 1)
               <= DECISION_LOOP_LIMIT)
     model.add(stage[y] == 0)
+    pushes = [k for k, op in enumerate(ops) if op.unit == 'IO' and op.code == isa.IO_PUSH]
+    for a, b in zip(pushes, pushes[1:]):
+        model.add(t[b] - t[a] >= PUSH_SPACING)
+        model.add(t[b] - t[a] <= period - PUSH_SPACING)
 
     # issue slots, pair cycles and bank ports, each on the circle of the period; the
     # network words, result writes and other write ports of a pair fall inside its own
     # cycles, so they need no constraint of their own here
-    model.add_all_different(slot)
+    for kind in ('P', 'S'):
+        model.add_all_different([slot[k] for k, op in enumerate(ops) if issue_slot(op) == kind])
     uses = collections.defaultdict(list)
     for k, op in enumerate(ops):
         for e in events(op, 0):
@@ -721,7 +751,12 @@ class Encoder:
                              sb=self.l_map[op.sb] if op.sb else 0,
                              conj=op.conj, shift=op.shift, pre=op.pre, pp=int(pp), wait=wait,
                              stage=stage, cond=op.cond)
-        return word | isa.put(F_HSTART, start >> 1) | isa.put(F_NSTART, nstart)
+        word |= isa.put(F_HSTART, start >> 1) | isa.put(F_NSTART, nstart)
+        align = getattr(op, 'align', None)
+        if align is not None:
+            word |= (isa.put(isa.F_HALIGN, align[0]) | isa.put(isa.F_NALIGN, align[1])
+                     | isa.put(isa.F_OUT15, align[2]) | isa.put(isa.F_ALIGNON, 1))
+        return word
 
     def scalar(self, op, stage, wait):
         kw = dict(wait=wait, stage=stage, cond=op.cond)
@@ -816,14 +851,26 @@ def build(schedule=SCHEDULE):
                 words += [(None, word) for word in idle(gap - min(gap, 15))]
         elif kind == 'kernel':
             words.append((None, isa.ctl_word(isa.C_LOOP, count=count)))
-            for n, k in enumerate(order):
-                slot = times[k] % period
-                following = times[order[n + 1]] % period if n + 1 < len(order) else period - 1
-                gap = following - slot - 1
+            lines = collections.defaultdict(dict)
+            for k in order:
+                lines[times[k] % period][issue_slot(kernel[k])] = k
+            cycles = sorted(lines)
+            for n, cycle in enumerate(cycles):
+                following = cycles[n + 1] if n + 1 < len(cycles) else period - 1
+                gap = following - cycle - 1
                 if gap > 15:
                     raise ScheduleError('gap of %d cycles in the kernel' % gap)
-                words.append((kernel[k], kernel_encoder.word(kernel[k], stage=times[k] // period,
-                                                             wait=gap)))
+                p = lines[cycle].get('P')
+                if p is None:
+                    word = isa.ctl_word(isa.C_NOP, wait=gap)
+                else:
+                    word = kernel_encoder.word(kernel[p], stage=times[p] // period, wait=gap)
+                q = lines[cycle].get('S')
+                scalar = None
+                if q is not None:
+                    scalar = kernel[q]
+                    word |= kernel_encoder.word(scalar, stage=times[q] // period) << SCALAR_SLOT
+                words.append((kernel[p] if p is not None else None, word, scalar))
             words.append((None, isa.ctl_word(isa.C_ENDLOOP)))
         elif kind == 'release':
             op = recursion.control('release', isa.C_RELEASE)
@@ -832,7 +879,7 @@ def build(schedule=SCHEDULE):
             words.append((None, isa.ctl_word(isa.C_LOOP, count=count)))
             for op in recursion.drain_ops():
                 words.append((op, setup_encoder.word(op, pp=False)))
-            words.append((None, isa.ctl_word(isa.C_ENDLOOP)))
+            words.append((None, isa.ctl_word(isa.C_ENDLOOP, count=1)))
         elif kind == 'halt':
             sections[-1][2].append((None, isa.ctl_word(isa.C_HALT)))
             continue
@@ -865,7 +912,10 @@ def assemble(sections, gaps):
         rom += idle(gap)
         start = len(rom)
         target = None
-        for op, word in words:
+        for entry in words:
+            op, word = entry[:2]
+            if len(entry) > 2 and entry[2] is not None:
+                places[len(rom) + SCALAR_PLACE] = (entry[2], name.startswith('kernel'))
             unit = isa.field(word, isa.F_UNIT)
             code = isa.field(word, isa.F_OP)
             if unit == isa.UNIT_CTL and code == isa.C_LOOP:
@@ -892,7 +942,8 @@ def join_deficits(result, issued):
     for cycle, address, update in issued:
         if address not in result['places']:
             continue
-        index = next(i for i, (start, end, _) in enumerate(bounds) if start <= address < end)
+        index = next(i for i, (start, end, _) in enumerate(bounds)
+                     if start <= address % SCALAR_PLACE < end)
         op, pp = result['places'][address]
         encoder = bounds[index][2]
         for e in events(op, update & 1, pp):
@@ -945,6 +996,11 @@ def trace(rom):
         if unit == isa.UNIT_CTL or not in_loop or not (
                 (stage == 1 and n == 0) or (stage == 0 and n == count)):
             issued.append((cycle, address, n - stage if in_loop else 0))
+        scalar = word >> SCALAR_SLOT
+        if scalar:
+            stage = isa.field(scalar, isa.F_STAGE)
+            if not in_loop or not ((stage == 1 and n == 0) or (stage == 0 and n == count)):
+                issued.append((cycle, address + SCALAR_PLACE, n - stage if in_loop else 0))
         following = address + 1
         if unit == isa.UNIT_CTL:
             if op == isa.C_LOOP:
@@ -1069,6 +1125,17 @@ def test_bursts(count):
     return bursts
 
 
+def burst_cycles(rom):
+    """cycles from the start of a burst program to its last decision, with the output always
+    ready, on one test burst, since the pushes in the kernel depend on what is published"""
+    import arith
+    import datapath
+    words = test_bursts(1)[0]
+    dp = datapath.Datapath()
+    dp.load_burst([arith.derotate_word(word, n) for n, word in enumerate(words)], 0, 0)
+    return dp.run(rom)
+
+
 def check_program_order(rom, bursts):
     """the scheduled ROM against the program order, bit for bit, on the given bursts"""
     import arith
@@ -1099,7 +1166,7 @@ def check_program_order(rom, bursts):
 # ----------------------------------------------------------------------------
 
 def write_sv(rom, path):
-    digits = (WORD_BITS + 3) // 4
+    digits = (LINE_BITS + 3) // 4
     lines = [
         '// ============================================================================',
         '// dfe_microcode.sv : sequencer ROM from model/microcode.py, not hand-edited',
@@ -1107,17 +1174,17 @@ def write_sv(rom, path):
         '',
         'module dfe_microcode (',
         '    input  logic [%d:0] address,' % (ADDRESS_BITS - 1),
-        '    output logic [%d:0] word' % (WORD_BITS - 1),
+        '    output logic [%d:0] word' % (LINE_BITS - 1),
         ');',
         '',
         '    always_comb begin',
         '        case (address)',
     ]
     for address, value in enumerate(rom):
-        lines.append("            %d'd%d: word = %d'h%0*x;" % (ADDRESS_BITS, address, WORD_BITS,
+        lines.append("            %d'd%d: word = %d'h%0*x;" % (ADDRESS_BITS, address, LINE_BITS,
                                                             digits, value))
     lines += [
-        "            default: word = %d'h%0*x;" % (WORD_BITS, digits, 0),
+        "            default: word = %d'h%0*x;" % (LINE_BITS, digits, 0),
         '        endcase',
         '    end',
         '',
@@ -1134,7 +1201,7 @@ def rom_image(schedule=SCHEDULE):
 
 
 def write_hex(rom, path):
-    digits = (WORD_BITS + 3) // 4
+    digits = (LINE_BITS + 3) // 4
     with open(path, 'w') as f:
         for value in rom:
             f.write('%0*x\n' % (digits, value))
@@ -1197,7 +1264,7 @@ def main():
     pair_bound, issue_bound, load = kernel_bounds(kernel)
 
     print('update cycles        %d' % result['period'])
-    print('burst cycles         %d' % (last_push + isa.LAT_PUSH))
+    print('burst cycles         %d' % burst_cycles(result['rom']))
     print('decision loop        %d cycles from the last weight read (limit %d)' %
           (check_decision_loop(kernel, times), DECISION_LOOP_LIMIT))
     print('kernel words         %d in %d stages' % (len(kernel) + 1,

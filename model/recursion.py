@@ -30,26 +30,28 @@ LAYOUT = {
     'r2f':  (isa.BANK_K, 6),
     'r2d':  (isa.BANK_K, 8),
     'unit': (isa.BANK_K, 10),
+    'A3d':  (isa.BANK_K, 12),
     'A3f':  (isa.BANK_F, 0),
-    'A3d':  (isa.BANK_F, 2),
     'B1':   (isa.BANK_F, 5),
-    'B3f':  (isa.BANK_F, 6),
-    'B2f':  (isa.BANK_F, 8),
+    'B2f':  (isa.BANK_F, 6),
+    'B3f':  (isa.BANK_B, 6),
     'k1':   (isa.BANK_B, 0),
     'k2':   (isa.BANK_B, 2),
     'k3':   (isa.BANK_B, 4),
 }
 
 # The gain block exponent is set once a pass from the initial energy
-GAIN_ADJUST = 1
+GAIN_ADJUST = -3
 
 DUMMY_HOME = {'B': 'k2', 'K': 'kt'}
 
 PAIR_NAMES = {isa.BANK_W: 'W', isa.BANK_K: 'K', isa.BANK_F: 'F', isa.BANK_B: 'B'}
 PAIR_BANKS = {name: bank for bank, name in PAIR_NAMES.items()}
 
-# Words that hold 1.0 in Q4.12 in both parity regions: (vector, index)
-CONSTANTS = [('A2', 0), ('A3f', 0), ('unit', 0)]
+# Words that hold 1.0 in both parity regions: (vector, index, lane register), Q3.13 in the
+# forward error filters and Q4.12 in the unit word
+CONSTANTS = [('A2', 0, 'Lunit13'), ('A3f', 0, 'Lunit13'), ('unit', 0, 'Lunit'),
+             ('B2f', 11, 'Lminus14'), ('B3f', 10, 'Lminus14')]
 
 # Vectors that the first update of a pass reads before any write: (vector, start, entries).
 # k2 is the dummy home of the V_GAIN words of pair B.
@@ -57,7 +59,7 @@ INITIAL_ZERO = [('w', 0, N), ('kt', 0, N), ('A2', 0, 16), ('B3f', 0, N_FF), ('B3
                 ('A3f', 0, N_FF + 2), ('A3d', 0, N_FB + 1), ('B1', 0, 16), ('B2f', 0, N_FF + 1),
                 ('B2d', 12, N_FB), ('k2', 0, 16)]
 
-STATE_SCALARS = ('AL', 'GM', 'LE1', 'LE2', 'LE3', 'Q1', 'Q2', 'Q3', 'CP')
+STATE_SCALARS = ('AL', 'GM', 'LE1', 'LE2', 'LE3', 'Q1', 'Q2', 'Q3', 'CP', 'CQ')
 CONSTANT_LANES = ('Lone',)
 
 
@@ -177,20 +179,58 @@ def control(name, code, **kw):
 # One update
 # ----------------------------------------------------------------------------
 
-def backward_stage(ops, k, previous_alpha, alpha, gamma, energy):
+FEEDBACK_STAGES = {
+    1: (('F', 'B1', 0, 12, isa.LINE_FTF, 0, isa.SHIFT_HOME_Q412),
+        ('F', 'B1', 12, 4, isa.LINE_U, 10, isa.SHIFT_HOME_Q412), (isa.LINE_U, 14)),
+    2: (('F', 'B2f', 0, 12, isa.LINE_FTF, 0, isa.SHIFT_HOME_Q313),
+        ('W', 'B2d', 12, 4, isa.LINE_U, 10, isa.SHIFT_HOME_Q313), None),
+    3: (('B', 'B3f', 0, 11, isa.LINE_FTF, 0, isa.SHIFT_HOME_Q313),
+        ('W', 'B3d', 10, 4, isa.LINE_U, 10, isa.SHIFT_HOME_Q313), None),
+}
+
+
+def direct_error(ops, k):
+    (fp, fv, fs, fn, fl, fo, fsh), (dp, dv, ds, dn, dl, do, dsh), leaving = FEEDBACK_STAGES[k]
+    ops += [
+        dot('bf%d' % k, fp, fv, fs, fn, fl, fo, fsh),
+        scalar('lbf%d' % k, isa.S_LOAD, 'BF%d' % k, PAIR_BANKS[fp]),
+        dot('bd%d' % k, dp, dv, ds, dn, dl, do, dsh),
+        scalar('lbd%d' % k, isa.S_LOAD, 'BD%d' % k, PAIR_BANKS[dp]),
+    ]
+    if leaving is None:
+        # the sample part ends with a -1 word at the leaving sample
+        ops += [scalar('dk%d' % k, isa.S_ADD, 'DK%d' % k, 'BF%d' % k, 'BD%d' % k, ng=1)]
+        return
+    ll, lo = leaving
+    ops += [
+        dot('lv%d' % k, 'K', 'unit', 0, 1, ll, lo, isa.SHIFT_HOME_Q412),
+        scalar('llv%d' % k, isa.S_LOAD, 'LV%d' % k, isa.BANK_K),
+        scalar('bs%d' % k, isa.S_ADD, 'BS%d' % k, 'BF%d' % k, 'BD%d' % k),
+        scalar('dk%d' % k, isa.S_SUB, 'DK%d' % k, 'LV%d' % k, 'BS%d' % k),
+    ]
+
+
+def backward_stage(ops, k, previous_alpha, alpha, gamma, energy, align):
     mu = 'MU%d' % k
+    direct_error(ops, k)
     ops += [
         scalar('lq%d' % k, isa.S_MUL, 'LQ%d' % k, 'LAMBDA', energy),
         scalar('eb%d' % k, isa.S_MUL, 'EB%d' % k, 'LQ%d' % k, mu),
-        scalar('sm%d' % k, isa.S_ABS2, 'SM%d' % k, mu),
-        scalar('pb%d' % k, isa.S_MUL, 'PB%d' % k, 'LQ%d' % k, 'SM%d' % k),
+        scalar('df%d' % k, isa.S_SUB, 'DF%d' % k, 'DK%d' % k, 'EB%d' % k),
+        scalar('tq%d' % k, isa.S_MUL, 'TQ%d' % k, 'DF%d' % k, 'CQ'),
+        scalar('eq%d' % k, isa.S_ADD, 'EQ%d' % k, 'EB%d' % k, 'TQ%d' % k),
+        scalar('pb%d' % k, isa.S_MULR, 'PB%d' % k, mu, 'EQ%d' % k, ca=1),
         scalar('ar%d' % k, isa.S_SUB, alpha, previous_alpha, 'PB%d' % k),
         recip('gr%d' % k, gamma, alpha),
-        scalar('sb%d' % k, isa.S_ABS2, 'SB%d' % k, 'EB%d' % k),
+        scalar('fe%d' % k, isa.S_ADD, 'EE%d' % k, 'EQ%d' % k, 'DK%d' % k),
+        scalar('sb%d' % k, isa.S_ABS2, 'SB%d' % k, 'EQ%d' % k),
         scalar('tb%d' % k, isa.S_MUL, 'TB%d' % k, 'SB%d' % k, gamma),
         scalar('nb%d' % k, isa.S_ADD, energy, 'LQ%d' % k, 'TB%d' % k),
-        scalar('cb%d' % k, isa.S_MUL, 'CB%d' % k, 'EB%d' % k, gamma, ca=1),
-        scalar('lb%d' % k, isa.S_TOFIX, 'Lcb%d' % k, 'CB%d' % k, gsel=isa.GSEL_MINUS),
+        scalar('cb%d' % k, isa.S_MUL, 'CB%d' % k, 'EE%d' % k, gamma, ca=1),
+
+        # EE holds twice the predictor's error, and the adjust halves it
+        scalar('lb%d' % k, isa.S_TOFIX, 'Lcb%d' % k, 'CB%d' % k, adj=-align - 1,
+               gsel=isa.GSEL_MINUS),
     ]
 
 
@@ -204,7 +244,32 @@ def forward_energy(ops, k, error, inverse, gamma_before):
     ]
 
 
+ALIGN = {
+    'y': (2, 0, 1), 'wu': (2, 2, 0),
+    'e2f': (2, 0, 0), 'e2d': (0, 0, 0), 'u2f': (2, 2, 0), 'u2d': (0, 2, 0),
+    'c2dt': (0, 0, 0), 'c2ft': (0, 2, 0), 'c2fa': (0, 2, 0), 'c2fb': (0, 2, 0), 'c2d': (0, 0, 0),
+    'e3f': (2, 0, 0), 'e3d': (0, 0, 0), 'u3f': (2, 2, 0), 'u3d': (0, 2, 0),
+    'c3t': (0, 0, 0), 'c3ft': (0, 2, 0), 'c3fa': (0, 2, 0), 'c3fb': (0, 2, 0), 'c3d': (0, 0, 0),
+    'ub1f': (4, 3, 0), 'ub1d': (4, 3, 0), 'bf1': (4, 0, 0), 'bd1': (4, 0, 0),
+    'c4fa': (0, 4, 0), 'c4fb': (0, 4, 0), 'c4t': (0, 4, 0), 'c4d': (0, 4, 0),
+    'ub2f': (1, 2, 0), 'bf2': (1, 0, 0), 'c5fa': (0, 1, 0), 'c5fb': (0, 1, 0), 'c5t': (0, 1, 0),
+    'ub2d': (0, 2, 0), 'bd2': (0, 0, 0), 'c5d': (0, 0, 0),
+    'ub3f': (1, 2, 0), 'bf3': (1, 0, 0), 'c6fa': (0, 1, 0), 'c6fb': (0, 1, 0),
+    'ub3d': (0, 2, 0), 'bd3': (0, 0, 0), 'c6d': (0, 0, 0),
+    'dd': (3, 0, 0), 'lv1': (3, 0, 0),
+}
+ONE16_OPS = ('c4fa', 'c4fb', 'c4t')
+
+
 def update_ops():
+    ops = _update_ops()
+    for op in ops:
+        if op.name in ALIGN:
+            op.align = ALIGN[op.name]
+    return ops
+
+
+def _update_ops():
     """program order of one kernel iteration: filter of update m, then the gain of update m + 1"""
     ops = []
 
@@ -214,10 +279,12 @@ def update_ops():
 
     # filter output and decision
     ops += [
-        dot('y', 'W', 'w', 0, N, isa.LINE_U, 0, 0),
+        dot('y', 'W', 'w', 0, N, isa.LINE_U, 0, isa.SHIFT_OUT_Q313),
         io('slice', isa.IO_SLICE),
         io('park', isa.IO_PARK, region=PARK_REGION),
         io('load', isa.IO_LOADWORD, pmode=2),
+        io('push1', isa.IO_PUSH, pmode=isa.PUSH_IF_ROOM, region=PARK_REGION),
+        io('push2', isa.IO_PUSH, pmode=isa.PUSH_IF_ROOM, region=PARK_REGION),
         scalar('ly', isa.S_LOAD, 'Y', isa.BANK_W),
         dot('dd', 'K', 'unit', 0, 1, isa.LINE_U, N_FF, isa.SHIFT_HOME_Q412),
         scalar('ld', isa.S_LOAD, 'D', isa.BANK_K),
@@ -227,21 +294,21 @@ def update_ops():
     # weight update
     ops += [
         scalar('cw', isa.S_MUL, 'CW', 'XI', 'GM', ca=1),
-        scalar('lcw', isa.S_TOFIX, 'Lcw', 'CW', gsel=isa.GSEL_MINUS),
-        axpy('wu', 'W', 'w', 0, N, 'w', 'kt', 0, 'Lcw', 0),
+        scalar('lcw', isa.S_TOFIX, 'Lcw', 'CW', adj=-2, gsel=isa.GSEL_MINUS),
+        axpy('wu', 'W', 'w', 0, N, 'w', 'kt', 0, 'Lcw', isa.SHIFT_BOTH_Q313),
     ]
 
     # forward errors of the two samples of the next word
     ops += [
-        dot('e2f', 'W', 'A2', 0, N_FF + 1, isa.LINE_FTF, 1, isa.SHIFT_HOME_Q412),
+        dot('e2f', 'W', 'A2', 0, N_FF + 1, isa.LINE_FTF, 1, isa.SHIFT_HOME_Q313),
         scalar('l2f', isa.S_LOAD, 'P2', isa.BANK_W),
-        dot('e2d', 'W', 'A2', 11, N_FB + 1, isa.LINE_U, N_FF, isa.SHIFT_HOME_Q412),
+        dot('e2d', 'W', 'A2', 11, N_FB + 1, isa.LINE_U, N_FF, isa.SHIFT_HOME_Q313),
         scalar('l2d', isa.S_LOAD, 'R2', isa.BANK_W),
         scalar('ef2', isa.S_ADD, 'EF2', 'P2', 'R2'),
-        dot('e3f', 'F', 'A3f', 0, N_FF + 2, isa.LINE_FTF, 0, isa.SHIFT_HOME_Q412),
+        dot('e3f', 'F', 'A3f', 0, N_FF + 2, isa.LINE_FTF, 0, isa.SHIFT_HOME_Q313),
         scalar('l3f', isa.S_LOAD, 'P3', isa.BANK_F),
-        dot('e3d', 'F', 'A3d', 0, N_FB + 1, isa.LINE_U, N_FF, isa.SHIFT_HOME_Q412),
-        scalar('l3d', isa.S_LOAD, 'R3', isa.BANK_F),
+        dot('e3d', 'K', 'A3d', 0, N_FB + 1, isa.LINE_U, N_FF, isa.SHIFT_HOME_Q313),
+        scalar('l3d', isa.S_LOAD, 'R3', isa.BANK_K),
         scalar('ef3', isa.S_ADD, 'EF3', 'P3', 'R3'),
     ]
 
@@ -256,23 +323,23 @@ def update_ops():
     # extended gains, tails first: the entries that give mu1 and mu2
     ops += [
         scalar('lcopy', isa.S_TOFIX, 'Lcopy', 'CP', adj=-3, gsel=3),
-        scalar('lnsf1', isa.S_TOFIX, 'Lnsf1', 'SF1', ng=1, adj=-3, gsel=isa.GSEL_PLUS),
+        scalar('lnsf1', isa.S_TOFIX, 'Lnsf1', 'SF1', ng=1, adj=-1, gsel=isa.GSEL_PLUS),
         copy_gain('c1dt', 'B', 'k1', 14, 1, 'k1', 'kt', 13, 'Lcopy', 'Lnsf1', wroff=1),
         scalar('lsf2', isa.S_TOFIX, 'Lsf2', 'SF2', gsel=isa.GSEL_PLUS),
-        axpy('c2dt', 'B', 'k1', 15, 1, 'k2', 'A2', 15, 'Lsf2', isa.SHIFT_NET_Q412, home_ver=0),
+        axpy('c2dt', 'B', 'k1', 15, 1, 'k2', 'A2', 15, 'Lsf2', isa.SHIFT_NET_Q313, home_ver=0),
         scalar('lsf3', isa.S_TOFIX, 'Lsf3', 'SF3', gsel=isa.GSEL_PLUS),
-        axpy('c3t', 'B', 'k2', 15, 1, None, 'A3d', N_FB, 'Lsf3', isa.SHIFT_NET_Q412, home_ver=0),
+        axpy('c3t', 'B', 'k2', 15, 1, None, 'A3d', N_FB, 'Lsf3', isa.SHIFT_NET_Q313, home_ver=0),
         scalar('mu1', isa.S_LOAD, 'MU1', isa.BANK_B, gsel=isa.GSEL_MINUS),
         scalar('lmu1', isa.S_TOFIX, 'Lmu1', 'MU1', gsel=isa.GSEL_PLUS),
         copy_gain('c1ft', 'B', 'k1', 8, 2, 'k1', 'kt', 8, 'Lcopy', 'Lnsf1'),
-        axpy('c2ft', 'B', 'k1', 8, 2, 'k2', 'A2', 9, 'Lsf2', isa.SHIFT_NET_Q412, wroff=1,
+        axpy('c2ft', 'B', 'k1', 8, 2, 'k2', 'A2', 9, 'Lsf2', isa.SHIFT_NET_Q313, wroff=1,
              home_ver=0),
-        axpy('c3ft', 'B', 'k2', 9, 2, 'k3', 'A3f', 10, 'Lsf3', isa.SHIFT_NET_Q412, wroff=1,
+        axpy('c3ft', 'B', 'k2', 9, 2, 'k3', 'A3f', 10, 'Lsf3', isa.SHIFT_NET_Q313, wroff=1,
              home_ver=0),
         copy_gain('c4t', 'K', 'r1f', N_FF, 2, 'r1f', 'k3', N_FF, 'Lone', 'Lmu1', net_ver=0),
         scalar('mu2', isa.S_LOAD, 'MU2', isa.BANK_K, gsel=isa.GSEL_MINUS),
         scalar('lmu2', isa.S_TOFIX, 'Lmu2', 'MU2', gsel=isa.GSEL_PLUS),
-        axpy('c5t', 'K', 'r1f', N_FF, 1, None, 'B2f', N_FF, 'Lmu2', isa.SHIFT_NET_Q412,
+        axpy('c5t', 'K', 'r1f', N_FF, 1, None, 'B2f', N_FF, 'Lmu2', isa.SHIFT_NET_Q313,
              home_ver=0),
         scalar('mu3', isa.S_LOAD, 'MU3', isa.BANK_K, gsel=isa.GSEL_MINUS),
     ]
@@ -284,14 +351,14 @@ def update_ops():
         copy_gain('c1d', 'B', 'k1', 11, N_FB - 1, 'k1', 'kt', N_FF, 'Lcopy', 'Lnsf1', wroff=1),
         scalar('lsf1', isa.S_TOFIX, 'Lsf1', 'SF1', gsel=isa.GSEL_PLUS),
         fill('f1', 'B', 'k1', 11, 1, 'Lsf1'),
-        *blocks(axpy('c2f', 'B', 'k1', 0, 8, 'k2', 'A2', 1, 'Lsf2', isa.SHIFT_NET_Q412, wroff=1,
+        *blocks(axpy('c2f', 'B', 'k1', 0, 8, 'k2', 'A2', 1, 'Lsf2', isa.SHIFT_NET_Q313, wroff=1,
                      home_ver=0), (4, 4)),
         fill('f2', 'B', 'k2', 0, 1, 'Lsf2'),
-        axpy('c2d', 'B', 'k1', 11, N_FB, 'k2', 'A2', 11, 'Lsf2', isa.SHIFT_NET_Q412, home_ver=0),
-        *blocks(axpy('c3f', 'B', 'k2', 0, 9, 'k3', 'A3f', 1, 'Lsf3', isa.SHIFT_NET_Q412, wroff=1,
+        axpy('c2d', 'B', 'k1', 11, N_FB, 'k2', 'A2', 11, 'Lsf2', isa.SHIFT_NET_Q313, home_ver=0),
+        *blocks(axpy('c3f', 'B', 'k2', 0, 9, 'k3', 'A3f', 1, 'Lsf3', isa.SHIFT_NET_Q313, wroff=1,
                      home_ver=0), (5, 4)),
         fill('f3', 'B', 'k3', 0, 1, 'Lsf3'),
-        axpy('c3d', 'B', 'k2', 11, N_FB, 'k3', 'A3d', 0, 'Lsf3', isa.SHIFT_NET_Q412, wroff=1,
+        axpy('c3d', 'B', 'k2', 11, N_FB, 'k3', 'A3d', 0, 'Lsf3', isa.SHIFT_NET_Q313, wroff=1,
              home_ver=0),
     ]
 
@@ -308,15 +375,15 @@ def update_ops():
     # forward predictors
     ops += [
         scalar('c2', isa.S_MUL, 'C2', 'EF2', 'G1', ca=1, ng=1),
-        scalar('lc2', isa.S_TOFIX, 'Lc2', 'C2', gsel=isa.GSEL_MINUS),
-        axpy('u2f', 'W', 'A2', 1, N_FF, 'A2', 'k1', 0, 'Lc2', isa.SHIFT_HOME_Q412, net_ver=0),
-        axpy('u2d', 'W', 'A2', 11, N_FB + 1, 'A2', 'k1', 11, 'Lc2', isa.SHIFT_HOME_Q412,
+        scalar('lc2', isa.S_TOFIX, 'Lc2', 'C2', adj=-2, gsel=isa.GSEL_MINUS),
+        axpy('u2f', 'W', 'A2', 1, N_FF, 'A2', 'k1', 0, 'Lc2', isa.SHIFT_BOTH_Q313, net_ver=0),
+        axpy('u2d', 'W', 'A2', 11, N_FB + 1, 'A2', 'k1', 11, 'Lc2', isa.SHIFT_BOTH_Q313,
              net_ver=0),
         scalar('c3', isa.S_MUL, 'C3', 'EF3', 'G2', ca=1, ng=1),
-        scalar('lc3', isa.S_TOFIX, 'Lc3', 'C3', gsel=isa.GSEL_MINUS),
-        axpy('u3f', 'F', 'A3f', 1, N_FF + 1, 'A3f', 'k2', 0, 'Lc3', isa.SHIFT_HOME_Q412,
+        scalar('lc3', isa.S_TOFIX, 'Lc3', 'C3', adj=-2, gsel=isa.GSEL_MINUS),
+        axpy('u3f', 'F', 'A3f', 1, N_FF + 1, 'A3f', 'k2', 0, 'Lc3', isa.SHIFT_BOTH_Q313,
              net_ver=0),
-        axpy('u3d', 'F', 'A3d', 0, N_FB + 1, 'A3d', 'k2', 11, 'Lc3', isa.SHIFT_HOME_Q412,
+        axpy('u3d', 'K', 'A3d', 0, N_FB + 1, 'A3d', 'k2', 11, 'Lc3', isa.SHIFT_BOTH_Q313,
              net_ver=0),
     ]
 
@@ -326,37 +393,37 @@ def update_ops():
                 (5, 5)),
         copy_gain('c4d', 'K', 'r1d', 10, N_FB, 'r1d', 'k3', 12, 'Lone', 'Lmu1', net_ver=0),
     ]
-    backward_stage(ops, 1, 'A3S', 'AR1', 'GR1', 'Q1')
-    ops += [axpy('ub1f', 'F', 'B1', 0, N_FF + 2, 'B1', 'r1f', 0, 'Lcb1', isa.SHIFT_HOME_Q412,
+    backward_stage(ops, 1, 'A3S', 'AR1', 'GR1', 'Q1', 3)
+    ops += [axpy('ub1f', 'F', 'B1', 0, N_FF + 2, 'B1', 'r1f', 0, 'Lcb1', isa.SHIFT_BOTH_Q412,
                  net_ver=0),
-            axpy('ub1d', 'F', 'B1', 12, N_FB, 'B1', 'r1d', 10, 'Lcb1', isa.SHIFT_HOME_Q412,
+            axpy('ub1d', 'F', 'B1', 12, N_FB, 'B1', 'r1d', 10, 'Lcb1', isa.SHIFT_BOTH_Q412,
                  net_ver=0)]
 
     # backward 2: the oldest sample leaves
     ops += [
-        *blocks(axpy('c5f', 'K', 'r1f', 0, N_FF + 1, 'r2f', 'B2f', 0, 'Lmu2', isa.SHIFT_NET_Q412,
+        *blocks(axpy('c5f', 'K', 'r1f', 0, N_FF + 1, 'r2f', 'B2f', 0, 'Lmu2', isa.SHIFT_NET_Q313,
                      home_ver=0), (5, 6)),
-        axpy('c5d', 'K', 'r1d', 10, N_FB, 'r2d', 'B2d', 12, 'Lmu2', isa.SHIFT_NET_Q412,
+        axpy('c5d', 'K', 'r1d', 10, N_FB, 'r2d', 'B2d', 12, 'Lmu2', isa.SHIFT_NET_Q313,
              home_ver=0),
     ]
-    backward_stage(ops, 2, 'AR1', 'AR2', 'GR2', 'Q2')
-    ops += [axpy('ub2f', 'F', 'B2f', 0, N_FF + 1, 'B2f', 'r2f', 0, 'Lcb2', isa.SHIFT_HOME_Q412,
+    backward_stage(ops, 2, 'AR1', 'AR2', 'GR2', 'Q2', 2)
+    ops += [axpy('ub2f', 'F', 'B2f', 0, N_FF + 1, 'B2f', 'r2f', 0, 'Lcb2', isa.SHIFT_BOTH_Q313,
                  net_ver=0),
-            axpy('ub2d', 'W', 'B2d', 12, N_FB, 'B2d', 'r2d', 10, 'Lcb2', isa.SHIFT_HOME_Q412,
+            axpy('ub2d', 'W', 'B2d', 12, N_FB, 'B2d', 'r2d', 10, 'Lcb2', isa.SHIFT_BOTH_Q313,
                  net_ver=0)]
 
     # backward 3: the next oldest sample leaves, giving the gain of update m + 1
     ops += [
         scalar('lmu3', isa.S_TOFIX, 'Lmu3', 'MU3', gsel=isa.GSEL_PLUS),
-        *blocks(axpy('c6f', 'K', 'r2f', 0, N_FF, 'kt', 'B3f', 0, 'Lmu3', isa.SHIFT_NET_Q412,
+        *blocks(axpy('c6f', 'K', 'r2f', 0, N_FF, 'kt', 'B3f', 0, 'Lmu3', isa.SHIFT_NET_Q313,
                      home_ver=0), (5, 5)),
-        axpy('c6d', 'K', 'r2d', 10, N_FB, 'kt', 'B3d', N_FF, 'Lmu3', isa.SHIFT_NET_Q412,
+        axpy('c6d', 'K', 'r2d', 10, N_FB, 'kt', 'B3d', N_FF, 'Lmu3', isa.SHIFT_NET_Q313,
              home_ver=0),
     ]
-    backward_stage(ops, 3, 'AR2', 'AL', 'GM', 'Q3')
+    backward_stage(ops, 3, 'AR2', 'AL', 'GM', 'Q3', 2)
     ops += [
-        axpy('ub3f', 'F', 'B3f', 0, N_FF, 'B3f', 'kt', 0, 'Lcb3', isa.SHIFT_HOME_Q412, net_ver=0),
-        axpy('ub3d', 'W', 'B3d', N_FF, N_FB, 'B3d', 'kt', N_FF, 'Lcb3', isa.SHIFT_HOME_Q412,
+        axpy('ub3f', 'B', 'B3f', 0, N_FF, 'B3f', 'kt', 0, 'Lcb3', isa.SHIFT_BOTH_Q313, net_ver=0),
+        axpy('ub3d', 'W', 'B3d', N_FF, N_FB, 'B3d', 'kt', N_FF, 'Lcb3', isa.SHIFT_BOTH_Q313,
              net_ver=0),
         scalar('range', isa.S_RANGE, None, 'AL', imm=(42 << 6) | 33),
     ]
@@ -388,23 +455,27 @@ def setup_ops(direction):
     ops = [control('pass', isa.C_PASS, args=pass_registers(direction)),
            io('clear', isa.IO_CLEAR, mask=7),
            scalar('zero', isa.S_IMM, 'Lzero', imm=(0, None)),
-           scalar('one', isa.S_IMM, 'Lone', imm=(0x1000, None)),
+           scalar('one', isa.S_IMM, 'Lone', imm=(0x0800, None)),
            scalar('unitf', isa.S_IMM, 'ONE', imm=(0x8000, 33)),
-           scalar('unitl', isa.S_TOFIX, 'Lunit', 'ONE', adj=-3)]
+           scalar('unitl', isa.S_TOFIX, 'Lunit', 'ONE', adj=-3),
+           scalar('unit13', isa.S_TOFIX, 'Lunit13', 'ONE', adj=-2),
+           scalar('minus14', isa.S_TOFIX, 'Lminus14', 'ONE', adj=-1, ng=1),
+           ]
 
     # state read by the first update, and the constant words of both parity regions
     for name, start, n in INITIAL_ZERO:
         bank, _ = LAYOUT[name]
         ops.append(fill('z_' + name, PAIR_NAMES[bank], name, start, n, 'Lzero', ver=1))
-    for name, index in CONSTANTS:
+    for name, index, lane in CONSTANTS:
         bank, _ = LAYOUT[name]
         for ver in (0, 1):
-            ops.append(fill('c_%s_%d' % (name, ver), PAIR_NAMES[bank], name, index, 1, 'Lunit',
+            ops.append(fill('c_%s_%d' % (name, ver), PAIR_NAMES[bank], name, index, 1, lane,
                             ver=ver))
 
     # scalar state: unit conversion factor, energies of the graded initial window
     ops += [
         scalar('al0', isa.S_IMM, 'AL', imm=(0x8000, 33)),
+        scalar('cq0', isa.S_IMM, 'CQ', imm=(0x8000, 34)),
         scalar('cp0', isa.S_IMM, 'CP', imm=(0x8000, 33)),
         scalar('gm0', isa.S_IMM, 'GM', imm=(0x8000, 33)),
         scalar('e10', isa.S_MUL, 'LE1', 'LAMBDA', 'ENERGY'),
@@ -541,6 +612,8 @@ class FloatMachine:
             value = get(op.a, op.ca) - get(op.b, op.cb)
         elif code == isa.S_ABS2:
             value = abs(f[op.a]) ** 2 + 0j
+        elif code == isa.S_MULR:
+            value = (get(op.a, op.ca) * get(op.b, op.cb)).real + 0j
         elif code == isa.S_TOFIX:
             value = get(op.a, op.ca)
             if op.ng:

@@ -14,10 +14,12 @@ module dfe_burst_buffer (
     input  logic        burst_done,
     input  logic [1:0]  burst_done_carrier,
     input  logic [2:0]  burst_done_slot,
+    input  logic [2:0]  burst_done_scale,
 
     output logic        burst_avail,
     output logic [1:0]  burst_carrier,
     output logic [2:0]  burst_slot,
+    output logic [2:0]  burst_scale,
     input  logic        burst_release,
     input  logic        sample_rd_en,
     input  logic [7:0]  sample_rd_addr,
@@ -35,6 +37,7 @@ module dfe_burst_buffer (
     logic [1:0] full;
     logic [1:0] tag_carrier [2];
     logic [2:0] tag_slot    [2];
+    logic [2:0] tag_scale   [2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -57,6 +60,7 @@ module dfe_burst_buffer (
         if (burst_done) begin
             tag_carrier[fill_sel] <= burst_done_carrier;
             tag_slot[fill_sel]    <= burst_done_slot;
+            tag_scale[fill_sel]   <= burst_done_scale;
         end
     end
 
@@ -64,6 +68,7 @@ module dfe_burst_buffer (
     assign burst_avail   = full[read_sel];
     assign burst_carrier = tag_carrier[read_sel];
     assign burst_slot    = tag_slot[read_sel];
+    assign burst_scale   = tag_scale[read_sel];
 
     // ------------------------------------------------------------------------
     // Memory ports

@@ -10,6 +10,7 @@ module dfe_core (
     input  logic        burst_avail,
     input  logic [1:0]  burst_carrier,
     input  logic [2:0]  burst_slot,
+    input  logic [2:0]  burst_scale,
     output logic        burst_release,
     output logic        sample_rd_en,
     output logic [7:0]  sample_rd_addr,
@@ -30,16 +31,17 @@ module dfe_core (
 );
 
     localparam int ADDRESS_BITS = 9;
-    localparam int WORD_BITS    = 56;
+    localparam int LINE_BITS    = 114;
 
     // ========================================================================
     // Sequencer and microcode
     // ========================================================================
 
     logic [ADDRESS_BITS-1:0] rom_address;
-    logic [WORD_BITS-1:0]    rom_word;
+    logic [LINE_BITS-1:0]    rom_word;
     logic [15:0]             lambda;
     logic [21:0]             energy;
+    logic [2:0]              scale;
     logic [3:0]              pair_issue;
     logic                    scalar_issue;
     logic                    recip_issue;
@@ -47,7 +49,9 @@ module dfe_core (
     logic [35:0]             issue_fields;
     logic [3:0]              scalar_op;
     logic [35:0]             scalar_fields;
+    logic                    scalar_parity;
     logic [5:0]              issue_start_high;
+    logic [7:0]              issue_align;
     logic                    issue_parity;
     logic                    load;
     logic                    load_zero;
@@ -83,7 +87,7 @@ module dfe_core (
 
     dfe_sequencer #(
         .ADDRESS_BITS (ADDRESS_BITS),
-        .WORD_BITS    (WORD_BITS)
+        .LINE_BITS    (LINE_BITS)
     ) u_sequencer (
         .clk                       (clk),
         .rst_n                     (rst_n),
@@ -92,6 +96,7 @@ module dfe_core (
         .burst_avail               (burst_avail),
         .burst_carrier             (burst_carrier),
         .burst_slot                (burst_slot),
+        .burst_scale               (burst_scale),
         .burst_release             (burst_release),
         .cfg_lambda                (cfg_lambda),
         .cfg_energy                (cfg_energy),
@@ -99,6 +104,7 @@ module dfe_core (
         .cfg_loaded                (cfg_loaded),
         .lambda                    (lambda),
         .energy                    (energy),
+        .scale                     (scale),
         .dec_space                 (dec_space),
         .dec_push                  (dec_push),
         .dec_push_data             (dec_push_data),
@@ -111,7 +117,9 @@ module dfe_core (
         .issue_fields              (issue_fields),
         .scalar_op                 (scalar_op),
         .scalar_fields             (scalar_fields),
+        .scalar_parity             (scalar_parity),
         .issue_start_high          (issue_start_high),
+        .issue_align               (issue_align),
         .issue_parity              (issue_parity),
         .sample_rd_en              (sample_rd_en),
         .sample_rd_addr            (sample_rd_addr),
@@ -144,6 +152,7 @@ module dfe_core (
     // ========================================================================
 
     logic [31:0] lane_scalar [8];
+    logic [2:0]  lane_exponent [8];
     logic [6:0]  block_exponent [2];
 
     logic        home_read_next [4];
@@ -157,6 +166,7 @@ module dfe_core (
     logic [31:0] regressor_entry [4];
     logic [3:0]  network_load;
     logic [1:0]  network_source [4];
+    logic [3:0]  network_shift [4];
     logic        home_load [4];
     logic [31:0] scalar_a [4];
     logic [31:0] scalar_b [4];
@@ -165,14 +175,13 @@ module dfe_core (
     logic [5:0]  multiplier_select [4];
     logic        stage_valid [4];
     logic [3:0]  multiplicand_select [4];
-    logic [1:0]  multiplicand_q412 [4];
     logic [1:0]  product_negate [4];
     logic [1:0]  preload_enable [4];
     logic [9:0]  preload_amount [4];
     logic [1:0]  preload_negate [4];
     logic        accumulate_start [4];
     logic        accumulate_last [4];
-    logic        result_q412 [4];
+    logic [2:0]  result_shift [4];
     logic [1:0]  copy [4];
     logic [1:0]  copy_from_multiplier [4];
     logic        busy [4];
@@ -186,9 +195,11 @@ module dfe_core (
         .issue_op             (issue_op[2:0]),
         .issue_fields         (issue_fields),
         .issue_start_high     (issue_start_high),
+        .issue_align          (issue_align),
         .issue_parity         (issue_parity),
         .block_exponent       (block_exponent),
         .lane_scalar          (lane_scalar),
+        .lane_exponent        (lane_exponent),
         .home_read_next       (home_read_next[0]),
         .home_address_next    (home_address_next[0]),
         .network_read_next    (network_read_next[0]),
@@ -200,6 +211,7 @@ module dfe_core (
         .regressor_entry      (regressor_entry[0]),
         .network_load         (network_load[0]),
         .network_source       (network_source[0]),
+        .network_shift        (network_shift[0]),
         .home_load            (home_load[0]),
         .scalar_a             (scalar_a[0]),
         .scalar_b             (scalar_b[0]),
@@ -208,14 +220,13 @@ module dfe_core (
         .multiplier_select    (multiplier_select[0]),
         .stage_valid          (stage_valid[0]),
         .multiplicand_select  (multiplicand_select[0]),
-        .multiplicand_q412    (multiplicand_q412[0]),
         .product_negate       (product_negate[0]),
         .preload_enable       (preload_enable[0]),
         .preload_amount       (preload_amount[0]),
         .preload_negate       (preload_negate[0]),
         .accumulate_start     (accumulate_start[0]),
         .accumulate_last      (accumulate_last[0]),
-        .result_q412          (result_q412[0]),
+        .result_shift         (result_shift[0]),
         .copy                 (copy[0]),
         .copy_from_multiplier (copy_from_multiplier[0]),
         .busy                 (busy[0]),
@@ -230,9 +241,11 @@ module dfe_core (
         .issue_op             (issue_op[2:0]),
         .issue_fields         (issue_fields),
         .issue_start_high     (issue_start_high),
+        .issue_align          (issue_align),
         .issue_parity         (issue_parity),
         .block_exponent       (block_exponent),
         .lane_scalar          (lane_scalar),
+        .lane_exponent        (lane_exponent),
         .home_read_next       (home_read_next[1]),
         .home_address_next    (home_address_next[1]),
         .network_read_next    (network_read_next[1]),
@@ -244,6 +257,7 @@ module dfe_core (
         .regressor_entry      (regressor_entry[1]),
         .network_load         (network_load[1]),
         .network_source       (network_source[1]),
+        .network_shift        (network_shift[1]),
         .home_load            (home_load[1]),
         .scalar_a             (scalar_a[1]),
         .scalar_b             (scalar_b[1]),
@@ -252,14 +266,13 @@ module dfe_core (
         .multiplier_select    (multiplier_select[1]),
         .stage_valid          (stage_valid[1]),
         .multiplicand_select  (multiplicand_select[1]),
-        .multiplicand_q412    (multiplicand_q412[1]),
         .product_negate       (product_negate[1]),
         .preload_enable       (preload_enable[1]),
         .preload_amount       (preload_amount[1]),
         .preload_negate       (preload_negate[1]),
         .accumulate_start     (accumulate_start[1]),
         .accumulate_last      (accumulate_last[1]),
-        .result_q412          (result_q412[1]),
+        .result_shift         (result_shift[1]),
         .copy                 (copy[1]),
         .copy_from_multiplier (copy_from_multiplier[1]),
         .busy                 (busy[1]),
@@ -274,9 +287,11 @@ module dfe_core (
         .issue_op             (issue_op[2:0]),
         .issue_fields         (issue_fields),
         .issue_start_high     (issue_start_high),
+        .issue_align          (issue_align),
         .issue_parity         (issue_parity),
         .block_exponent       (block_exponent),
         .lane_scalar          (lane_scalar),
+        .lane_exponent        (lane_exponent),
         .home_read_next       (home_read_next[2]),
         .home_address_next    (home_address_next[2]),
         .network_read_next    (network_read_next[2]),
@@ -288,6 +303,7 @@ module dfe_core (
         .regressor_entry      (regressor_entry[2]),
         .network_load         (network_load[2]),
         .network_source       (network_source[2]),
+        .network_shift        (network_shift[2]),
         .home_load            (home_load[2]),
         .scalar_a             (scalar_a[2]),
         .scalar_b             (scalar_b[2]),
@@ -296,14 +312,13 @@ module dfe_core (
         .multiplier_select    (multiplier_select[2]),
         .stage_valid          (stage_valid[2]),
         .multiplicand_select  (multiplicand_select[2]),
-        .multiplicand_q412    (multiplicand_q412[2]),
         .product_negate       (product_negate[2]),
         .preload_enable       (preload_enable[2]),
         .preload_amount       (preload_amount[2]),
         .preload_negate       (preload_negate[2]),
         .accumulate_start     (accumulate_start[2]),
         .accumulate_last      (accumulate_last[2]),
-        .result_q412          (result_q412[2]),
+        .result_shift         (result_shift[2]),
         .copy                 (copy[2]),
         .copy_from_multiplier (copy_from_multiplier[2]),
         .busy                 (busy[2]),
@@ -318,9 +333,11 @@ module dfe_core (
         .issue_op             (issue_op[2:0]),
         .issue_fields         (issue_fields),
         .issue_start_high     (issue_start_high),
+        .issue_align          (issue_align),
         .issue_parity         (issue_parity),
         .block_exponent       (block_exponent),
         .lane_scalar          (lane_scalar),
+        .lane_exponent        (lane_exponent),
         .home_read_next       (home_read_next[3]),
         .home_address_next    (home_address_next[3]),
         .network_read_next    (network_read_next[3]),
@@ -332,6 +349,7 @@ module dfe_core (
         .regressor_entry      (regressor_entry[3]),
         .network_load         (network_load[3]),
         .network_source       (network_source[3]),
+        .network_shift        (network_shift[3]),
         .home_load            (home_load[3]),
         .scalar_a             (scalar_a[3]),
         .scalar_b             (scalar_b[3]),
@@ -340,14 +358,13 @@ module dfe_core (
         .multiplier_select    (multiplier_select[3]),
         .stage_valid          (stage_valid[3]),
         .multiplicand_select  (multiplicand_select[3]),
-        .multiplicand_q412    (multiplicand_q412[3]),
         .product_negate       (product_negate[3]),
         .preload_enable       (preload_enable[3]),
         .preload_amount       (preload_amount[3]),
         .preload_negate       (preload_negate[3]),
         .accumulate_start     (accumulate_start[3]),
         .accumulate_last      (accumulate_last[3]),
-        .result_q412          (result_q412[3]),
+        .result_shift         (result_shift[3]),
         .copy                 (copy[3]),
         .copy_from_multiplier (copy_from_multiplier[3]),
         .busy                 (busy[3]),
@@ -459,7 +476,7 @@ module dfe_core (
     // ========================================================================
 
     logic [31:0] bank_word [4];
-    logic [31:0] network_word [4];
+    logic [59:0] network_word [4];
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
@@ -473,6 +490,7 @@ module dfe_core (
         .bank_word    (bank_word),
         .load         (network_load),
         .source       (network_source),
+        .shift        (network_shift),
         .network_word (network_word)
     );
 
@@ -497,14 +515,13 @@ module dfe_core (
         .multiplier_select    (multiplier_select[0][2:0]),
         .stage_valid          (stage_valid[0]),
         .multiplicand_select  (multiplicand_select[0][1:0]),
-        .multiplicand_q412    (multiplicand_q412[0][0]),
         .product_negate       (product_negate[0][0]),
         .preload_enable       (preload_enable[0][0]),
         .preload_amount       (preload_amount[0][4:0]),
         .preload_negate       (preload_negate[0][0]),
         .accumulate_start     (accumulate_start[0]),
         .accumulate_last      (accumulate_last[0]),
-        .result_q412          (result_q412[0]),
+        .result_shift         (result_shift[0]),
         .copy                 (copy[0][0]),
         .copy_from_multiplier (copy_from_multiplier[0][0]),
         .accumulator          (lane_accumulator[0]),
@@ -526,14 +543,13 @@ module dfe_core (
         .multiplier_select    (multiplier_select[0][5:3]),
         .stage_valid          (stage_valid[0]),
         .multiplicand_select  (multiplicand_select[0][3:2]),
-        .multiplicand_q412    (multiplicand_q412[0][1]),
         .product_negate       (product_negate[0][1]),
         .preload_enable       (preload_enable[0][1]),
         .preload_amount       (preload_amount[0][9:5]),
         .preload_negate       (preload_negate[0][1]),
         .accumulate_start     (accumulate_start[0]),
         .accumulate_last      (accumulate_last[0]),
-        .result_q412          (result_q412[0]),
+        .result_shift         (result_shift[0]),
         .copy                 (copy[0][1]),
         .copy_from_multiplier (copy_from_multiplier[0][1]),
         .accumulator          (lane_accumulator[1]),
@@ -555,14 +571,13 @@ module dfe_core (
         .multiplier_select    (multiplier_select[1][2:0]),
         .stage_valid          (stage_valid[1]),
         .multiplicand_select  (multiplicand_select[1][1:0]),
-        .multiplicand_q412    (multiplicand_q412[1][0]),
         .product_negate       (product_negate[1][0]),
         .preload_enable       (preload_enable[1][0]),
         .preload_amount       (preload_amount[1][4:0]),
         .preload_negate       (preload_negate[1][0]),
         .accumulate_start     (accumulate_start[1]),
         .accumulate_last      (accumulate_last[1]),
-        .result_q412          (result_q412[1]),
+        .result_shift         (result_shift[1]),
         .copy                 (copy[1][0]),
         .copy_from_multiplier (copy_from_multiplier[1][0]),
         .accumulator          (lane_accumulator[2]),
@@ -584,14 +599,13 @@ module dfe_core (
         .multiplier_select    (multiplier_select[1][5:3]),
         .stage_valid          (stage_valid[1]),
         .multiplicand_select  (multiplicand_select[1][3:2]),
-        .multiplicand_q412    (multiplicand_q412[1][1]),
         .product_negate       (product_negate[1][1]),
         .preload_enable       (preload_enable[1][1]),
         .preload_amount       (preload_amount[1][9:5]),
         .preload_negate       (preload_negate[1][1]),
         .accumulate_start     (accumulate_start[1]),
         .accumulate_last      (accumulate_last[1]),
-        .result_q412          (result_q412[1]),
+        .result_shift         (result_shift[1]),
         .copy                 (copy[1][1]),
         .copy_from_multiplier (copy_from_multiplier[1][1]),
         .accumulator          (lane_accumulator[3]),
@@ -613,14 +627,13 @@ module dfe_core (
         .multiplier_select    (multiplier_select[2][2:0]),
         .stage_valid          (stage_valid[2]),
         .multiplicand_select  (multiplicand_select[2][1:0]),
-        .multiplicand_q412    (multiplicand_q412[2][0]),
         .product_negate       (product_negate[2][0]),
         .preload_enable       (preload_enable[2][0]),
         .preload_amount       (preload_amount[2][4:0]),
         .preload_negate       (preload_negate[2][0]),
         .accumulate_start     (accumulate_start[2]),
         .accumulate_last      (accumulate_last[2]),
-        .result_q412          (result_q412[2]),
+        .result_shift         (result_shift[2]),
         .copy                 (copy[2][0]),
         .copy_from_multiplier (copy_from_multiplier[2][0]),
         .accumulator          (lane_accumulator[4]),
@@ -642,14 +655,13 @@ module dfe_core (
         .multiplier_select    (multiplier_select[2][5:3]),
         .stage_valid          (stage_valid[2]),
         .multiplicand_select  (multiplicand_select[2][3:2]),
-        .multiplicand_q412    (multiplicand_q412[2][1]),
         .product_negate       (product_negate[2][1]),
         .preload_enable       (preload_enable[2][1]),
         .preload_amount       (preload_amount[2][9:5]),
         .preload_negate       (preload_negate[2][1]),
         .accumulate_start     (accumulate_start[2]),
         .accumulate_last      (accumulate_last[2]),
-        .result_q412          (result_q412[2]),
+        .result_shift         (result_shift[2]),
         .copy                 (copy[2][1]),
         .copy_from_multiplier (copy_from_multiplier[2][1]),
         .accumulator          (lane_accumulator[5]),
@@ -671,14 +683,13 @@ module dfe_core (
         .multiplier_select    (multiplier_select[3][2:0]),
         .stage_valid          (stage_valid[3]),
         .multiplicand_select  (multiplicand_select[3][1:0]),
-        .multiplicand_q412    (multiplicand_q412[3][0]),
         .product_negate       (product_negate[3][0]),
         .preload_enable       (preload_enable[3][0]),
         .preload_amount       (preload_amount[3][4:0]),
         .preload_negate       (preload_negate[3][0]),
         .accumulate_start     (accumulate_start[3]),
         .accumulate_last      (accumulate_last[3]),
-        .result_q412          (result_q412[3]),
+        .result_shift         (result_shift[3]),
         .copy                 (copy[3][0]),
         .copy_from_multiplier (copy_from_multiplier[3][0]),
         .accumulator          (lane_accumulator[6]),
@@ -700,14 +711,13 @@ module dfe_core (
         .multiplier_select    (multiplier_select[3][5:3]),
         .stage_valid          (stage_valid[3]),
         .multiplicand_select  (multiplicand_select[3][3:2]),
-        .multiplicand_q412    (multiplicand_q412[3][1]),
         .product_negate       (product_negate[3][1]),
         .preload_enable       (preload_enable[3][1]),
         .preload_amount       (preload_amount[3][9:5]),
         .preload_negate       (preload_negate[3][1]),
         .accumulate_start     (accumulate_start[3]),
         .accumulate_last      (accumulate_last[3]),
-        .result_q412          (result_q412[3]),
+        .result_shift         (result_shift[3]),
         .copy                 (copy[3][1]),
         .copy_from_multiplier (copy_from_multiplier[3][1]),
         .accumulator          (lane_accumulator[7]),
@@ -743,7 +753,7 @@ module dfe_core (
         .issue                 (scalar_issue),
         .issue_op              (scalar_op),
         .issue_fields          (scalar_fields),
-        .issue_parity          (issue_parity),
+        .issue_parity          (scalar_parity),
         .recip_issue           (recip_issue),
         .recip_operand         (recip_operand),
         .recip_write           (recip_write),
@@ -753,7 +763,9 @@ module dfe_core (
         .accumulator_imaginary (accumulator_imaginary),
         .lambda                (lambda),
         .energy                (energy),
+        .scale                 (scale),
         .lane_scalar           (lane_scalar),
+        .lane_exponent         (lane_exponent),
         .block_exponent        (block_exponent),
         .rescue_next           (scalar_rescue_next),
         .rescue_next_parity    (scalar_rescue_next_parity)
@@ -772,7 +784,7 @@ module dfe_core (
     always_ff @(posedge clk) begin
         if (recip_issue) begin
             recip_destination <= scalar_fields[35:31];
-            recip_parity      <= issue_parity;
+            recip_parity      <= scalar_parity;
         end
     end
 
@@ -804,6 +816,7 @@ module dfe_core (
         .load_zero      (load_zero),
         .load_forward   (load_forward),
         .load_ftf_mode  (load_ftf_mode),
+        .load_scale     (scale),
         .sample_data    (sample_rd_data),
         .decision_shift (slice),
         .decision_point (point),

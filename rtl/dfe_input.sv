@@ -21,6 +21,7 @@ module dfe_input (
     output logic        burst_done,
     output logic [1:0]  burst_done_carrier,
     output logic [2:0]  burst_done_slot,
+    output logic [2:0]  burst_done_scale,
 
     output logic        stat_drop
 );
@@ -471,6 +472,45 @@ module dfe_input (
             assembled_full <= 1'b0;
         end else begin
             assembled_full <= low_valid & (low_step == 2'd3);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Burst scale
+    // ------------------------------------------------------------------------
+
+    // A half XORed with its sign has its highest set bit where the half
+    // stops being a sign extension. The burst scale is the number of
+    // leading zeros below the sign of the union of these over the burst, at
+    // most 7, so that every half of the burst shifted left by it stays in
+    // range. The union starts again with word 0 of each burst.
+    localparam int SCALE_MAX = 7;
+
+    logic [14:0] word_bits;
+    logic [14:0] union_q;
+    logic [14:0] burst_bits;
+
+    always_comb begin
+        word_bits = '0;
+        for (int k = 0; k < 4; k++) begin
+            word_bits = word_bits | (assembled[16*k +: 15] ^ {15{assembled[16*k+15]}});
+        end
+    end
+
+    assign burst_bits = (low_attr[7:0] == 8'd0) ? word_bits : (union_q | word_bits);
+
+    always_ff @(posedge clk) begin
+        if (wr_en) begin
+            union_q <= burst_bits;
+        end
+    end
+
+    always_comb begin
+        burst_done_scale = 3'(SCALE_MAX);
+        for (int s = SCALE_MAX - 1; s >= 0; s--) begin
+            if (burst_bits[14 - s]) begin
+                burst_done_scale = 3'(s);
+            end
         end
     end
 

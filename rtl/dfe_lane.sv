@@ -12,7 +12,7 @@ module dfe_lane (
     output logic [15:0] operand,
     input  logic        home_load,
 
-    input  logic [31:0] network_word,
+    input  logic [59:0] network_word,
     input  logic [31:0] scalar_a,
     input  logic [31:0] scalar_b,
     input  logic [31:0] regressor_word,
@@ -22,14 +22,13 @@ module dfe_lane (
 
     input  logic        stage_valid,
     input  logic [1:0]  multiplicand_select,
-    input  logic        multiplicand_q412,
     input  logic        product_negate,
     input  logic        preload_enable,
     input  logic [4:0]  preload_amount,
     input  logic        preload_negate,
     input  logic        accumulate_start,
     input  logic        accumulate_last,
-    input  logic        result_q412,
+    input  logic [2:0]  result_shift,
     input  logic        copy,
     input  logic        copy_from_multiplier,
 
@@ -42,17 +41,17 @@ module dfe_lane (
     // Stage flags
     // ========================================================================
 
-    logic product_valid_q;
-    logic product_start_q;
-    logic product_last_q;
-    logic product_copy_q;
-    logic product_plus_one_q;
-    logic product_q412_q;
-    logic sum_valid_q;
-    logic sum_copy_q;
-    logic sum_q412_q;
-    logic accumulator_enable;
-    logic copy_enable;
+    logic       product_valid_q;
+    logic       product_start_q;
+    logic       product_last_q;
+    logic       product_copy_q;
+    logic       product_plus_one_q;
+    logic [2:0] product_shift_q;
+    logic       sum_valid_q;
+    logic       sum_copy_q;
+    logic [7:0] sum_shift_q;
+    logic       accumulator_enable;
+    logic       copy_enable;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -70,11 +69,11 @@ module dfe_lane (
             product_last_q     <= accumulate_last | copy;
             product_copy_q     <= copy;
             product_plus_one_q <= preload_enable & preload_negate & ~copy;
-            product_q412_q     <= result_q412;
+            product_shift_q    <= result_shift;
         end
         if (product_valid_q) begin
-            sum_copy_q <= product_copy_q;
-            sum_q412_q <= product_q412_q;
+            sum_copy_q  <= product_copy_q;
+            sum_shift_q <= 8'd1 << product_shift_q;
         end
     end
 
@@ -192,22 +191,20 @@ module dfe_lane (
     // Multiply stage 1: partial products to a carry-save pair
     // ========================================================================
 
-    // A Q4.12 bank half is placed three bits higher, which puts its product
-    // into the Q10.30 accumulator
-    logic [15:0] multiplicand_half;
-    logic [18:0] multiplicand;
+    // The network register holds both bank halves already aligned, by up to
+    // 14 bits, so that only the half select lies in front of the rows. The
+    // rows wrap modulo 2^40 like the accumulator, so the alignment loses
+    // nothing that the accumulator keeps.
+    localparam int MULTIPLICAND_WIDTH = 30;
+
+    logic [MULTIPLICAND_WIDTH-1:0] multiplicand;
 
     always_comb begin
         case (multiplicand_select)
-            2'd0:    multiplicand_half = network_word[15:0];
-            2'd1:    multiplicand_half = network_word[31:16];
-            default: multiplicand_half = 16'd0;
+            2'd0:    multiplicand = network_word[29:0];
+            2'd1:    multiplicand = network_word[59:30];
+            default: multiplicand = '0;
         endcase
-        if (multiplicand_q412) begin
-            multiplicand = {multiplicand_half, 3'b000};
-        end else begin
-            multiplicand = {{3{multiplicand_half[15]}}, multiplicand_half};
-        end
     end
 
     // Preload row: a negated preload is the inverted row plus one, and the
@@ -238,7 +235,7 @@ module dfe_lane (
     logic [39:0] tree_carry;
 
     dfe_booth_rows #(
-        .A_WIDTH (19),
+        .A_WIDTH (MULTIPLICAND_WIDTH),
         .B_WIDTH (16),
         .WIDTH   (40)
     ) u_booth (
@@ -321,11 +318,15 @@ module dfe_lane (
     // Round, saturate and shift
     // ========================================================================
 
-    // Arithmetic shift right by 15 or 18, round half to even on the bits
-    // shifted out, saturate to 16 bits. The magnitude for the slicer is
-    // formed beside the rounding and not after it, as -(s + up) equals
-    // ~s + (1 - up), so that only one carry chain lies in this stage.
-    logic [24:0] shifted;
+    // Arithmetic shift right by 15 to 22, one-hot in sum_shift_q, round half
+    // to even on the bits shifted out, saturate to 16 bits. The guard, sticky
+    // and range flags are formed for every shift from the accumulator itself
+    // and selected beside the quotient, so that only the quotient select lies
+    // in front of the increment. The magnitude for the slicer is formed
+    // beside the rounding and not after it, as -(s + up) equals ~s + (1 - up),
+    // so that only one carry chain lies in this stage.
+    logic [15:0] quotient;
+    logic        sign;
     logic        guard;
     logic        sticky;
     logic        round_up;
@@ -333,28 +334,38 @@ module dfe_lane (
     logic [15:0] rounded;
     logic [16:0] rounded_magnitude;
 
+    assign sign = accumulator_q[39];
+
     always_comb begin
-        if (sum_q412_q) begin
-            shifted = {{3{accumulator_q[39]}}, accumulator_q[39:18]};
-            guard   = accumulator_q[17];
-            sticky  = |accumulator_q[16:0];
-        end else begin
-            shifted = accumulator_q[39:15];
-            guard   = accumulator_q[14];
-            sticky  = |accumulator_q[13:0];
+        quotient = '0;
+        guard    = 1'b0;
+        sticky   = 1'b0;
+        in_range = 1'b0;
+        for (int s = 0; s < 8; s++) begin
+            logic [39:0] low_mask;
+            logic [39:0] high_mask;
+            logic        low_any;
+            logic        high_same;
+            low_mask  = (40'd1 << (14 + s)) - 40'd1;
+            high_mask = ~((40'd1 << (30 + s)) - 40'd1);
+            low_any   = |(accumulator_q & low_mask);
+            high_same = ((accumulator_q & high_mask) == '0) | ((accumulator_q & high_mask) == high_mask);
+            quotient  = quotient | ({16{sum_shift_q[s]}} & accumulator_q[15 + s +: 16]);
+            guard     = guard | (sum_shift_q[s] & accumulator_q[14 + s]);
+            sticky    = sticky | (sum_shift_q[s] & low_any);
+            in_range  = in_range | (sum_shift_q[s] & high_same);
         end
-        round_up = guard & (sticky | shifted[0]);
-        in_range = (shifted[24:15] == '0) | (shifted[24:15] == '1);
+        round_up = guard & (sticky | quotient[0]);
 
         if (!in_range) begin
-            rounded           = shifted[24] ? 16'h8000 : 16'h7FFF;
-            rounded_magnitude = shifted[24] ? 17'h08000 : 17'h07FFF;
-        end else if (shifted[15:0] == 16'h7FFF && round_up) begin
+            rounded           = sign ? 16'h8000 : 16'h7FFF;
+            rounded_magnitude = sign ? 17'h08000 : 17'h07FFF;
+        end else if (quotient == 16'h7FFF && round_up) begin
             rounded           = 16'h7FFF;
             rounded_magnitude = 17'h07FFF;
         end else begin
-            rounded           = shifted[15:0] + 16'(round_up);
-            rounded_magnitude = {1'b0, shifted[15:0] ^ {16{shifted[15]}}} + 17'(round_up ^ shifted[15]);
+            rounded           = quotient + 16'(round_up);
+            rounded_magnitude = {1'b0, quotient ^ {16{quotient[15]}}} + 17'(round_up ^ quotient[15]);
         end
     end
 

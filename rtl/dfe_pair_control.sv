@@ -13,10 +13,12 @@ module dfe_pair_control #(
     input  logic [2:0]  issue_op,
     input  logic [35:0] issue_fields,
     input  logic [5:0]  issue_start_high,
+    input  logic [7:0]  issue_align,
     input  logic        issue_parity,
 
     input  logic [6:0]  block_exponent [2],
     input  logic [31:0] lane_scalar [8],
+    input  logic [2:0]  lane_exponent [8],
 
     output logic        home_read_next,
     output logic [7:0]  home_address_next,
@@ -31,6 +33,7 @@ module dfe_pair_control #(
 
     output logic        network_load,
     output logic [1:0]  network_source,
+    output logic [3:0]  network_shift,
     output logic        home_load,
 
     output logic [31:0] scalar_a,
@@ -42,14 +45,13 @@ module dfe_pair_control #(
 
     output logic        stage_valid,
     output logic [3:0]  multiplicand_select,
-    output logic [1:0]  multiplicand_q412,
     output logic [1:0]  product_negate,
     output logic [1:0]  preload_enable,
     output logic [9:0]  preload_amount,
     output logic [1:0]  preload_negate,
     output logic        accumulate_start,
     output logic        accumulate_last,
-    output logic        result_q412,
+    output logic [2:0]  result_shift,
     output logic [1:0]  copy,
     output logic [1:0]  copy_from_multiplier,
 
@@ -110,6 +112,30 @@ module dfe_pair_control #(
     assign word_preload      = issue_fields[2:1];
     assign word_flip         = issue_fields[0] & issue_parity;
 
+    // Formats: the home and network alignments and the result shift above
+    // 15, from the alignment fields when ALIGNON is set and else from SHIFT
+    logic [2:0] word_home_align;
+    logic [2:0] word_network_align;
+    logic [2:0] word_result_shift;
+
+    always_comb begin
+        case (word_shift)
+            3'd0:    {word_home_align, word_network_align, word_result_shift} = {3'd0, 3'd0, 3'd0};
+            3'd1:    {word_home_align, word_network_align, word_result_shift} = {3'd3, 3'd0, 3'd3};
+            3'd2:    {word_home_align, word_network_align, word_result_shift} = {3'd0, 3'd3, 3'd0};
+            3'd3:    {word_home_align, word_network_align, word_result_shift} = {3'd3, 3'd3, 3'd3};
+            3'd4:    {word_home_align, word_network_align, word_result_shift} = {3'd2, 3'd0, 3'd0};
+            3'd5:    {word_home_align, word_network_align, word_result_shift} = {3'd2, 3'd0, 3'd2};
+            3'd6:    {word_home_align, word_network_align, word_result_shift} = {3'd0, 3'd2, 3'd0};
+            default: {word_home_align, word_network_align, word_result_shift} = {3'd2, 3'd2, 3'd2};
+        endcase
+        if (issue_align[7]) begin
+            word_home_align    = issue_align[2:0];
+            word_network_align = issue_align[5:3];
+            word_result_shift  = issue_align[6] ? 3'd0 : issue_align[2:0];
+        end
+    end
+
     // Start indices: the word's start bit below three more from the high
     // fields of the wider ROM word
     logic [3:0] word_home_start;
@@ -144,8 +170,9 @@ module dfe_pair_control #(
     logic [2:0] scalar_b_select_q;
     logic       conjugate_home_q;
     logic       conjugate_network_q;
-    logic       home_q412_q;
-    logic       network_q412_q;
+    logic [2:0] home_align_q;
+    logic [2:0] network_align_q;
+    logic [2:0] result_shift_q;
     logic [1:0] preload_q;
     logic       parity_q;
 
@@ -193,8 +220,9 @@ module dfe_pair_control #(
             scalar_b_select_q   <= word_scalar_b;
             conjugate_home_q    <= word_conjugate[1];
             conjugate_network_q <= word_conjugate[0];
-            home_q412_q         <= word_shift[0];
-            network_q412_q      <= word_shift[1];
+            home_align_q        <= word_home_align;
+            network_align_q     <= word_network_align;
+            result_shift_q      <= word_result_shift;
             preload_q           <= word_preload;
             parity_q            <= issue_parity;
         end else if (active_q) begin
@@ -231,11 +259,13 @@ module dfe_pair_control #(
     logic [1:0] next_network_bank;
     logic [3:0] next_network_region;
     logic [3:0] next_network_index;
+    logic [1:0] next_preload;
 
     always_comb begin
         if (issue) begin
             next_active         = 1'b1;
             next_op             = issue_op;
+            next_preload        = word_preload;
             next_slot           = 2'd0;
             next_home_region    = {word_read[4:2], word_read[1] ^ word_flip};
             next_home_index     = word_home_start;
@@ -245,6 +275,7 @@ module dfe_pair_control #(
         end else begin
             next_active         = active_q & ~operation_end;
             next_op             = op_q;
+            next_preload        = preload_q;
             next_slot           = entry_end ? 2'd0 : slot_q + 2'd1;
             next_home_region    = home_region_q;
             next_home_index     = entry_end ? home_index_q + 4'd1 : home_index_q;
@@ -269,8 +300,10 @@ module dfe_pair_control #(
                     home_read_next    = next_slot == 2'd0;
                     network_read_next = next_slot == 2'd0;
                 end
+                // A zero preload reads no home word, which leaves port A
+                // of the home bank to the network reads of other pairs
                 V_GAIN: begin
-                    home_read_next    = next_slot == 2'd0;
+                    home_read_next    = (next_slot == 2'd0) & (next_preload != 2'd0);
                     network_read_next = (next_slot == 2'd0) | (next_slot == 2'd2);
                     if (next_slot == 2'd2) begin
                         network_bank_next = next_network_bank ^ 2'd1;
@@ -287,13 +320,21 @@ module dfe_pair_control #(
 
     // The sampled copy moves to the active copy one cycle later, just before
     // the first multiplier load, because the previous operation on the pair
-    // still loads from the active copy in that cycle.
+    // still loads from the active copy in that cycle. The product alignment
+    // for the network register goes the same way, as V_AXPY adds the
+    // exponent of L[SA] to it. The
+    // exponent is sampled as it is and added on the way to the active copy,
+    // so that the sample takes the scalars' path and no more.
     logic        scalar_clk;
     logic        active_clk;
     logic [31:0] sampled_a_q;
     logic [31:0] sampled_b_q;
+    logic [2:0]  sampled_alignment_q;
+    logic [2:0]  sampled_exponent_q;
     logic [31:0] active_a_q;
     logic [31:0] active_b_q;
+    logic [3:0]  active_shift_q;
+    logic [2:0]  product_alignment;
     logic        second_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -318,21 +359,33 @@ module dfe_pair_control #(
         .gated_clk   (active_clk)
     );
 
+    always_comb begin
+        case (op_q)
+            V_DOT:          product_alignment = home_align_q;
+            V_AXPY, V_GAIN: product_alignment = network_align_q;
+            default:        product_alignment = 3'd0;
+        endcase
+    end
+
     always_ff @(posedge scalar_clk) begin
-        sampled_a_q <= lane_scalar[scalar_a_select_q];
-        sampled_b_q <= lane_scalar[scalar_b_select_q];
+        sampled_a_q         <= lane_scalar[scalar_a_select_q];
+        sampled_b_q         <= lane_scalar[scalar_b_select_q];
+        sampled_alignment_q <= product_alignment;
+        sampled_exponent_q  <= lane_exponent[scalar_a_select_q] & {3{op_q == V_AXPY}};
     end
 
     always_ff @(posedge active_clk) begin
-        active_a_q <= sampled_a_q;
-        active_b_q <= sampled_b_q;
+        active_a_q     <= sampled_a_q;
+        active_b_q     <= sampled_b_q;
+        active_shift_q <= {1'b0, sampled_alignment_q} + {1'b0, sampled_exponent_q};
     end
 
-    assign scalar_a = active_a_q;
-    assign scalar_b = active_b_q;
+    assign scalar_a           = active_a_q;
+    assign scalar_b           = active_b_q;
+    assign network_shift = active_shift_q;
 
-    // Preload shift: 15 or 18 by the home format, moved by the block
-    // exponent change for PRE = 2, zero below 0 and 23 above
+    // Preload shift: 15 plus the home alignment, moved by the block exponent
+    // change for PRE = 2, zero below 0 and 23 above
     logic signed [8:0] exponent_change;
     logic signed [9:0] shift_sum;
     logic              sampled_enable;
@@ -344,7 +397,7 @@ module dfe_pair_control #(
 
     always_comb begin
         exponent_change = 9'(signed'(block_exponent[parity_q])) - 9'(signed'(block_exponent[~parity_q]));
-        shift_sum       = (home_q412_q ? 10'sd18 : 10'sd15);
+        shift_sum       = 10'sd15 + 10'(home_align_q);
         if (preload_q == 2'd2) begin
             shift_sum = shift_sum + 10'(exponent_change);
         end
@@ -451,7 +504,6 @@ module dfe_pair_control #(
         logic       valid;
         logic [1:0] multiplicand_real;
         logic [1:0] multiplicand_imaginary;
-        logic       multiplicand_q412;
         logic       negate_real;
         logic       negate_imaginary;
         logic       preload_enable;
@@ -459,7 +511,7 @@ module dfe_pair_control #(
         logic       preload_negate;
         logic       start;
         logic       last;
-        logic       result_q412;
+        logic [2:0] result_shift;
         logic       copy;
         logic       copy_from_multiplier;
     } stage_controls_t;
@@ -484,7 +536,7 @@ module dfe_pair_control #(
         slot_write = '0;
 
         slot_load.network_source = network_bank_q;
-        slot_stage.result_q412   = home_q412_q;
+        slot_stage.result_shift  = result_shift_q;
 
         slot_write.address = {write_region_q, home_index_q + {3'd0, write_offset_q}};
         slot_write.write   = active_q & entry_end & ~no_write_q & (op_q != V_DOT);
@@ -492,49 +544,47 @@ module dfe_pair_control #(
         if (active_q) begin
             case (op_q)
                 V_DOT: begin
-                    slot_load.multiplier_load      = 1'b1;
-                    slot_stage.valid               = 1'b1;
-                    slot_stage.multiplicand_q412   = home_q412_q;
-                    slot_load.network_source       = PAIR;
+                    slot_load.multiplier_load = 1'b1;
+                    slot_stage.valid          = 1'b1;
+                    slot_load.network_source  = PAIR;
                     if (slot_q == 2'd0) begin
-                        slot_load.network_load             = 1'b1;
-                        slot_load.multiplier_real          = REGRESSOR_I;
-                        slot_load.multiplier_imaginary     = REGRESSOR_I;
-                        slot_stage.multiplicand_real       = FROM_NETWORK_I;
-                        slot_stage.multiplicand_imaginary  = FROM_NETWORK_Q;
-                        slot_stage.negate_imaginary        = conjugate_home_q;
-                        slot_stage.start                   = entry_q == 4'd0;
+                        slot_load.network_load            = 1'b1;
+                        slot_load.multiplier_real         = REGRESSOR_I;
+                        slot_load.multiplier_imaginary    = REGRESSOR_I;
+                        slot_stage.multiplicand_real      = FROM_NETWORK_I;
+                        slot_stage.multiplicand_imaginary = FROM_NETWORK_Q;
+                        slot_stage.negate_imaginary       = conjugate_home_q;
+                        slot_stage.start                  = entry_q == 4'd0;
                     end else begin
-                        slot_load.multiplier_real          = REGRESSOR_Q;
-                        slot_load.multiplier_imaginary     = REGRESSOR_Q;
-                        slot_stage.multiplicand_real       = FROM_NETWORK_Q;
-                        slot_stage.multiplicand_imaginary  = FROM_NETWORK_I;
-                        slot_stage.negate_real             = both_signs;
-                        slot_stage.negate_imaginary        = network_sign;
-                        slot_stage.last                    = entry_q == length_q;
+                        slot_load.multiplier_real         = REGRESSOR_Q;
+                        slot_load.multiplier_imaginary    = REGRESSOR_Q;
+                        slot_stage.multiplicand_real      = FROM_NETWORK_Q;
+                        slot_stage.multiplicand_imaginary = FROM_NETWORK_I;
+                        slot_stage.negate_real            = both_signs;
+                        slot_stage.negate_imaginary       = network_sign;
+                        slot_stage.last                   = entry_q == length_q;
                     end
                 end
 
                 V_AXPY, V_GAIN: begin
-                    slot_load.multiplier_load    = 1'b1;
-                    slot_stage.valid             = 1'b1;
-                    slot_stage.multiplicand_q412 = network_q412_q;
+                    slot_load.multiplier_load = 1'b1;
+                    slot_stage.valid          = 1'b1;
                     if (!slot_q[0]) begin
-                        slot_load.network_load             = 1'b1;
-                        slot_load.multiplier_real          = slot_q[1] ? SCALAR_B_I : SCALAR_A_I;
-                        slot_load.multiplier_imaginary     = slot_q[1] ? SCALAR_B_Q : SCALAR_A_Q;
-                        slot_stage.multiplicand_real       = FROM_NETWORK_I;
-                        slot_stage.multiplicand_imaginary  = FROM_NETWORK_I;
+                        slot_load.network_load            = 1'b1;
+                        slot_load.multiplier_real         = slot_q[1] ? SCALAR_B_I : SCALAR_A_I;
+                        slot_load.multiplier_imaginary    = slot_q[1] ? SCALAR_B_Q : SCALAR_A_Q;
+                        slot_stage.multiplicand_real      = FROM_NETWORK_I;
+                        slot_stage.multiplicand_imaginary = FROM_NETWORK_I;
                     end else begin
-                        slot_load.multiplier_real          = slot_q[1] ? SCALAR_B_Q : SCALAR_A_Q;
-                        slot_load.multiplier_imaginary     = slot_q[1] ? SCALAR_B_I : SCALAR_A_I;
-                        slot_stage.multiplicand_real       = FROM_NETWORK_Q;
-                        slot_stage.multiplicand_imaginary  = FROM_NETWORK_Q;
-                        slot_stage.negate_real             = ~network_sign;
-                        slot_stage.negate_imaginary        = network_sign;
+                        slot_load.multiplier_real         = slot_q[1] ? SCALAR_B_Q : SCALAR_A_Q;
+                        slot_load.multiplier_imaginary    = slot_q[1] ? SCALAR_B_I : SCALAR_A_I;
+                        slot_stage.multiplicand_real      = FROM_NETWORK_Q;
+                        slot_stage.multiplicand_imaginary = FROM_NETWORK_Q;
+                        slot_stage.negate_real            = ~network_sign;
+                        slot_stage.negate_imaginary       = network_sign;
                     end
                     if (slot_q == 2'd0) begin
-                        slot_load.home_load       = 1'b1;
+                        slot_load.home_load       = (op_q == V_AXPY) | (preload_q != 2'd0);
                         slot_stage.start          = 1'b1;
                         slot_stage.preload_enable = slot_preload_enable;
                         slot_stage.preload_amount = slot_preload_amount;
@@ -547,22 +597,22 @@ module dfe_pair_control #(
                 end
 
                 V_FILL: begin
-                    slot_load.multiplier_load           = 1'b1;
-                    slot_load.multiplier_real           = SCALAR_A_I;
-                    slot_load.multiplier_imaginary      = SCALAR_A_Q;
-                    slot_stage.valid                    = 1'b1;
-                    slot_stage.multiplicand_real        = FROM_ZERO;
-                    slot_stage.multiplicand_imaginary   = FROM_ZERO;
-                    slot_stage.copy                     = 1'b1;
-                    slot_stage.copy_from_multiplier     = 1'b1;
+                    slot_load.multiplier_load         = 1'b1;
+                    slot_load.multiplier_real         = SCALAR_A_I;
+                    slot_load.multiplier_imaginary    = SCALAR_A_Q;
+                    slot_stage.valid                  = 1'b1;
+                    slot_stage.multiplicand_real      = FROM_ZERO;
+                    slot_stage.multiplicand_imaginary = FROM_ZERO;
+                    slot_stage.copy                   = 1'b1;
+                    slot_stage.copy_from_multiplier   = 1'b1;
                 end
 
                 V_MOVE: begin
-                    slot_load.home_load                 = 1'b1;
-                    slot_stage.valid                    = 1'b1;
-                    slot_stage.multiplicand_real        = FROM_ZERO;
-                    slot_stage.multiplicand_imaginary   = FROM_ZERO;
-                    slot_stage.copy                     = 1'b1;
+                    slot_load.home_load               = 1'b1;
+                    slot_stage.valid                  = 1'b1;
+                    slot_stage.multiplicand_real      = FROM_ZERO;
+                    slot_stage.multiplicand_imaginary = FROM_ZERO;
+                    slot_stage.copy                   = 1'b1;
                 end
 
                 default: ;
@@ -612,18 +662,17 @@ module dfe_pair_control #(
     end
 
     // Loads in the second cycle after the slot
-    assign network_load         = load_line1_q.network_load;
-    assign network_source       = load_line1_q.network_source;
-    assign home_load            = load_line1_q.home_load;
-    assign multiplier_load      = load_line1_q.multiplier_load;
-    assign multiplier_select    = {load_line1_q.multiplier_imaginary, load_line1_q.multiplier_real};
+    assign network_load      = load_line1_q.network_load;
+    assign network_source    = load_line1_q.network_source;
+    assign home_load         = load_line1_q.home_load;
+    assign multiplier_load   = load_line1_q.multiplier_load;
+    assign multiplier_select = {load_line1_q.multiplier_imaginary, load_line1_q.multiplier_real};
 
     // Each lane takes its own copy of the controls that both lanes share in
     // the multiply stage, clocked through its own gate so that synthesis
     // keeps both. A single copy sat between the two lanes, and its wire to
     // the far lane decided the multiply stage.
     typedef struct packed {
-        logic       multiplicand_q412;
         logic       preload_enable;
         logic [4:0] preload_amount;
         logic       copy;
@@ -636,9 +685,8 @@ module dfe_pair_control #(
     logic           real_clk;
     logic           imaginary_clk;
 
-    assign next_lane_controls = '{stage_line1_q.multiplicand_q412, stage_line1_q.preload_enable,
-                                  stage_line1_q.preload_amount, stage_line1_q.copy,
-                                  stage_line1_q.copy_from_multiplier};
+    assign next_lane_controls = '{stage_line1_q.preload_enable, stage_line1_q.preload_amount,
+                                  stage_line1_q.copy, stage_line1_q.copy_from_multiplier};
 
     dfe_clock_gate u_gate_real (
         .clk         (clk),
@@ -665,14 +713,13 @@ module dfe_pair_control #(
     // Multiply stage in the third cycle after the slot
     assign stage_valid          = stage_line2_q.valid;
     assign multiplicand_select  = {stage_line2_q.multiplicand_imaginary, stage_line2_q.multiplicand_real};
-    assign multiplicand_q412    = {imaginary_controls_q.multiplicand_q412, real_controls_q.multiplicand_q412};
     assign product_negate       = {stage_line2_q.negate_imaginary, stage_line2_q.negate_real};
     assign preload_enable       = {imaginary_controls_q.preload_enable, real_controls_q.preload_enable};
     assign preload_amount       = {imaginary_controls_q.preload_amount, real_controls_q.preload_amount};
     assign preload_negate       = {stage_line2_q.preload_negate, 1'b0};
     assign accumulate_start     = stage_line2_q.start;
     assign accumulate_last      = stage_line2_q.last;
-    assign result_q412          = stage_line2_q.result_q412;
+    assign result_shift         = stage_line2_q.result_shift;
     assign copy                 = {imaginary_controls_q.copy, real_controls_q.copy};
     assign copy_from_multiplier = {imaginary_controls_q.copy_from_multiplier, real_controls_q.copy_from_multiplier};
 
@@ -697,7 +744,6 @@ module dfe_pair_control #(
         if (issue) begin
             assert (!busy);
             assert (issue_op <= V_MOVE);
-            assert (word_shift[2] == 1'b0);
         end
     end
 

@@ -13,6 +13,7 @@ module dfe_regressor #(
     input  logic        load_zero,
     input  logic        load_forward,
     input  logic [1:0]  load_ftf_mode,
+    input  logic [2:0]  load_scale,
     input  logic [63:0] sample_data,
 
     input  logic        decision_shift,
@@ -35,13 +36,21 @@ module dfe_regressor #(
     logic [31:0] decision_q [DECISION_ENTRIES];
     logic [31:0] ftf_q      [16];
 
+    logic [63:0] scaled;
     logic [31:0] early;
     logic [31:0] late;
     logic [31:0] newest;
     logic [31:0] second;
 
-    assign early  = load_zero ? 32'd0 : sample_data[31:0];
-    assign late   = load_zero ? 32'd0 : sample_data[63:32];
+    // Every half of a burst shifted left by the burst scale stays in range
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            scaled[16*k +: 16] = sample_data[16*k +: 16] << load_scale;
+        end
+    end
+
+    assign early  = load_zero ? 32'd0 : scaled[31:0];
+    assign late   = load_zero ? 32'd0 : scaled[63:32];
     assign newest = load_forward ? late : early;
     assign second = load_forward ? early : late;
 

@@ -23,8 +23,10 @@ module dfe_scalar (
 
     input  logic [15:0] lambda,
     input  logic [21:0] energy,
+    input  logic [2:0]  scale,
 
     output logic [31:0] lane_scalar [8],
+    output logic [2:0]  lane_exponent [8],
     output logic [6:0]  block_exponent [2],
     output logic        rescue_next,
     output logic        rescue_next_parity
@@ -51,6 +53,7 @@ module dfe_scalar (
     localparam logic [3:0] S_IMM   = 4'd8;
     localparam logic [3:0] S_RANGE = 4'd9;
     localparam logic [3:0] S_GEXP  = 4'd10;
+    localparam logic [3:0] S_MULR  = 4'd11;
 
     // Result kinds of stage 3
     localparam logic [2:0] KIND_NONE      = 3'd0;
@@ -79,9 +82,10 @@ module dfe_scalar (
         logic [5:0]  exponent;
     } float_t;
 
-    // A 16-bit unsigned value times 2^scale, normalized (used for the
-    // forgetting factor and the initial energy)
-    function automatic float_t normalize16(logic [15:0] value, int scale);
+    // A 16-bit unsigned value times 2^weight, normalized (used for the
+    // forgetting factor and the initial energy). Above exponent 63 the
+    // mantissa saturates.
+    function automatic float_t normalize16(logic [15:0] value, int weight);
         float_t result;
         int     length;
         int     e;
@@ -92,8 +96,11 @@ module dfe_scalar (
                 length = b + 1;
             end
         end
-        e = length + scale + 32;
-        if (length != 0 && e >= 0) begin
+        e = length + weight + 32;
+        if (length != 0 && e > 63) begin
+            result.mag_r    = 16'hFFFF;
+            result.exponent = 6'd63;
+        end else if (length != 0 && e >= 0) begin
             result.mag_r    = value << (16 - length);
             result.exponent = 6'(e);
         end
@@ -108,6 +115,7 @@ module dfe_scalar (
     // codes 16 .. 23 are the constant sources and the lane registers
     float_t      float_q [32];
     logic [31:0] lane_q [8];
+    logic [2:0]  lane_exponent_q [8];
     logic [6:0]  exponent_q [2];
 
     // Stage 3 write port, driven at the end of this file
@@ -117,6 +125,7 @@ module dfe_scalar (
     logic        write_lane;
     logic [2:0]  write_lane_index;
     logic [31:0] write_lane_value;
+    logic [2:0]  write_lane_exponent;
     logic        write_exponent;
     logic        write_exponent_parity;
     logic [6:0]  write_exponent_value;
@@ -160,17 +169,21 @@ module dfe_scalar (
         );
 
         logic [31:0] value_q;
+        logic [2:0]  exponent_value_q;
 
         // Lane registers read as zero until they are first written
         always_ff @(posedge register_clk or negedge rst_n) begin
             if (!rst_n) begin
-                value_q <= 32'd0;
+                value_q          <= 32'd0;
+                exponent_value_q <= 3'd0;
             end else begin
-                value_q <= write_lane_value;
+                value_q          <= write_lane_value;
+                exponent_value_q <= write_lane_exponent;
             end
         end
 
-        assign lane_q[r] = value_q;
+        assign lane_q[r]          = value_q;
+        assign lane_exponent_q[r] = exponent_value_q;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -183,6 +196,7 @@ module dfe_scalar (
     end
 
     assign lane_scalar    = lane_q;
+    assign lane_exponent  = lane_exponent_q;
     assign block_exponent = exponent_q;
 
     // ========================================================================
@@ -193,7 +207,7 @@ module dfe_scalar (
     float_t energy_float;
 
     assign lambda_float = normalize16(lambda, -16);
-    assign energy_float = normalize16(energy[15:0], int'(energy[21:16]) - 48);
+    assign energy_float = normalize16(energy[15:0], int'(energy[21:16]) - 48 + 2 * int'(scale));
 
     // S_ABS2 reads its source through port b as well, where the sequencer
     // has put its a index, and conjugates it there, so that no operation
@@ -295,6 +309,7 @@ module dfe_scalar (
     logic [15:0] immediate1_q;
     logic [5:0]  immediate_exponent1_q;
     logic signed [7:0] adjust1_q;
+    logic        search1_q;
     logic        parity1_q;
     float_t      a1_q;
     float_t      b1_q;
@@ -349,6 +364,7 @@ module dfe_scalar (
         immediate1_q          <= issue_fields[15:0];
         immediate_exponent1_q <= issue_fields[21:16];
         adjust1_q             <= adjust;
+        search1_q             <= issue_fields[20:19] == 2'd2;
         parity1_q             <= issue_parity;
         b1_q                  <= operand_b;
     end
@@ -536,6 +552,56 @@ module dfe_scalar (
 
     assign lane_shift = 9'(a.exponent) - 9'sd33 + 9'(adjust1_q);
 
+    // Lane exponent of S_TOFIX with GSEL = 2: the smallest x from 0 to 7 at
+    // which L(a 2^(k - x)) does not saturate, or 7. A normalized mantissa
+    // saturates at x < e - 33 + k, and at x = e - 33 + k + d for d = 0, 1, 2
+    // a part c fails when |c| > 32767 (d = 0, with -32768 allowed), when c
+    // is 65535 (d = 1, where c / 2 rounds to 32768) and never for d = 2.
+    // The three candidates and the clamped shift are added beside the
+    // mantissa tests, so that only selects follow them.
+    logic              negative_r;
+    logic              negative_i;
+    logic              whole_r;
+    logic              whole_i;
+    logic              half_r;
+    logic              half_i;
+    logic              float_zero;
+    logic signed [9:0] lane_candidate [3];
+    logic signed [9:0] lane_above;
+    logic [1:0]        lane_extra;
+    logic signed [9:0] lane_lowest;
+    logic [2:0]        lane_exponent1;
+    logic signed [9:0] lane_scale;
+
+    assign negative_r  = a.sign_r ^ negate1_q;
+    assign negative_i  = a.sign_i ^ negate1_q;
+    assign whole_r     = ~a.mag_r[15] | (negative_r & (a.mag_r == 16'h8000));
+    assign whole_i     = ~a.mag_i[15] | (negative_i & (a.mag_i == 16'h8000));
+    assign half_r      = negative_r | (a.mag_r != 16'hFFFF);
+    assign half_i      = negative_i | (a.mag_i != 16'hFFFF);
+    assign float_zero  = (a.mag_r == 16'd0) & (a.mag_i == 16'd0);
+    assign lane_extra  = (whole_r & whole_i) ? 2'd0 : (half_r & half_i) ? 2'd1 : 2'd2;
+    assign lane_above  = 10'(a.exponent) + 10'(adjust1_q) - 10'sd40;
+
+    for (genvar d = 0; d < 3; d++) begin : g_lane_candidate
+        assign lane_candidate[d] = 10'(a.exponent) + 10'(adjust1_q) + 10'(d - 33);
+    end
+
+    assign lane_lowest = lane_candidate[lane_extra];
+
+    always_comb begin
+        if (!search1_q || float_zero || lane_lowest < 10'sd0) begin
+            lane_exponent1 = 3'd0;
+            lane_scale     = 10'(lane_shift);
+        end else if (lane_lowest > 10'sd7) begin
+            lane_exponent1 = 3'd7;
+            lane_scale     = lane_above;
+        end else begin
+            lane_exponent1 = lane_lowest[2:0];
+            lane_scale     = -10'(lane_extra);
+        end
+    end
+
     // Stage 1 results, in one register set shared by the operations
     logic [1:0]        form;
     logic [2:0]        kind;
@@ -564,13 +630,15 @@ module dfe_scalar (
         scale1    = '0;
         word1     = immediate1_q;
         case (op1_q)
-            S_MUL, S_ABS2: begin
+            S_MUL, S_ABS2, S_MULR: begin
                 form    = FORM_PRODUCT;
                 kind    = KIND_NORMALIZE;
                 row_a_r = 40'(product_sum_r);
                 row_b_r = product_carry_r;
-                row_a_i = 40'(product_sum_i);
-                row_b_i = product_carry_i;
+                if (op1_q != S_MULR) begin
+                    row_a_i = 40'(product_sum_i);
+                    row_b_i = product_carry_i;
+                end
                 scale1  = 10'(a.exponent) + 10'(b.exponent) - 10'sd96;
             end
             S_ADD, S_SUB: begin
@@ -616,9 +684,10 @@ module dfe_scalar (
                 kind    = KIND_LANE;
                 row_a_r = 40'(a.mag_r);
                 row_a_i = 40'(a.mag_i);
-                sign1_r = a.sign_r ^ negate1_q;
-                sign1_i = a.sign_i ^ negate1_q;
-                scale1  = 10'(lane_shift);
+                sign1_r = negative_r;
+                sign1_i = negative_i;
+                scale1  = lane_scale;
+                word1   = {13'd0, lane_exponent1};
             end
             S_RANGE: begin
                 kind = KIND_RANGE;
@@ -1115,6 +1184,7 @@ module dfe_scalar (
         write_lane            = 1'b0;
         write_lane_index      = destination5_q[2:0];
         write_lane_value      = lane_value;
+        write_lane_exponent   = 3'd0;
         write_exponent        = 1'b0;
         write_exponent_parity = parity5_q;
         write_exponent_value  = word5_q[6:0];
@@ -1130,7 +1200,8 @@ module dfe_scalar (
                     write_float_value = float_t'({sign5_r_q, fine_r[15:0], sign5_i_q, fine_i[15:0], exponent5_q});
                 end
                 KIND_LANE: begin
-                    write_lane = 1'b1;
+                    write_lane          = 1'b1;
+                    write_lane_exponent = word5_q[2:0];
                 end
                 KIND_LANE_WORD: begin
                     write_lane       = 1'b1;

@@ -4,17 +4,18 @@
 
 module dfe_sequencer #(
     parameter int ADDRESS_BITS = 9,
-    parameter int WORD_BITS    = 56
+    parameter int LINE_BITS    = 114
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
 
     output logic [ADDRESS_BITS-1:0] rom_address,
-    input  logic [WORD_BITS-1:0]    rom_word,
+    input  logic [LINE_BITS-1:0]    rom_word,
 
     input  logic                    burst_avail,
     input  logic [1:0]              burst_carrier,
     input  logic [2:0]              burst_slot,
+    input  logic [2:0]              burst_scale,
     output logic                    burst_release,
 
     input  logic [15:0]             cfg_lambda,
@@ -23,6 +24,7 @@ module dfe_sequencer #(
     input  logic                    cfg_loaded,
     output logic [15:0]             lambda,
     output logic [21:0]             energy,
+    output logic [2:0]              scale,
 
     input  logic                    dec_space,
     output logic                    dec_push,
@@ -37,7 +39,9 @@ module dfe_sequencer #(
     output logic [35:0]             issue_fields,
     output logic [3:0]              scalar_op,
     output logic [35:0]             scalar_fields,
+    output logic                    scalar_parity,
     output logic [5:0]              issue_start_high,
+    output logic [7:0]              issue_align,
     output logic                    issue_parity,
 
     output logic                    sample_rd_en,
@@ -69,11 +73,12 @@ module dfe_sequencer #(
     output logic                    stat_rescue
 );
 
-    // A word is fetched from the ROM in cycle F, decoded from the instruction
-    // register in cycle F + 1 and issued in cycle F + 2, its issue cycle T.
+    // A line is fetched from the ROM in cycle F, decoded from the instruction
+    // registers in cycle F + 1 and issued in cycle F + 2, its issue cycle T.
     // Control flow acts in the fetch cycle, so a jump costs no cycle. Unit
     // registers load at the end of the decode cycle, so that bank addresses
-    // reach the macro pins in T.
+    // reach the macro pins in T. The scalar slot above the 64-bit word has
+    // its own valid, condition and update parity through both stages.
 
     // ========================================================================
     // Codes and fields
@@ -99,8 +104,12 @@ module dfe_sequencer #(
     localparam logic [3:0] IO_PUSH     = 4'd3;
     localparam logic [3:0] IO_PARK     = 4'd4;
 
+    localparam logic [1:0] PUSH_IF_ROOM = 2'd1;
+
     localparam logic [1:0] COND_NORMAL  = 2'd1;
     localparam logic [1:0] COND_RESCUED = 2'd2;
+
+    localparam int         WORD_BITS      = 64;
 
     localparam logic [7:0] LAST_WORD      = 8'd155;
     localparam logic [6:0] LAST_DECISION  = 7'd115;
@@ -145,6 +154,7 @@ module dfe_sequencer #(
             train_q   <= cfg_train;
             carrier_q <= burst_carrier;
             slot_q    <= burst_slot;
+            scale     <= burst_scale;
         end
     end
 
@@ -158,16 +168,19 @@ module dfe_sequencer #(
     logic                    push_room;
     logic                    fetch;
     logic [WORD_BITS-1:0]    word;
+    logic [49:0]             slot_word;
     logic [2:0]              unit;
     logic [3:0]              op;
     logic                    control;
+    logic                    drained;
 
     logic [7:0]              count_q;
     logic [8:0]              n_q;
     logic                    in_loop_q;
 
     assign rom_address = pc_q;
-    assign word        = rom_word;
+    assign word        = rom_word[WORD_BITS-1:0];
+    assign slot_word   = rom_word[LINE_BITS-1:WORD_BITS];
     assign unit        = word[47:45];
     assign op          = word[44:41];
     assign control     = unit == UNIT_CONTROL;
@@ -210,7 +223,7 @@ module dfe_sequencer #(
                     end
                     C_ENDLOOP: begin
                         n_q <= n_q + 9'd1;
-                        if (n_q + 9'd1 <= {1'b0, count_q}) begin
+                        if (n_q + 9'd1 <= {1'b0, count_q} && !(word[0] && drained)) begin
                             pc_q <= word[8 +: ADDRESS_BITS];
                         end else begin
                             in_loop_q <= 1'b0;
@@ -227,23 +240,46 @@ module dfe_sequencer #(
         end
     end
 
+    // Scalar slot: the upper word when it holds one, else a scalar or
+    // reciprocal word in the lower half. Its STAGE suppression is its own.
+    logic [2:0]  slot_unit;
+    logic        slot_full;
+    logic        lower_scalar;
+    logic [49:0] scalar_word;
+    logic        scalar_take;
+    logic        scalar_suppressed;
+
+    assign slot_unit         = slot_word[47:45];
+    assign slot_full         = (slot_unit == UNIT_SCALAR) | (slot_unit == UNIT_RECIP);
+    assign lower_scalar      = (unit == UNIT_SCALAR) | (unit == UNIT_RECIP);
+    assign scalar_word       = slot_full ? slot_word : word[49:0];
+    assign scalar_take       = slot_full | lower_scalar;
+    assign scalar_suppressed = in_loop_q
+                             & ((scalar_word[36] & (n_q == 9'd0))
+                              | (~scalar_word[36] & (n_q == {1'b0, count_q})));
+
     // ========================================================================
-    // Instruction register (decode cycle)
+    // Instruction registers (decode cycle)
     // ========================================================================
 
     // A push word is decoded at fetch, since its bank B read leaves the
     // sequencer in the issue cycle and runs to the far end of the lanes.
-    // The scalar and reciprocal words are held once more in a register of
-    // their own, loaded only for those units so that synthesis keeps it,
-    // which is placed at the scalar unit's register read. S_ABS2 reads its
+    // The scalar slot's word is held in registers of its own, with its
+    // condition and update parity, loaded only when the line has such a
+    // word, and placed at the scalar unit's register read. S_ABS2 reads its
     // one source through both ports, so its a index is put in the b field
     // here, ahead of the read. I/O words keep their own copy of the update
     // for the same reason.
     logic                    valid_q;
+    logic                    scalar_valid_q;
     logic [3:0]              scalar_op_q;
     logic [35:0]             scalar_fields_q;
+    logic [1:0]              scalar_cond_q;
+    logic                    scalar_recip_q;
+    logic                    scalar_parity_q;
     logic signed [9:0]       io_update_q;
     logic                    push_word_q;
+    logic                    push_if_room_q;
     logic [WORD_BITS-1:41]   ir_high_q;
     logic [35:0]             ir_q;
     logic signed [9:0]       update_q;
@@ -251,9 +287,11 @@ module dfe_sequencer #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            valid_q <= 1'b0;
+            valid_q        <= 1'b0;
+            scalar_valid_q <= 1'b0;
         end else begin
-            valid_q <= fetch & ~fetch_suppressed & ~halting;
+            valid_q        <= fetch & ~fetch_suppressed & ~halting;
+            scalar_valid_q <= fetch & scalar_take & ~scalar_suppressed;
         end
     end
 
@@ -264,12 +302,16 @@ module dfe_sequencer #(
             update_q <= fetch_update;
             next_parity_q <= ~n_q[0];
             push_word_q <= (unit == UNIT_IO) & (op == IO_PUSH);
+            push_if_room_q <= word[1:0] == PUSH_IF_ROOM;
         end
-        if (fetch && (unit == UNIT_SCALAR || unit == UNIT_RECIP)) begin
-            scalar_op_q     <= op;
-            scalar_fields_q <= word[35:0];
-            if (unit == UNIT_SCALAR && op == S_ABS2) begin
-                scalar_fields_q[25:21] <= word[30:26];
+        if (fetch && scalar_take) begin
+            scalar_op_q     <= scalar_word[44:41];
+            scalar_fields_q <= scalar_word[35:0];
+            scalar_cond_q   <= scalar_word[49:48];
+            scalar_recip_q  <= scalar_word[47:45] == UNIT_RECIP;
+            scalar_parity_q <= n_q[0] ^ scalar_word[36];
+            if (scalar_word[47:45] == UNIT_SCALAR && scalar_word[44:41] == S_ABS2) begin
+                scalar_fields_q[25:21] <= scalar_word[30:26];
             end
         end
         if (fetch && unit == UNIT_IO) begin
@@ -358,13 +400,27 @@ module dfe_sequencer #(
         end
     end
 
-    assign scalar_issue     = active & (ir_unit == UNIT_SCALAR);
-    assign recip_issue      = active & (ir_unit == UNIT_RECIP);
+    logic scalar_active;
+
+    always_comb begin
+        scalar_active = scalar_valid_q;
+        if (scalar_cond_q == COND_NORMAL && rescue_next[scalar_parity_q]) begin
+            scalar_active = 1'b0;
+        end
+        if (scalar_cond_q == COND_RESCUED && !rescue_next[scalar_parity_q]) begin
+            scalar_active = 1'b0;
+        end
+    end
+
+    assign scalar_issue     = scalar_active & ~scalar_recip_q;
+    assign recip_issue      = scalar_active & scalar_recip_q;
+    assign scalar_parity    = scalar_parity_q;
     assign issue_op         = ir_op;
     assign issue_fields     = ir_q[35:0];
     assign scalar_op        = scalar_op_q;
     assign scalar_fields    = scalar_fields_q;
     assign issue_start_high = ir_high_q[55:50];
+    assign issue_align      = ir_high_q[63:56];
     assign issue_parity     = parity;
 
     logic control_active;
@@ -393,7 +449,8 @@ module dfe_sequencer #(
 
     assign training = io_update_q < 10'(signed'({1'b0, training_count_q}));
     assign do_load  = io_active & (ir_op == IO_LOADWORD);
-    assign do_push  = active & push_word_q & (output_count_q < published_q);
+    assign do_push  = active & push_word_q & (output_count_q < published_q)
+                    & (push_room | ~push_if_room_q);
     assign do_park  = io_active & (ir_op == IO_PARK) & ~training;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -431,6 +488,18 @@ module dfe_sequencer #(
             end
         end
     end
+
+    // A C_ENDLOOP acts at fetch, while the word before it is in decode, so
+    // a push in decode and a park that publishes in this cycle are counted
+    // as if the loop ended in its issue cycle
+    logic [6:0] published_soon;
+    logic       pushed_all;
+    logic       pushed_all_but_one;
+
+    assign published_soon     = published_q + {6'd0, park_publish_q};
+    assign pushed_all         = output_count_q >= published_soon;
+    assign pushed_all_but_one = output_count_q + 7'd1 >= published_soon;
+    assign drained            = pushed_all | (do_push & pushed_all_but_one);
 
     // ========================================================================
     // Issue-cycle registers
@@ -583,7 +652,8 @@ module dfe_sequencer #(
     // C_WAITDEC also waits until every earlier push has reached the output,
     // because dec_space shows a push only in the cycle after dec_push. With
     // the three-cycle push latency, a held word could otherwise see room
-    // that an earlier push in flight is about to take.
+    // that an earlier push in flight is about to take. A push that waits for
+    // no room tests the same condition in its decode cycle.
     assign push_room = dec_space & ~(|push_q) & ~dec_push;
 
     // Bank B: the push reads in the issue cycle, the park writes one later
@@ -618,6 +688,12 @@ module dfe_sequencer #(
         if (valid_q && ir_unit == UNIT_CONTROL) begin
             assert (ir_op <= C_HALT);
             assert (ir_high_q[49:48] == 2'd0);
+        end
+        if (fetch) begin
+            assert (slot_full || slot_word == 50'd0);
+            assert (!(slot_full && lower_scalar));
+            assert (!(slot_full && control && op == C_ENDLOOP));
+            assert (!(slot_full && scalar_word[40:37] != 4'd0));
         end
     end
 

@@ -173,10 +173,12 @@ module nance_dfe (
     logic        burst_done;
     logic [1:0]  burst_done_carrier;
     logic [2:0]  burst_done_slot;
+    logic [2:0]  burst_done_scale;
 
     logic        burst_avail;
     logic [1:0]  burst_carrier;
     logic [2:0]  burst_slot;
+    logic [2:0]  burst_scale;
     logic        burst_release;
     logic        sample_rd_en;
     logic [7:0]  sample_rd_addr;
@@ -199,6 +201,7 @@ module nance_dfe (
         .burst_done         (burst_done),
         .burst_done_carrier (burst_done_carrier),
         .burst_done_slot    (burst_done_slot),
+        .burst_done_scale   (burst_done_scale),
         .stat_drop          (stat_drop)
     );
 
@@ -213,9 +216,11 @@ module nance_dfe (
         .burst_done         (burst_done),
         .burst_done_carrier (burst_done_carrier),
         .burst_done_slot    (burst_done_slot),
+        .burst_done_scale   (burst_done_scale),
         .burst_avail        (burst_avail),
         .burst_carrier      (burst_carrier),
         .burst_slot         (burst_slot),
+        .burst_scale        (burst_scale),
         .burst_release      (burst_release),
         .sample_rd_en       (sample_rd_en),
         .sample_rd_addr     (sample_rd_addr),
@@ -238,6 +243,7 @@ module nance_dfe (
         .burst_avail    (burst_avail),
         .burst_carrier  (burst_carrier),
         .burst_slot     (burst_slot),
+        .burst_scale    (burst_scale),
         .burst_release  (burst_release),
         .sample_rd_en   (sample_rd_en),
         .sample_rd_addr (sample_rd_addr),
