@@ -7,7 +7,7 @@ A Datapath holds the state that the microcode sees:
 
     bank[b][addr]     four banks (0 W, 1 K, 2 F, 3 B) of 256 packed words {Q, I}
     freg[0..15], freg[24..31]  complex floats (c_r, c_i, e)
-    lreg[0..7]        lane scalar registers (I, Q)
+    lreg[0..14]       lane scalar registers (I, Q), codes 0..6 by update parity
     gexp[parity]      block exponents, rescue[parity] rescue flags
     result[pair]      pair result registers (I, Q), acc[pair] accumulator registers
     line_s, line_d, line_p   regressor lines, entry 0 newest, entries (I, Q)
@@ -45,6 +45,15 @@ ZERO2 = (0, 0)
 
 LANE_EXP_MAX = 7
 
+# Lane register codes 0..6 name one register of each update parity, so that the
+# scalars of two overlapping updates never share one. Code 7 holds a constant.
+LANE_ROTATING = 7
+LANE_PHYSICAL = 2 * LANE_ROTATING + 1
+
+
+def lane_index(code, m):
+    return code + LANE_ROTATING * (m & 1) if code < LANE_ROTATING else 2 * LANE_ROTATING
+
 # ROM line: the scalar slot's word sits above a 64-bit word
 SCALAR_SLOT = 64
 WORD_MASK = (1 << SCALAR_SLOT) - 1
@@ -57,8 +66,8 @@ class Datapath:
         self.written = [bytearray(256) for _ in range(4)]
         self.freg = [arith.FLOAT_ZERO] * 32
         self.fset = [False] * 32
-        self.lreg = [ZERO2] * 8
-        self.lexp = [0] * 8
+        self.lreg = [ZERO2] * LANE_PHYSICAL
+        self.lexp = [0] * LANE_PHYSICAL
         self.gexp = [0, 0]
         self.rescue = [False, False]
         self.result = [ZERO2] * 4
@@ -139,11 +148,15 @@ class Datapath:
     # Bank ports
     # ------------------------------------------------------------------------
 
-    def bank_read(self, bank, address, time):
+    def bank_read(self, bank, address, time, kind='home'):
+        """a home read (or push) on port A, or a network read on port A or B"""
         key = (bank, time)
-        if key in self.reads:
-            self.hazard('bank %d read twice in cycle %d' % (bank, time))
-        self.reads[key] = address
+        kinds = self.reads.setdefault(key, [])
+        if kind in kinds:
+            self.hazard('bank %d: two %s reads in cycle %d' % (bank, kind, time))
+        kinds.append(kind)
+        if len(kinds) + (key in self.writes) > 2:
+            self.hazard('bank %d accessed three times in cycle %d' % (bank, time))
         if self.write_cycle.get((bank, address)) == time:
             self.hazard('bank %d word %d read in its write cycle %d' % (bank, address, time))
         if not self.written[bank][address]:
@@ -156,6 +169,8 @@ class Datapath:
         if key in self.writes:
             self.hazard('bank %d written twice in cycle %d' % (bank, time))
         self.writes[key] = address
+        if len(self.reads.get(key, ())) > 1:
+            self.hazard('bank %d accessed three times in cycle %d' % (bank, time))
         self.write_cycle[(bank, address)] = time
 
         def commit():
@@ -237,10 +252,10 @@ class Datapath:
         shift = field(word, isa.F_SHIFT)
         pre = field(word, isa.F_PRE)
         flip = field(word, isa.F_PP) & (m & 1)
-        sa = self.lreg[field(word, isa.F_SA)]
-        sb = self.lreg[field(word, isa.F_SB)]
-        ea = self.lexp[field(word, isa.F_SA)]
-        eb = self.lexp[field(word, isa.F_SB)]
+        sa = self.lreg[lane_index(field(word, isa.F_SA), m)]
+        sb = self.lreg[lane_index(field(word, isa.F_SB), m)]
+        ea = self.lexp[lane_index(field(word, isa.F_SA), m)]
+        eb = self.lexp[lane_index(field(word, isa.F_SB), m)]
         dg = self.gexp[m & 1] - self.gexp[(m - 1) & 1]
         if pre == 3 or op > isa.V_MOVE:
             self.hazard('reserved code in pair word %013x' % word)
@@ -320,7 +335,7 @@ class Datapath:
                     hw = self.bank_read(home, home_address, t0)
                     if nbank == home:
                         self.hazard('V_AXPY network bank equals home bank')
-                    xw = self.bank_read(nbank, net_address, t0)
+                    xw = self.bank_read(nbank, net_address, t0, 'net')
                     ar, ai = preload(hw)
                     ar, ai = mac(ar, ai, arith.unpack(xw), sa, ea)
                     finish(j, ar, ai, rounded(ar, ai))
@@ -330,12 +345,12 @@ class Datapath:
                 def entry(j=j, t0=t0, home_address=home_address, net_address=net_address):
                     # a zero preload reads no home word, so its port stays free
                     hw = self.bank_read(home, home_address, t0) if pre != isa.PRE_ZERO else 0
-                    xw = self.bank_read(nbank, net_address, t0)
+                    xw = self.bank_read(nbank, net_address, t0, 'net')
                     ar, ai = preload(hw)
                     ar, ai = mac(ar, ai, arith.unpack(xw), sa)
 
                     def second():
-                        yw = self.bank_read(nbank ^ 1, net_address, t0 + 2)
+                        yw = self.bank_read(nbank ^ 1, net_address, t0 + 2, 'net')
                         br, bi = mac(ar, ai, arith.unpack(yw), sb)
                         finish(j, br, bi, rounded(br, bi))
                     self.at(t0 + 2, second, 1)
@@ -465,7 +480,7 @@ class Datapath:
             if not isa.DST_LANE <= dst < isa.DST_LANE + 8:
                 self.hazard('lane register destination %d out of range' % dst)
                 return
-            lane = dst - isa.DST_LANE
+            lane = lane_index(dst - isa.DST_LANE, m)
 
             def commit():
                 self.lreg[lane] = value

@@ -33,6 +33,10 @@ SCALAR_PLACE = 1 << 16
 
 F_REGISTERS = 24
 L_REGISTERS = 8
+
+# Lane registers other than the constants rotate with the update parity
+# (datapath.LANE_ROTATING), so their lives need not fold onto the period.
+ROTATING = ('L',)
 SOURCE_CODES = {'LAMBDA': isa.SRC_LAMBDA, 'ENERGY': isa.SRC_ENERGY, 'ZERO': 18}
 DECISION_LOOP_LIMIT = 10
 
@@ -40,6 +44,13 @@ DECISION_LOOP_LIMIT = 10
 # the two pushes of an update keep that far apart on the circle of the period.
 PUSH_SPACING = 6
 READ_WINDOW = 1
+
+# Bank ports: each bank serves at most one home read (or decision push), one network read
+# and one write in a cycle, and at most two of them together. A home read and a push take
+# port A, a write takes port B, and a network read takes port A unless a home read or push
+# has it, in which case port B is free of writes (section 7 of the specification).
+BANK_ACCESSES = ('home', 'netread', 'write')
+BANK_PORTS = 2
 UNROLL = 4
 SOLVER_THREADS = 4
 
@@ -96,7 +107,7 @@ def pair_events(op, parity, pp):
     for j in range(op.n):
         t0 = c * j
         if op.code != isa.V_FILL and not dummy:
-            out.append(Event('u', ('portA', bank), t0))
+            out.append(Event('u', ('home', bank), t0))
             if not dummy:
                 out.append(Event('r', ('word', bank, home_region * 16 + ((start + j) & 15)), t0))
         if op.code == isa.V_DOT:
@@ -108,10 +119,10 @@ def pair_events(op, parity, pp):
             net, net_start, net_ver = op.net
             net_bank, net_region, _ = physical(net, net_ver, parity, pp)
             address = net_region * 16 + ((net_start + j) & 15)
-            out += [Event('u', ('portA', net_bank), t0), Event('u', ('net', bank), t0 + 1),
+            out += [Event('u', ('netread', net_bank), t0), Event('u', ('net', bank), t0 + 1),
                     Event('r', ('word', net_bank, address), t0)]
             if op.code == isa.V_GAIN:
-                out += [Event('u', ('portA', net_bank ^ 1), t0 + 2),
+                out += [Event('u', ('netread', net_bank ^ 1), t0 + 2),
                         Event('u', ('net', bank), t0 + 3),
                         Event('r', ('word', net_bank ^ 1, address), t0 + 2)]
         done = c * (j + 1) + 5
@@ -122,7 +133,7 @@ def pair_events(op, parity, pp):
             if out_bank != bank:
                 raise ScheduleError('%s writes bank %d from pair %d' % (op.name, out_bank, bank))
             address = out_region * 16 + ((start + j + op.wroff) & 15)
-            out += [Event('u', ('portB', bank), done), Event('w', ('word', bank, address), done + 1)]
+            out += [Event('u', ('write', bank), done), Event('w', ('word', bank, address), done + 1)]
     if op.code in (isa.V_DOT, isa.V_AXPY, isa.V_GAIN):
         out.append(Event('w', ('acc', bank), c * op.n + 5))
     return out
@@ -169,11 +180,11 @@ def events(op, parity, pp=True):
                     Event('w', ('line', 'D'), isa.LAT_SLICE),
                     Event('w', ('decision',), isa.LAT_SLICE + 1)]
         elif op.code == isa.IO_PARK:
-            out += [Event('r', ('decision',), 0), Event('u', ('portB', isa.BANK_B), isa.LAT_PARK),
+            out += [Event('r', ('decision',), 0), Event('u', ('write', isa.BANK_B), isa.LAT_PARK),
                     Event('w', ('parked',), isa.LAT_PARK + 1)]
         elif op.code == isa.IO_PUSH:
             # a push that waits for no room takes whatever is published when it issues
-            out.append(Event('u', ('portA', isa.BANK_B), 0))
+            out.append(Event('u', ('home', isa.BANK_B), 0))
             if op.pmode != isa.PUSH_IF_ROOM:
                 out.append(Event('r', ('parked',), 0))
         elif op.code == isa.IO_CLEAR:
@@ -324,8 +335,10 @@ class Table:
     def __init__(self, period):
         self.period = period
         self.used = {('issue', 'P', period - 1), ('issue', 'S', period - 1)}
+        self.count = collections.Counter()
 
     def keys(self, op, t, window=None):
+        """exclusive keys; bank accesses also count against BANK_PORTS in shared()"""
         keys = [('issue', issue_slot(op), t)]
         if window:
             keys += [(window[0], x) for x in range(window[1] + 1, t + 1)]
@@ -339,12 +352,20 @@ class Table:
                 keys.append(((e.resource[0], e.resource[1]), t + e.offset))
         return [key[:-1] + (key[-1] % self.period,) for key in keys]
 
+    def shared(self, op, t):
+        return collections.Counter(
+            ('bank', e.resource[1], (t + e.offset) % self.period) for e in events(op, 0)
+            if e.kind == 'u' and e.resource[0] in BANK_ACCESSES)
+
     def free(self, op, t, window=None):
         keys = self.keys(op, t, window)
-        return len(set(keys)) == len(keys) and not any(key in self.used for key in keys)
+        if len(set(keys)) != len(keys) or any(key in self.used for key in keys):
+            return False
+        return all(self.count[key] + n <= BANK_PORTS for key, n in self.shared(op, t).items())
 
     def take(self, op, t, window=None):
         self.used.update(self.keys(op, t, window))
+        self.count.update(self.shared(op, t))
 
 
 def check_decision_loop(ops, times):
@@ -458,26 +479,31 @@ def solver_model(ops, edges, period, registers, fixed=None, hint=None):
         model.add(t[b] - t[a] <= period - PUSH_SPACING)
 
     # issue slots, pair cycles and bank ports, each on the circle of the period; the
-    # network words, result writes and other write ports of a pair fall inside its own
-    # cycles, so they need no constraint of their own here
+    # network words and result registers of a pair fall inside its own cycles, so they need
+    # no constraint of their own here
     for kind in ('P', 'S'):
         model.add_all_different([slot[k] for k, op in enumerate(ops) if issue_slot(op) == kind])
     uses = collections.defaultdict(list)
+    accesses = collections.defaultdict(list)
     for k, op in enumerate(ops):
         for e in events(op, 0):
             if e.kind != 'u':
                 continue
             if e.resource[0] == 'pair':
                 start, length = e.offset
-            elif e.resource[0] == 'portA' or e.resource == ('portB', isa.BANK_B):
+            elif e.resource[0] in BANK_ACCESSES:
                 start, length = e.offset, 1
             else:
                 continue
             for turn in (0, period):
-                uses[e.resource].append(
-                    model.new_fixed_size_interval_var(slot[k] + start - turn, length, ''))
+                interval = model.new_fixed_size_interval_var(slot[k] + start - turn, length, '')
+                uses[e.resource].append(interval)
+                if e.resource[0] in BANK_ACCESSES:
+                    accesses[e.resource[1]].append(interval)
     for intervals in uses.values():
         model.add_no_overlap(intervals)
+    for intervals in accesses.values():
+        model.add_cumulative(intervals, [1] * len(intervals), BANK_PORTS)
 
     # live registers from the visible write to the last read, either counted or, for
     # an exact assignment, each register of its own on the circle
@@ -497,7 +523,7 @@ def solver_model(ops, edges, period, registers, fixed=None, hint=None):
                 model.add_exactly_one(choice)
             elif exact:
                 choice = [model.new_constant(int(exact[name] == reg)) for reg in range(capacity)]
-            for turn in (0, period, 2 * period):
+            for turn in (0,) if kind in ROTATING else (0, period, 2 * period):
                 begin = model.new_int_var(-2 * period, 2 * period + 16, '')
                 model.add(begin == t[k] + latency - turn)
                 end = model.new_int_var(-2 * period, 3 * period, '')
@@ -540,21 +566,20 @@ def run_solver(model, slot, stage, period, seconds):
 def solve_kernel(ops, edges, period, seconds, start=None):
     """a placement of the period, or None
 
-    The first pass places every word. It keeps the lane registers of a given starting
-    placement, or else counts the lane lives against one register less than there are,
-    because a count within the registers does not always allow an assignment. The second
-    pass keeps the pair and I/O words and moves the scalar words to shorten the register
-    lives, with the lanes assigned exactly and the float registers counted."""
+    The first pass places every word with the lane lives counted, which is exact for
+    rotating registers, and the float lives counted against one register less than
+    there are, because a count on the circle does not always allow an assignment. The
+    second pass keeps the pair and I/O words and moves the scalar words to shorten the
+    register lives, with the lanes assigned exactly and the float registers counted."""
     f_free = F_REGISTERS - len(recursion.STATE_SCALARS)
     l_free = L_REGISTERS - len(recursion.CONSTANT_LANES)
     hint = None
-    lanes = [('L', l_free - 1, False)]
     if start:
-        old_period, old_times, l_map = start
+        old_period, old_times, _ = start
         hint = {k: min(2 * period - 2, value * period // old_period)
                 for k, value in old_times.items()}
-        lanes = [('L', l_free, {name: l_map[name] for name in temporaries(ops, 'L')})]
-    first = run_solver(*solver_model(ops, edges, period, lanes, hint=hint), period, seconds)
+    registers = [('L', l_free, False), ('F', f_free - 1, False)]
+    first = run_solver(*solver_model(ops, edges, period, registers, hint=hint), period, seconds)
     if first is None:
         return None
     fixed = {k: first[k] for k, op in enumerate(ops) if op.is_pair or op.unit == 'IO'}
@@ -566,13 +591,14 @@ def solve_kernel(ops, edges, period, seconds, start=None):
 # Register allocation
 # ----------------------------------------------------------------------------
 
-def color(spans, registers, period):
-    """assignment of names to registers so that no two lives meet on the circle"""
+def color(spans, registers, period, rotating=False):
+    """assignment of names to registers so that no two lives meet on the circle, or on
+    the line for registers that rotate with the update parity"""
     names = sorted(spans, key=lambda name: (spans[name][0] % period, name))
+    turns = (0,) if rotating else (-2, -1, 0, 1, 2)
 
     def meet(a, b):
-        return any(a[0] + x * period <= b[1] and b[0] <= a[1] + x * period
-                   for x in (-2, -1, 0, 1, 2))
+        return any(a[0] + x * period <= b[1] and b[0] <= a[1] + x * period for x in turns)
 
     clash = {a: [b for b in names if b != a and meet(spans[a], spans[b])] for a in names}
     assigned = {}
@@ -608,7 +634,7 @@ def allocate(ops, times, period):
         spans = {}
         for name, (k, latency, readers) in temporaries(ops, kind).items():
             spans[name] = (times[k] + latency, max(times[r] for r in readers))
-        out.update(color(spans, range(count - len(fixed)), period))
+        out.update(color(spans, range(count - len(fixed)), period, kind in ROTATING))
         defs, _ = register_uses(ops, kind)
         for name in defs:
             out.setdefault(name, 0)
@@ -1024,6 +1050,7 @@ def trace(rom):
 def check_rules(result, issued):
     """ports, network words and reads in the write cycle of their word, over the burst"""
     ports = collections.Counter()
+    accesses = collections.Counter()
     network = collections.Counter()
     writes = {}
     errors = []
@@ -1036,12 +1063,17 @@ def check_rules(result, issued):
         if op.unit == 'IO' and op.code == isa.IO_PUSH:
             last_push = cycle
         for e in events(op, update & 1, pp):
-            if e.kind == 'u' and e.resource[0] in ('portA', 'portB'):
+            if e.kind == 'u' and e.resource[0] in BANK_ACCESSES:
                 key = (e.resource, cycle + e.offset)
                 ports[key] += 1
                 if ports[key] == 2:
                     errors.append('%s %s twice in cycle %d' % (e.resource[0], e.resource[1],
                                                                key[1]))
+                key = (e.resource[1], cycle + e.offset)
+                accesses[key] += 1
+                if accesses[key] == BANK_PORTS + 1:
+                    errors.append('bank %d accessed %d times in cycle %d' %
+                                  (key[0], BANK_PORTS + 1, key[1]))
             elif e.kind == 'u' and e.resource[0] == 'net':
                 key = (e.resource[1], cycle + e.offset)
                 network[key] += 1

@@ -1,5 +1,5 @@
 // ============================================================================
-// dfe_bank.sv : vector bank, port A read and port B write
+// dfe_bank.sv : vector bank, port A read, port B read or write
 // ============================================================================
 
 module dfe_bank (
@@ -10,6 +10,11 @@ module dfe_bank (
     input  logic [7:0]  read_address_next,
     output logic [31:0] read_data,
     output logic        read_done,
+
+    input  logic        b_read_next,
+    input  logic [7:0]  b_read_address_next,
+    output logic [31:0] b_read_data,
+    output logic        b_read_done,
 
     input  logic        write_next,
     input  logic [7:0]  write_address_next,
@@ -25,18 +30,23 @@ module dfe_bank (
     // cycle for the capture registers in the lanes.
     logic       read_q;
     logic [7:0] read_address_q;
+    logic       b_read_q;
     logic       write_q;
-    logic [7:0] write_address_q;
+    logic [7:0] b_address_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_q    <= 1'b0;
-            write_q   <= 1'b0;
-            read_done <= 1'b0;
+            read_q      <= 1'b0;
+            b_read_q    <= 1'b0;
+            write_q     <= 1'b0;
+            read_done   <= 1'b0;
+            b_read_done <= 1'b0;
         end else begin
-            read_q    <= read_next;
-            write_q   <= write_next;
-            read_done <= read_q;
+            read_q      <= read_next;
+            b_read_q    <= b_read_next;
+            write_q     <= write_next;
+            read_done   <= read_q;
+            b_read_done <= b_read_q;
         end
     end
 
@@ -45,7 +55,9 @@ module dfe_bank (
             read_address_q <= read_address_next;
         end
         if (write_next) begin
-            write_address_q <= write_address_next;
+            b_address_q <= write_address_next;
+        end else if (b_read_next) begin
+            b_address_q <= b_read_address_next;
         end
     end
 
@@ -58,9 +70,11 @@ module dfe_bank (
         .a_read  (read_q),
         .a_addr  (read_address_q),
         .a_rdata (read_data),
+        .b_read  (b_read_q),
         .b_write (write_q),
-        .b_addr  (write_address_q),
-        .b_wdata (write_data)
+        .b_addr  (b_address_q),
+        .b_wdata (write_data),
+        .b_rdata (b_read_data)
     );
 
     // ------------------------------------------------------------------------
@@ -71,8 +85,9 @@ module dfe_bank (
     // word in the cycle in which it is written
     always_ff @(posedge clk) begin
         if (read_q && write_q) begin
-            assert (read_address_q != write_address_q);
+            assert (read_address_q != b_address_q);
         end
+        assert (!(b_read_next && write_next));
     end
 
 endmodule

@@ -151,8 +151,8 @@ module dfe_core (
     // Pair controls
     // ========================================================================
 
-    logic [31:0] lane_scalar [8];
-    logic [2:0]  lane_exponent [8];
+    logic [31:0] lane_scalar [15];
+    logic [2:0]  lane_exponent [15];
     logic [6:0]  block_exponent [2];
 
     logic        home_read_next [4];
@@ -375,35 +375,51 @@ module dfe_core (
     // Bank ports
     // ========================================================================
 
-    // Port A of a bank serves its own pair's home reads, network reads of
-    // any pair and, on bank B, the decision pushes. The schedule gives each
-    // port at most one request per cycle, so the requests are merged by OR.
+    // A bank serves one home read or push, one network read and one write in a
+    // cycle, two of them at most. Home reads and pushes take port A and writes
+    // port B. A network read takes port A, or port B when a home read or push
+    // holds port A, and the schedule then keeps port B free of writes.
     logic        bank_read_next [4];
     logic [7:0]  bank_read_address_next [4];
     logic [31:0] bank_read_data [4];
     logic        bank_read_done [4];
+    logic        bank_b_read_next [4];
+    logic [31:0] bank_b_read_data [4];
+    logic        bank_b_read_done [4];
     logic        bank_write_next [4];
     logic [7:0]  bank_write_address_next [4];
     logic [31:0] bank_write_data [4];
-    logic [2:0]  read_requests [4];
+    logic        home_request [4];
+    logic [7:0]  home_request_address [4];
+    logic        network_request [4];
+    logic [7:0]  network_request_address [4];
+    logic [2:0]  network_requests [4];
 
     always_comb begin
         for (int b = 0; b < 4; b++) begin
-            bank_read_next[b]         = home_read_next[b];
-            bank_read_address_next[b] = home_read_next[b] ? home_address_next[b] : 8'd0;
-            read_requests[b]          = {2'd0, home_read_next[b]};
+            home_request[b]            = home_read_next[b];
+            home_request_address[b]    = home_read_next[b] ? home_address_next[b] : 8'd0;
+            network_request[b]         = 1'b0;
+            network_request_address[b] = 8'd0;
+            network_requests[b]        = 3'd0;
             for (int p = 0; p < 4; p++) begin
                 if (network_read_next[p] && network_bank_next[p] == 2'(b)) begin
-                    bank_read_next[b]         = 1'b1;
-                    bank_read_address_next[b] = bank_read_address_next[b] | network_address_next[p];
-                    read_requests[b]          = read_requests[b] + 3'd1;
+                    network_request[b]         = 1'b1;
+                    network_request_address[b] = network_request_address[b] | network_address_next[p];
+                    network_requests[b]        = network_requests[b] + 3'd1;
                 end
             end
         end
         if (io_read_next) begin
-            bank_read_next[3]         = 1'b1;
-            bank_read_address_next[3] = bank_read_address_next[3] | io_read_address_next;
-            read_requests[3]          = read_requests[3] + 3'd1;
+            home_request[3]         = 1'b1;
+            home_request_address[3] = home_request_address[3] | io_read_address_next;
+        end
+
+        for (int b = 0; b < 4; b++) begin
+            bank_read_next[b]         = home_request[b] | network_request[b];
+            bank_read_address_next[b] = home_request[b] ? home_request_address[b]
+                                                        : network_request_address[b];
+            bank_b_read_next[b]       = home_request[b] & network_request[b];
         end
     end
 
@@ -430,6 +446,10 @@ module dfe_core (
         .read_address_next  (bank_read_address_next[0]),
         .read_data          (bank_read_data[0]),
         .read_done          (bank_read_done[0]),
+        .b_read_next         (bank_b_read_next[0]),
+        .b_read_address_next (network_request_address[0]),
+        .b_read_data         (bank_b_read_data[0]),
+        .b_read_done         (bank_b_read_done[0]),
         .write_next         (bank_write_next[0]),
         .write_address_next (bank_write_address_next[0]),
         .write_data         (bank_write_data[0])
@@ -442,6 +462,10 @@ module dfe_core (
         .read_address_next  (bank_read_address_next[1]),
         .read_data          (bank_read_data[1]),
         .read_done          (bank_read_done[1]),
+        .b_read_next         (bank_b_read_next[1]),
+        .b_read_address_next (network_request_address[1]),
+        .b_read_data         (bank_b_read_data[1]),
+        .b_read_done         (bank_b_read_done[1]),
         .write_next         (bank_write_next[1]),
         .write_address_next (bank_write_address_next[1]),
         .write_data         (bank_write_data[1])
@@ -454,6 +478,10 @@ module dfe_core (
         .read_address_next  (bank_read_address_next[2]),
         .read_data          (bank_read_data[2]),
         .read_done          (bank_read_done[2]),
+        .b_read_next         (bank_b_read_next[2]),
+        .b_read_address_next (network_request_address[2]),
+        .b_read_data         (bank_b_read_data[2]),
+        .b_read_done         (bank_b_read_done[2]),
         .write_next         (bank_write_next[2]),
         .write_address_next (bank_write_address_next[2]),
         .write_data         (bank_write_data[2])
@@ -466,6 +494,10 @@ module dfe_core (
         .read_address_next  (bank_read_address_next[3]),
         .read_data          (bank_read_data[3]),
         .read_done          (bank_read_done[3]),
+        .b_read_next         (bank_b_read_next[3]),
+        .b_read_address_next (network_request_address[3]),
+        .b_read_data         (bank_b_read_data[3]),
+        .b_read_done         (bank_b_read_done[3]),
         .write_next         (bank_write_next[3]),
         .write_address_next (bank_write_address_next[3]),
         .write_data         (bank_write_data[3])
@@ -475,13 +507,37 @@ module dfe_core (
     // Operand network
     // ========================================================================
 
+    // A network word read on port B waits in an operand register of its own,
+    // beside the lanes' port A operands
     logic [31:0] bank_word [4];
     logic [59:0] network_word [4];
 
-    always_comb begin
-        for (int b = 0; b < 4; b++) begin
-            bank_word[b] = {lane_operand[2*b+1], lane_operand[2*b]};
+    for (genvar b = 0; b < 4; b++) begin : g_port_b
+        logic        port_b_clk;
+        logic [31:0] port_b_operand_q;
+        logic        port_b_select_q;
+
+        dfe_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (bank_b_read_done[b]),
+            .test_enable (scan_en),
+            .gated_clk   (port_b_clk)
+        );
+
+        always_ff @(posedge port_b_clk) begin
+            port_b_operand_q <= bank_b_read_data[b];
         end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                port_b_select_q <= 1'b0;
+            end else begin
+                port_b_select_q <= bank_b_read_done[b];
+            end
+        end
+
+        assign bank_word[b] = port_b_select_q ? port_b_operand_q
+                                              : {lane_operand[2*b+1], lane_operand[2*b]};
     end
 
     dfe_operand_net u_operand_net (
@@ -879,9 +935,10 @@ module dfe_core (
             assert (loop_age_q + 5'd1 <= 5'(DECISION_LOOP_LIMIT));
         end
         for (int b = 0; b < 4; b++) begin
-            assert (read_requests[b] <= 3'd1);
+            assert (network_requests[b] <= 3'd1);
         end
         assert (!(io_write_next && write_next[3]));
+        assert (!(io_read_next && home_read_next[3]));
     end
 
 endmodule

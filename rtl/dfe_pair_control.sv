@@ -17,8 +17,8 @@ module dfe_pair_control #(
     input  logic        issue_parity,
 
     input  logic [6:0]  block_exponent [2],
-    input  logic [31:0] lane_scalar [8],
-    input  logic [2:0]  lane_exponent [8],
+    input  logic [31:0] lane_scalar [15],
+    input  logic [2:0]  lane_exponent [15],
 
     output logic        home_read_next,
     output logic [7:0]  home_address_next,
@@ -166,8 +166,8 @@ module dfe_pair_control #(
     logic [3:0] network_region_q;
     logic [3:0] network_index_q;
     logic       regressor_line_q;
-    logic [2:0] scalar_a_select_q;
-    logic [2:0] scalar_b_select_q;
+    logic [3:0] scalar_a_select_q;
+    logic [3:0] scalar_b_select_q;
     logic       conjugate_home_q;
     logic       conjugate_network_q;
     logic [2:0] home_align_q;
@@ -175,6 +175,12 @@ module dfe_pair_control #(
     logic [2:0] result_shift_q;
     logic [1:0] preload_q;
     logic       parity_q;
+
+    // Lane codes 0 to 6 name one register of each update parity, and code 7
+    // the constant register
+    function automatic logic [3:0] lane_index(logic [2:0] code, logic parity);
+        return (code == 3'd7) ? 4'd14 : 4'(code) + (parity ? 4'd7 : 4'd0);
+    endfunction
 
     // Slots per entry and the end of an entry
     function automatic logic [1:0] last_slot(logic [2:0] op);
@@ -216,8 +222,8 @@ module dfe_pair_control #(
             network_region_q    <= {word_network[4:2], word_network[1] ^ word_flip};
             network_index_q     <= word_network_start;
             regressor_line_q    <= word_network[4];
-            scalar_a_select_q   <= word_scalar_a;
-            scalar_b_select_q   <= word_scalar_b;
+            scalar_a_select_q   <= lane_index(word_scalar_a, issue_parity);
+            scalar_b_select_q   <= lane_index(word_scalar_b, issue_parity);
             conjugate_home_q    <= word_conjugate[1];
             conjugate_network_q <= word_conjugate[0];
             home_align_q        <= word_home_align;

@@ -25,8 +25,8 @@ module dfe_scalar (
     input  logic [21:0] energy,
     input  logic [2:0]  scale,
 
-    output logic [31:0] lane_scalar [8],
-    output logic [2:0]  lane_exponent [8],
+    output logic [31:0] lane_scalar [15],
+    output logic [2:0]  lane_exponent [15],
     output logic [6:0]  block_exponent [2],
     output logic        rescue_next,
     output logic        rescue_next_parity
@@ -112,10 +112,12 @@ module dfe_scalar (
     // ========================================================================
 
     // Float registers F0 .. F15 and F24 .. F31 sit at their own codes, and
-    // codes 16 .. 23 are the constant sources and the lane registers
+    // codes 16 .. 23 are the constant sources and the lane registers. Lane
+    // codes 0 to 6 take one of two registers by the update parity, and code 7
+    // takes register 14.
     float_t      float_q [32];
-    logic [31:0] lane_q [8];
-    logic [2:0]  lane_exponent_q [8];
+    logic [31:0] lane_q [15];
+    logic [2:0]  lane_exponent_q [15];
     logic [6:0]  exponent_q [2];
 
     // Stage 3 write port, driven at the end of this file
@@ -123,7 +125,7 @@ module dfe_scalar (
     logic [4:0]  write_float_index;
     float_t      write_float_value;
     logic        write_lane;
-    logic [2:0]  write_lane_index;
+    logic [3:0]  write_lane_index;
     logic [31:0] write_lane_value;
     logic [2:0]  write_lane_exponent;
     logic        write_exponent;
@@ -158,12 +160,12 @@ module dfe_scalar (
         end
     end
 
-    for (genvar r = 0; r < 8; r++) begin : g_lane
+    for (genvar r = 0; r < 15; r++) begin : g_lane
         logic register_clk;
 
         dfe_clock_gate u_gate (
             .clk         (clk),
-            .enable      (write_lane & (write_lane_index == 3'(r))),
+            .enable      (write_lane & (write_lane_index == 4'(r))),
             .test_enable (scan_en),
             .gated_clk   (register_clk)
         );
@@ -1182,7 +1184,8 @@ module dfe_scalar (
         write_float_index     = destination5_q;
         write_float_value     = normalized;
         write_lane            = 1'b0;
-        write_lane_index      = destination5_q[2:0];
+        write_lane_index      = (destination5_q[2:0] == 3'd7) ? 4'd14
+                              : 4'(destination5_q[2:0]) + (parity5_q ? 4'd7 : 4'd0);
         write_lane_value      = lane_value;
         write_lane_exponent   = 3'd0;
         write_exponent        = 1'b0;

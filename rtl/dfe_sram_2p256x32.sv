@@ -1,5 +1,5 @@
 // ============================================================================
-// dfe_sram_2p256x32.sv : two-port 256x32 kit SRAM, read A, write B
+// dfe_sram_2p256x32.sv : two-port 256x32 kit SRAM, read A, read or write B
 // ============================================================================
 
 module dfe_sram_2p256x32 (
@@ -7,12 +7,12 @@ module dfe_sram_2p256x32 (
     input  logic        a_read,
     input  logic [7:0]  a_addr,
     output logic [31:0] a_rdata,
+    input  logic        b_read,
     input  logic        b_write,
     input  logic [7:0]  b_addr,
-    input  logic [31:0] b_wdata
+    input  logic [31:0] b_wdata,
+    output logic [31:0] b_rdata
 );
-
-    logic [31:0] b_rdata_unused;
 
     // The macro has no collision logic. A read and a write of one address in
     // one cycle must never be issued.
@@ -35,13 +35,13 @@ module dfe_sram_2p256x32 (
         .A_BIST_DIN  (32'd0),
         .A_BIST_BM   (32'd0),
         .B_CLK       (clk),
-        .B_MEN       (b_write),
+        .B_MEN       (b_read | b_write),
         .B_WEN       (b_write),
-        .B_REN       (1'b0),
+        .B_REN       (b_read),
         .B_ADDR      (b_addr),
         .B_DIN       (b_wdata),
         .B_DLY       (1'b1),
-        .B_DOUT      (b_rdata_unused),
+        .B_DOUT      (b_rdata),
         .B_BM        ({32{1'b1}}),
         .B_BIST_CLK  (1'b0),
         .B_BIST_EN   (1'b0),
