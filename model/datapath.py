@@ -7,7 +7,7 @@ A Datapath holds the state that the microcode sees:
 
     bank[b][addr]     four banks (0 W, 1 K, 2 F, 3 B) of 256 packed words {Q, I}
     freg[0..15], freg[24..31]  complex floats (c_r, c_i, e)
-    lreg[0..14]       lane scalar registers (I, Q), codes 0..6 by update parity
+    lreg[0..15]       lane scalar registers (I, Q)
     gexp[parity]      block exponents, rescue[parity] rescue flags
     result[pair]      pair result registers (I, Q), acc[pair] accumulator registers
     line_s, line_d, line_p   regressor lines, entry 0 newest, entries (I, Q)
@@ -44,15 +44,7 @@ ZERO2 = (0, 0)
 
 
 LANE_EXP_MAX = 7
-
-# Lane register codes 0..6 name one register of each update parity, so that the
-# scalars of two overlapping updates never share one. Code 7 holds a constant.
-LANE_ROTATING = 7
-LANE_PHYSICAL = 2 * LANE_ROTATING + 1
-
-
-def lane_index(code, m):
-    return code + LANE_ROTATING * (m & 1) if code < LANE_ROTATING else 2 * LANE_ROTATING
+LANE_REGISTERS = 16
 
 # ROM line: the scalar slot's word sits above a 64-bit word
 SCALAR_SLOT = 64
@@ -66,8 +58,8 @@ class Datapath:
         self.written = [bytearray(256) for _ in range(4)]
         self.freg = [arith.FLOAT_ZERO] * 32
         self.fset = [False] * 32
-        self.lreg = [ZERO2] * LANE_PHYSICAL
-        self.lexp = [0] * LANE_PHYSICAL
+        self.lreg = [ZERO2] * LANE_REGISTERS
+        self.lexp = [0] * LANE_REGISTERS
         self.gexp = [0, 0]
         self.rescue = [False, False]
         self.result = [ZERO2] * 4
@@ -152,9 +144,11 @@ class Datapath:
         """a home read (or push) on port A, or a network read on port A or B"""
         key = (bank, time)
         kinds = self.reads.setdefault(key, [])
-        if kind in kinds:
+        if kind in [k for k, _ in kinds]:
             self.hazard('bank %d: two %s reads in cycle %d' % (bank, kind, time))
-        kinds.append(kind)
+        if address in [a for _, a in kinds]:
+            self.hazard('bank %d word %d read on both ports in cycle %d' % (bank, address, time))
+        kinds.append((kind, address))
         if len(kinds) + (key in self.writes) > 2:
             self.hazard('bank %d accessed three times in cycle %d' % (bank, time))
         if self.write_cycle.get((bank, address)) == time:
@@ -249,13 +243,12 @@ class Datapath:
         nbank = field(word, isa.F_NBANK)
         nreg = field(word, isa.F_NREG)
         conj = field(word, isa.F_CONJ)
-        shift = field(word, isa.F_SHIFT)
         pre = field(word, isa.F_PRE)
         flip = field(word, isa.F_PP) & (m & 1)
-        sa = self.lreg[lane_index(field(word, isa.F_SA), m)]
-        sb = self.lreg[lane_index(field(word, isa.F_SB), m)]
-        ea = self.lexp[lane_index(field(word, isa.F_SA), m)]
-        eb = self.lexp[lane_index(field(word, isa.F_SB), m)]
+        sa = self.lreg[isa.lane_a(word)]
+        sb = self.lreg[isa.lane_b(word)]
+        ea = self.lexp[isa.lane_a(word)]
+        eb = self.lexp[isa.lane_b(word)]
         dg = self.gexp[m & 1] - self.gexp[(m - 1) & 1]
         if pre == 3 or op > isa.V_MOVE:
             self.hazard('reserved code in pair word %013x' % word)
@@ -263,11 +256,9 @@ class Datapath:
         if now < self.busy[home]:
             self.hazard('pair %d issued while busy until %d' % (home, self.busy[home]))
         self.busy[home] = now + cycles * length
-        home_align, net_align, result_shift = arith.SHIFT_FORMATS[shift]
-        if field(word, isa.F_ALIGNON):
-            home_align = field(word, isa.F_HALIGN)
-            net_align = field(word, isa.F_NALIGN)
-            result_shift = 15 if field(word, isa.F_OUT15) else 15 + home_align
+        home_align = field(word, isa.F_HALIGN)
+        net_align = field(word, isa.F_NALIGN)
+        result_shift = 15 if field(word, isa.F_OUT15) else 15 + home_align
         sh = -1 if conj & 2 else 1
         sx = -1 if conj & 1 else 1
         rd_base = ((rd >> 1) ^ flip) << 4
@@ -480,7 +471,7 @@ class Datapath:
             if not isa.DST_LANE <= dst < isa.DST_LANE + 8:
                 self.hazard('lane register destination %d out of range' % dst)
                 return
-            lane = lane_index(dst - isa.DST_LANE, m)
+            lane = dst - isa.DST_LANE + 8 * field(word, isa.F_SLANE)
 
             def commit():
                 self.lreg[lane] = value

@@ -21,15 +21,16 @@ F_NREG  = (14, 5)
 F_SA    = (11, 3)
 F_SB    = (8, 3)
 F_CONJ  = (6, 2)
-F_SHIFT = (3, 3)
+F_SA3   = (3, 1)      # lane register code bit 3
+F_SB3   = (4, 1)
 F_PRE   = (1, 2)
 F_PP    = (0, 1)
 F_HALIGN = (56, 3)
 F_NALIGN = (59, 3)
 F_OUT15  = (62, 1)
-F_ALIGNON = (63, 1)
 
 # scalar and reciprocal words
+F_SLANE = (50, 1)     # lane destination code bit 3
 F_SDST  = (31, 5)
 F_SSRCA = (26, 5)
 F_SSRCB = (21, 5)
@@ -194,12 +195,29 @@ def common(unit, op, wait=0, stage=0, cond=COND_ALWAYS):
 
 
 def pair_word(bank, op, length, rd=0, wr=0, wroff=0, nbank=0, nreg=0, sa=0, sb=0, conj=0,
-              shift=0, pre=PRE_ZERO, pp=0, **kw):
-    """length is the entry count; rd, wr, nreg are the 5-bit fields"""
+              align=(0, 0, 0), pre=PRE_ZERO, pp=0, **kw):
+    """length is the entry count; rd, wr, nreg are the 5-bit fields; align is the home and
+    network alignment and OUT15"""
     return (common(UNIT_PAIR_W + bank, op, **kw) | put(F_LEN, length - 1) | put(F_RD, rd)
             | put(F_WR, wr) | put(F_WROFF, wroff) | put(F_NBANK, nbank) | put(F_NREG, nreg)
-            | put(F_SA, sa) | put(F_SB, sb) | put(F_CONJ, conj) | put(F_SHIFT, shift)
-            | put(F_PRE, pre) | put(F_PP, pp))
+            | put(F_SA, sa) | put(F_SA3, sa >> 3) | put(F_SB, sb) | put(F_SB3, sb >> 3)
+            | put(F_CONJ, conj) | put(F_HALIGN, align[0]) | put(F_NALIGN, align[1])
+            | put(F_OUT15, align[2]) | put(F_PRE, pre) | put(F_PP, pp))
+
+
+def lane_a(word):
+    return field(word, F_SA) | field(word, F_SA3) << 3
+
+
+def lane_b(word):
+    return field(word, F_SB) | field(word, F_SB3) << 3
+
+
+def shift_align(shift):
+    """alignment fields of a SHIFT code of the formats table (arith.SHIFT_FORMATS)"""
+    home = (0, 3, 0, 3, 2, 2, 0, 2)[shift]
+    network = (0, 0, 3, 3, 0, 0, 2, 2)[shift]
+    return home, network, int(shift == 4)
 
 
 def scalar_word(op, dst=0, a=0, b=0, gsel=0, ca=0, cb=0, ng=0, imm=0, **kw):

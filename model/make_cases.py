@@ -145,7 +145,17 @@ def high_energy():
     return [case]
 
 
-CASES = [workload, backpressure, low_level, rescue, drop, reset, commit, low_energy, high_energy]
+# Initial energy 2^-7 at -10 dBFS, a thirteenth of the input power, with a
+# forgetting factor of 0.95
+def low_ratio():
+    case = Case('low_ratio', 1011, lam=0xF333, energy=0x1A8000)
+    case.burst(0, 1, channel='hilly', snr_db=25.0, level_dbfs=-10.0)
+    case.burst(1, 1, channel='spread', snr_db=25.0, level_dbfs=-10.0)
+    return [case]
+
+
+CASES = [workload, backpressure, low_level, rescue, drop, reset, commit, low_energy, high_energy,
+         low_ratio]
 
 
 # ----------------------------------------------------------------------------

@@ -27,16 +27,13 @@ ADDRESS_BITS = 9
 # A ROM line holds a word of any unit in its low 64 bits and, in the kernel, a scalar or
 # reciprocal word above them, issued in the same cycle.
 SCALAR_SLOT = 64
-SCALAR_BITS = 50
+SCALAR_BITS = 51
 LINE_BITS = SCALAR_SLOT + SCALAR_BITS
 SCALAR_PLACE = 1 << 16
 
 F_REGISTERS = 24
-L_REGISTERS = 8
+L_REGISTERS = 16
 
-# Lane registers other than the constants rotate with the update parity
-# (datapath.LANE_ROTATING), so their lives need not fold onto the period.
-ROTATING = ('L',)
 SOURCE_CODES = {'LAMBDA': isa.SRC_LAMBDA, 'ENERGY': isa.SRC_ENERGY, 'ZERO': 18}
 DECISION_LOOP_LIMIT = 10
 
@@ -523,7 +520,7 @@ def solver_model(ops, edges, period, registers, fixed=None, hint=None):
                 model.add_exactly_one(choice)
             elif exact:
                 choice = [model.new_constant(int(exact[name] == reg)) for reg in range(capacity)]
-            for turn in (0,) if kind in ROTATING else (0, period, 2 * period):
+            for turn in (0, period, 2 * period):
                 begin = model.new_int_var(-2 * period, 2 * period + 16, '')
                 model.add(begin == t[k] + latency - turn)
                 end = model.new_int_var(-2 * period, 3 * period, '')
@@ -566,11 +563,11 @@ def run_solver(model, slot, stage, period, seconds):
 def solve_kernel(ops, edges, period, seconds, start=None):
     """a placement of the period, or None
 
-    The first pass places every word with the lane lives counted, which is exact for
-    rotating registers, and the float lives counted against one register less than
-    there are, because a count on the circle does not always allow an assignment. The
-    second pass keeps the pair and I/O words and moves the scalar words to shorten the
-    register lives, with the lanes assigned exactly and the float registers counted."""
+    The first pass places every word with the lane and float lives counted against one
+    register less than there are, because a count on the circle does not always allow an
+    assignment. The second pass keeps the pair and I/O words and moves the scalar words
+    to shorten the register lives, with the lanes assigned exactly and the float
+    registers counted."""
     f_free = F_REGISTERS - len(recursion.STATE_SCALARS)
     l_free = L_REGISTERS - len(recursion.CONSTANT_LANES)
     hint = None
@@ -578,7 +575,7 @@ def solve_kernel(ops, edges, period, seconds, start=None):
         old_period, old_times, _ = start
         hint = {k: min(2 * period - 2, value * period // old_period)
                 for k, value in old_times.items()}
-    registers = [('L', l_free, False), ('F', f_free - 1, False)]
+    registers = [('L', l_free - 1, False), ('F', f_free - 1, False)]
     first = run_solver(*solver_model(ops, edges, period, registers, hint=hint), period, seconds)
     if first is None:
         return None
@@ -591,14 +588,13 @@ def solve_kernel(ops, edges, period, seconds, start=None):
 # Register allocation
 # ----------------------------------------------------------------------------
 
-def color(spans, registers, period, rotating=False):
-    """assignment of names to registers so that no two lives meet on the circle, or on
-    the line for registers that rotate with the update parity"""
+def color(spans, registers, period):
+    """assignment of names to registers so that no two lives meet on the circle"""
     names = sorted(spans, key=lambda name: (spans[name][0] % period, name))
-    turns = (0,) if rotating else (-2, -1, 0, 1, 2)
 
     def meet(a, b):
-        return any(a[0] + x * period <= b[1] and b[0] <= a[1] + x * period for x in turns)
+        return any(a[0] + x * period <= b[1] and b[0] <= a[1] + x * period
+                   for x in (-2, -1, 0, 1, 2))
 
     clash = {a: [b for b in names if b != a and meet(spans[a], spans[b])] for a in names}
     assigned = {}
@@ -634,7 +630,7 @@ def allocate(ops, times, period):
         spans = {}
         for name, (k, latency, readers) in temporaries(ops, kind).items():
             spans[name] = (times[k] + latency, max(times[r] for r in readers))
-        out.update(color(spans, range(count - len(fixed)), period, kind in ROTATING))
+        out.update(color(spans, range(count - len(fixed)), period))
         defs, _ = register_uses(ops, kind)
         for name in defs:
             out.setdefault(name, 0)
@@ -752,8 +748,11 @@ class Encoder:
 
     def dest(self, name):
         if is_lane(name):
-            return isa.DST_LANE + self.l_map[name]
+            return isa.DST_LANE + (self.l_map[name] & 7)
         return register_code(self.f_map[name])
+
+    def lane_high(self, name):
+        return isa.put(isa.F_SLANE, self.l_map[name] >> 3) if name and is_lane(name) else 0
 
     def pair(self, op, stage, wait, pp):
         home, start, ver = op.rd
@@ -775,32 +774,29 @@ class Encoder:
                              nbank=nbank, nreg=nreg,
                              sa=self.l_map[op.sa] if op.sa else 0,
                              sb=self.l_map[op.sb] if op.sb else 0,
-                             conj=op.conj, shift=op.shift, pre=op.pre, pp=int(pp), wait=wait,
+                             conj=op.conj, align=getattr(op, 'align', None) or isa.shift_align(op.shift),
+                             pre=op.pre, pp=int(pp), wait=wait,
                              stage=stage, cond=op.cond)
-        word |= isa.put(F_HSTART, start >> 1) | isa.put(F_NSTART, nstart)
-        align = getattr(op, 'align', None)
-        if align is not None:
-            word |= (isa.put(isa.F_HALIGN, align[0]) | isa.put(isa.F_NALIGN, align[1])
-                     | isa.put(isa.F_OUT15, align[2]) | isa.put(isa.F_ALIGNON, 1))
-        return word
+        return word | isa.put(F_HSTART, start >> 1) | isa.put(F_NSTART, nstart)
 
     def scalar(self, op, stage, wait):
         kw = dict(wait=wait, stage=stage, cond=op.cond)
         if op.unit == 'R':
             return isa.recip_word(self.dest(op.dst), self.source(op.a), **kw)
+        lane = self.lane_high(op.dst)
         if op.code == isa.S_IMM:
             mantissa, exponent = op.imm
             if exponent is None:
-                return isa.scalar_word(isa.S_IMM, dst=self.dest(op.dst), imm=mantissa, **kw)
+                return lane | isa.scalar_word(isa.S_IMM, dst=self.dest(op.dst), imm=mantissa, **kw)
             return isa.scalar_imm(self.dest(op.dst), mantissa, exponent, **kw)
         if op.code == isa.S_LOAD:
             a = op.a
         else:
             a = self.source(op.a)
         imm = op.imm if op.code == isa.S_RANGE else op.adj & 63
-        return isa.scalar_word(op.code, dst=self.dest(op.dst) if op.dst else 0, a=a,
-                               b=self.source(op.b), gsel=op.gsel, ca=op.ca, cb=op.cb, ng=op.ng,
-                               imm=imm, **kw)
+        return lane | isa.scalar_word(op.code, dst=self.dest(op.dst) if op.dst else 0, a=a,
+                                      b=self.source(op.b), gsel=op.gsel, ca=op.ca, cb=op.cb,
+                                      ng=op.ng, imm=imm, **kw)
 
     def word(self, op, stage=0, wait=0, pp=True):
         if op.is_pair:
@@ -1083,9 +1079,13 @@ def check_rules(result, issued):
                 writes[(e.resource, cycle + e.offset - 1)] = op.name
             elif e.kind == 'r' and e.resource[0] == 'word':
                 reads.append(((e.resource, cycle + e.offset), op.name))
+    twice = collections.Counter(key for key, _ in reads)
     for key, name in reads:
         if key in writes:
             errors.append('%s reads bank %d word %d in its write cycle %d' %
+                          (name, key[0][1], key[0][2], key[1]))
+        if twice[key] > 1:
+            errors.append('%s reads bank %d word %d on both ports in cycle %d' %
                           (name, key[0][1], key[0][2], key[1]))
     return errors, last_push
 

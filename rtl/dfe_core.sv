@@ -31,7 +31,7 @@ module dfe_core (
 );
 
     localparam int ADDRESS_BITS = 9;
-    localparam int LINE_BITS    = 114;
+    localparam int LINE_BITS    = 115;
 
     // ========================================================================
     // Sequencer and microcode
@@ -50,8 +50,9 @@ module dfe_core (
     logic [3:0]              scalar_op;
     logic [35:0]             scalar_fields;
     logic                    scalar_parity;
+    logic                    scalar_lane;
     logic [5:0]              issue_start_high;
-    logic [7:0]              issue_align;
+    logic [6:0]              issue_align;
     logic                    issue_parity;
     logic                    load;
     logic                    load_zero;
@@ -118,6 +119,7 @@ module dfe_core (
         .scalar_op                 (scalar_op),
         .scalar_fields             (scalar_fields),
         .scalar_parity             (scalar_parity),
+        .scalar_lane               (scalar_lane),
         .issue_start_high          (issue_start_high),
         .issue_align               (issue_align),
         .issue_parity              (issue_parity),
@@ -151,8 +153,8 @@ module dfe_core (
     // Pair controls
     // ========================================================================
 
-    logic [31:0] lane_scalar [15];
-    logic [2:0]  lane_exponent [15];
+    logic [31:0] lane_scalar [16];
+    logic [2:0]  lane_exponent [16];
     logic [6:0]  block_exponent [2];
 
     logic        home_read_next [4];
@@ -810,6 +812,7 @@ module dfe_core (
         .issue_op              (scalar_op),
         .issue_fields          (scalar_fields),
         .issue_parity          (scalar_parity),
+        .issue_lane            (scalar_lane),
         .recip_issue           (recip_issue),
         .recip_operand         (recip_operand),
         .recip_write           (recip_write),

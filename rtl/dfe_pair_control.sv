@@ -13,12 +13,12 @@ module dfe_pair_control #(
     input  logic [2:0]  issue_op,
     input  logic [35:0] issue_fields,
     input  logic [5:0]  issue_start_high,
-    input  logic [7:0]  issue_align,
+    input  logic [6:0]  issue_align,
     input  logic        issue_parity,
 
     input  logic [6:0]  block_exponent [2],
-    input  logic [31:0] lane_scalar [15],
-    input  logic [2:0]  lane_exponent [15],
+    input  logic [31:0] lane_scalar [16],
+    input  logic [2:0]  lane_exponent [16],
 
     output logic        home_read_next,
     output logic [7:0]  home_address_next,
@@ -92,10 +92,9 @@ module dfe_pair_control #(
     logic       word_write_offset;
     logic [1:0] word_network_bank;
     logic [4:0] word_network;
-    logic [2:0] word_scalar_a;
-    logic [2:0] word_scalar_b;
+    logic [3:0] word_scalar_a;
+    logic [3:0] word_scalar_b;
     logic [1:0] word_conjugate;
-    logic [2:0] word_shift;
     logic [1:0] word_preload;
     logic       word_flip;
 
@@ -105,36 +104,21 @@ module dfe_pair_control #(
     assign word_write_offset = issue_fields[21];
     assign word_network_bank = issue_fields[20:19];
     assign word_network      = issue_fields[18:14];
-    assign word_scalar_a     = issue_fields[13:11];
-    assign word_scalar_b     = issue_fields[10:8];
+    assign word_scalar_a     = {issue_fields[3], issue_fields[13:11]};
+    assign word_scalar_b     = {issue_fields[4], issue_fields[10:8]};
     assign word_conjugate    = issue_fields[7:6];
-    assign word_shift        = issue_fields[5:3];
     assign word_preload      = issue_fields[2:1];
     assign word_flip         = issue_fields[0] & issue_parity;
 
-    // Formats: the home and network alignments and the result shift above
-    // 15, from the alignment fields when ALIGNON is set and else from SHIFT
+    // Formats: the home and network alignments, and the result shift above
+    // 15, which is the home alignment unless OUT15 is set
     logic [2:0] word_home_align;
     logic [2:0] word_network_align;
     logic [2:0] word_result_shift;
 
-    always_comb begin
-        case (word_shift)
-            3'd0:    {word_home_align, word_network_align, word_result_shift} = {3'd0, 3'd0, 3'd0};
-            3'd1:    {word_home_align, word_network_align, word_result_shift} = {3'd3, 3'd0, 3'd3};
-            3'd2:    {word_home_align, word_network_align, word_result_shift} = {3'd0, 3'd3, 3'd0};
-            3'd3:    {word_home_align, word_network_align, word_result_shift} = {3'd3, 3'd3, 3'd3};
-            3'd4:    {word_home_align, word_network_align, word_result_shift} = {3'd2, 3'd0, 3'd0};
-            3'd5:    {word_home_align, word_network_align, word_result_shift} = {3'd2, 3'd0, 3'd2};
-            3'd6:    {word_home_align, word_network_align, word_result_shift} = {3'd0, 3'd2, 3'd0};
-            default: {word_home_align, word_network_align, word_result_shift} = {3'd2, 3'd2, 3'd2};
-        endcase
-        if (issue_align[7]) begin
-            word_home_align    = issue_align[2:0];
-            word_network_align = issue_align[5:3];
-            word_result_shift  = issue_align[6] ? 3'd0 : issue_align[2:0];
-        end
-    end
+    assign word_home_align    = issue_align[2:0];
+    assign word_network_align = issue_align[5:3];
+    assign word_result_shift  = issue_align[6] ? 3'd0 : issue_align[2:0];
 
     // Start indices: the word's start bit below three more from the high
     // fields of the wider ROM word
@@ -176,12 +160,6 @@ module dfe_pair_control #(
     logic [1:0] preload_q;
     logic       parity_q;
 
-    // Lane codes 0 to 6 name one register of each update parity, and code 7
-    // the constant register
-    function automatic logic [3:0] lane_index(logic [2:0] code, logic parity);
-        return (code == 3'd7) ? 4'd14 : 4'(code) + (parity ? 4'd7 : 4'd0);
-    endfunction
-
     // Slots per entry and the end of an entry
     function automatic logic [1:0] last_slot(logic [2:0] op);
         case (op)
@@ -222,8 +200,8 @@ module dfe_pair_control #(
             network_region_q    <= {word_network[4:2], word_network[1] ^ word_flip};
             network_index_q     <= word_network_start;
             regressor_line_q    <= word_network[4];
-            scalar_a_select_q   <= lane_index(word_scalar_a, issue_parity);
-            scalar_b_select_q   <= lane_index(word_scalar_b, issue_parity);
+            scalar_a_select_q   <= word_scalar_a;
+            scalar_b_select_q   <= word_scalar_b;
             conjugate_home_q    <= word_conjugate[1];
             conjugate_network_q <= word_conjugate[0];
             home_align_q        <= word_home_align;

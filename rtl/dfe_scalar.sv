@@ -11,6 +11,7 @@ module dfe_scalar (
     input  logic [3:0]  issue_op,
     input  logic [35:0] issue_fields,
     input  logic        issue_parity,
+    input  logic        issue_lane,
 
     input  logic        recip_issue,
     output logic [39:0] recip_operand,
@@ -25,8 +26,8 @@ module dfe_scalar (
     input  logic [21:0] energy,
     input  logic [2:0]  scale,
 
-    output logic [31:0] lane_scalar [15],
-    output logic [2:0]  lane_exponent [15],
+    output logic [31:0] lane_scalar [16],
+    output logic [2:0]  lane_exponent [16],
     output logic [6:0]  block_exponent [2],
     output logic        rescue_next,
     output logic        rescue_next_parity
@@ -112,12 +113,11 @@ module dfe_scalar (
     // ========================================================================
 
     // Float registers F0 .. F15 and F24 .. F31 sit at their own codes, and
-    // codes 16 .. 23 are the constant sources and the lane registers. Lane
-    // codes 0 to 6 take one of two registers by the update parity, and code 7
-    // takes register 14.
+    // codes 16 .. 23 are the constant sources and the lane registers, whose
+    // index takes the word's lane bit above the code's three
     float_t      float_q [32];
-    logic [31:0] lane_q [15];
-    logic [2:0]  lane_exponent_q [15];
+    logic [31:0] lane_q [16];
+    logic [2:0]  lane_exponent_q [16];
     logic [6:0]  exponent_q [2];
 
     // Stage 3 write port, driven at the end of this file
@@ -160,7 +160,7 @@ module dfe_scalar (
         end
     end
 
-    for (genvar r = 0; r < 15; r++) begin : g_lane
+    for (genvar r = 0; r < 16; r++) begin : g_lane
         logic register_clk;
 
         dfe_clock_gate u_gate (
@@ -303,7 +303,7 @@ module dfe_scalar (
     logic        stage4_q;
     logic        stage5_q;
     logic [3:0]  op1_q;
-    logic [4:0]  destination1_q;
+    logic [5:0]  destination1_q;
     logic        conjugate_a1_q;
     logic        conjugate_b1_q;
     logic        negate1_q;
@@ -358,7 +358,7 @@ module dfe_scalar (
     always_ff @(posedge word_clk) begin
         a1_q                  <= operand_a;
         op1_q                 <= issue_op;
-        destination1_q        <= issue_fields[35:31];
+        destination1_q        <= {issue_lane, issue_fields[35:31]};
         conjugate_a1_q        <= issue_fields[18] & ~issue_abs2;
         conjugate_b1_q        <= issue_fields[17] | issue_abs2;
         negate1_q             <= issue_fields[16] & ~issue_abs2;
@@ -716,7 +716,7 @@ module dfe_scalar (
     logic              sticky2_i_q;
     logic signed [9:0] scale2_q;
     logic [15:0]       word2_q;
-    logic [4:0]        destination2_q;
+    logic [5:0]        destination2_q;
     logic              parity2_q;
     logic              stage1_clk;
 
@@ -865,7 +865,7 @@ module dfe_scalar (
     logic signed [9:0] fixed_offset3_q;
     logic signed [9:0] exponent_base3_q;
     logic [15:0]       word3_q;
-    logic [4:0]        destination3_q;
+    logic [5:0]        destination3_q;
     logic              parity3_q;
     logic              stage2_clk;
 
@@ -983,7 +983,7 @@ module dfe_scalar (
     logic [5:0]  exponent4_q;
     logic [5:0]  exponent_next4_q;
     logic [15:0] word4_q;
-    logic [4:0]  destination4_q;
+    logic [5:0]  destination4_q;
     logic        parity4_q;
     logic        stage3_clk;
 
@@ -1096,7 +1096,7 @@ module dfe_scalar (
     logic [5:0]  exponent5_q;
     logic [5:0]  exponent_next5_q;
     logic [15:0] word5_q;
-    logic [4:0]  destination5_q;
+    logic [5:0]  destination5_q;
     logic        parity5_q;
     logic        stage4_clk;
 
@@ -1181,11 +1181,10 @@ module dfe_scalar (
 
     always_comb begin
         write_float           = 1'b0;
-        write_float_index     = destination5_q;
+        write_float_index     = destination5_q[4:0];
         write_float_value     = normalized;
         write_lane            = 1'b0;
-        write_lane_index      = (destination5_q[2:0] == 3'd7) ? 4'd14
-                              : 4'(destination5_q[2:0]) + (parity5_q ? 4'd7 : 4'd0);
+        write_lane_index      = {destination5_q[5], destination5_q[2:0]};
         write_lane_value      = lane_value;
         write_lane_exponent   = 3'd0;
         write_exponent        = 1'b0;

@@ -4,7 +4,7 @@
 
 module dfe_sequencer #(
     parameter int ADDRESS_BITS = 9,
-    parameter int LINE_BITS    = 114
+    parameter int LINE_BITS    = 115
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
@@ -40,8 +40,9 @@ module dfe_sequencer #(
     output logic [3:0]              scalar_op,
     output logic [35:0]             scalar_fields,
     output logic                    scalar_parity,
+    output logic                    scalar_lane,
     output logic [5:0]              issue_start_high,
-    output logic [7:0]              issue_align,
+    output logic [6:0]              issue_align,
     output logic                    issue_parity,
 
     output logic                    sample_rd_en,
@@ -168,7 +169,7 @@ module dfe_sequencer #(
     logic                    push_room;
     logic                    fetch;
     logic [WORD_BITS-1:0]    word;
-    logic [49:0]             slot_word;
+    logic [50:0]             slot_word;
     logic [2:0]              unit;
     logic [3:0]              op;
     logic                    control;
@@ -245,14 +246,14 @@ module dfe_sequencer #(
     logic [2:0]  slot_unit;
     logic        slot_full;
     logic        lower_scalar;
-    logic [49:0] scalar_word;
+    logic [50:0] scalar_word;
     logic        scalar_take;
     logic        scalar_suppressed;
 
     assign slot_unit         = slot_word[47:45];
     assign slot_full         = (slot_unit == UNIT_SCALAR) | (slot_unit == UNIT_RECIP);
     assign lower_scalar      = (unit == UNIT_SCALAR) | (unit == UNIT_RECIP);
-    assign scalar_word       = slot_full ? slot_word : word[49:0];
+    assign scalar_word       = slot_full ? slot_word : word[50:0];
     assign scalar_take       = slot_full | lower_scalar;
     assign scalar_suppressed = in_loop_q
                              & ((scalar_word[36] & (n_q == 9'd0))
@@ -277,6 +278,7 @@ module dfe_sequencer #(
     logic [1:0]              scalar_cond_q;
     logic                    scalar_recip_q;
     logic                    scalar_parity_q;
+    logic                    scalar_lane_q;
     logic signed [9:0]       io_update_q;
     logic                    push_word_q;
     logic                    push_if_room_q;
@@ -310,6 +312,7 @@ module dfe_sequencer #(
             scalar_cond_q   <= scalar_word[49:48];
             scalar_recip_q  <= scalar_word[47:45] == UNIT_RECIP;
             scalar_parity_q <= n_q[0] ^ scalar_word[36];
+            scalar_lane_q   <= scalar_word[50];
             if (scalar_word[47:45] == UNIT_SCALAR && scalar_word[44:41] == S_ABS2) begin
                 scalar_fields_q[25:21] <= scalar_word[30:26];
             end
@@ -415,12 +418,13 @@ module dfe_sequencer #(
     assign scalar_issue     = scalar_active & ~scalar_recip_q;
     assign recip_issue      = scalar_active & scalar_recip_q;
     assign scalar_parity    = scalar_parity_q;
+    assign scalar_lane      = scalar_lane_q;
     assign issue_op         = ir_op;
     assign issue_fields     = ir_q[35:0];
     assign scalar_op        = scalar_op_q;
     assign scalar_fields    = scalar_fields_q;
     assign issue_start_high = ir_high_q[55:50];
-    assign issue_align      = ir_high_q[63:56];
+    assign issue_align      = ir_high_q[62:56];
     assign issue_parity     = parity;
 
     logic control_active;
