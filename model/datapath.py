@@ -146,8 +146,6 @@ class Datapath:
         kinds = self.reads.setdefault(key, [])
         if kind in [k for k, _ in kinds]:
             self.hazard('bank %d: two %s reads in cycle %d' % (bank, kind, time))
-        if address in [a for _, a in kinds]:
-            self.hazard('bank %d word %d read on both ports in cycle %d' % (bank, address, time))
         kinds.append((kind, address))
         if len(kinds) + (key in self.writes) > 2:
             self.hazard('bank %d accessed three times in cycle %d' % (bank, time))

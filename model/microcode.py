@@ -877,6 +877,10 @@ def build(schedule=SCHEDULE):
             for k in order:
                 lines[times[k] % period][issue_slot(kernel[k])] = k
             cycles = sorted(lines)
+
+            # an update whose first word is not in cycle 0 still takes the whole period
+            if cycles[0] > 0:
+                words.append((None, isa.ctl_word(isa.C_NOP, wait=cycles[0] - 1)))
             for n, cycle in enumerate(cycles):
                 following = cycles[n + 1] if n + 1 < len(cycles) else period - 1
                 gap = following - cycle - 1
@@ -1079,13 +1083,9 @@ def check_rules(result, issued):
                 writes[(e.resource, cycle + e.offset - 1)] = op.name
             elif e.kind == 'r' and e.resource[0] == 'word':
                 reads.append(((e.resource, cycle + e.offset), op.name))
-    twice = collections.Counter(key for key, _ in reads)
     for key, name in reads:
         if key in writes:
             errors.append('%s reads bank %d word %d in its write cycle %d' %
-                          (name, key[0][1], key[0][2], key[1]))
-        if twice[key] > 1:
-            errors.append('%s reads bank %d word %d on both ports in cycle %d' %
                           (name, key[0][1], key[0][2], key[1]))
     return errors, last_push
 

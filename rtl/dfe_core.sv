@@ -380,7 +380,9 @@ module dfe_core (
     // A bank serves one home read or push, one network read and one write in a
     // cycle, two of them at most. Home reads and pushes take port A and writes
     // port B. A network read takes port A, or port B when a home read or push
-    // holds port A, and the schedule then keeps port B free of writes.
+    // holds port A, and the schedule then keeps port B free of writes. A
+    // network read of the word that port A reads takes that read's data,
+    // because the macro states no behaviour for one word read on both ports.
     logic        bank_read_next [4];
     logic [7:0]  bank_read_address_next [4];
     logic [31:0] bank_read_data [4];
@@ -421,7 +423,8 @@ module dfe_core (
             bank_read_next[b]         = home_request[b] | network_request[b];
             bank_read_address_next[b] = home_request[b] ? home_request_address[b]
                                                         : network_request_address[b];
-            bank_b_read_next[b]       = home_request[b] & network_request[b];
+            bank_b_read_next[b]       = home_request[b] & network_request[b]
+                                      & (home_request_address[b] != network_request_address[b]);
         end
     end
 
@@ -511,6 +514,7 @@ module dfe_core (
 
     // A network word read on port B waits in an operand register of its own,
     // beside the lanes' port A operands
+    logic [31:0] home_word [4];
     logic [31:0] bank_word [4];
     logic [59:0] network_word [4];
 
@@ -538,13 +542,14 @@ module dfe_core (
             end
         end
 
-        assign bank_word[b] = port_b_select_q ? port_b_operand_q
-                                              : {lane_operand[2*b+1], lane_operand[2*b]};
+        assign home_word[b] = {lane_operand[2*b+1], lane_operand[2*b]};
+        assign bank_word[b] = port_b_select_q ? port_b_operand_q : home_word[b];
     end
 
     dfe_operand_net u_operand_net (
         .clk          (clk),
         .scan_en      (scan_en),
+        .home_word    (home_word),
         .bank_word    (bank_word),
         .load         (network_load),
         .source       (network_source),

@@ -6,6 +6,7 @@ module dfe_operand_net (
     input  logic        clk,
     input  logic        scan_en,
 
+    input  logic [31:0] home_word [4],
     input  logic [31:0] bank_word [4],
     input  logic [3:0]  load,
     input  logic [1:0]  source [4],
@@ -15,7 +16,8 @@ module dfe_operand_net (
 );
 
     // One word per pair per cycle, taken from the operand register of the
-    // bank that the pair read two cycles earlier. Each half is held aligned
+    // bank that the pair read two cycles earlier: its own port A word, or
+    // another bank's network word from either port. Each half is held aligned
     // for the pair's operation, 30 bits wide, so that the alignment lies
     // ahead of the register and not in the lanes' multiply stage.
     for (genvar p = 0; p < 4; p++) begin : g_pair
@@ -32,7 +34,7 @@ module dfe_operand_net (
             .gated_clk   (network_clk)
         );
 
-        assign selected  = bank_word[source[p]];
+        assign selected  = (source[p] == 2'(p)) ? home_word[p] : bank_word[source[p]];
         assign aligned_i = 30'(signed'(selected[15:0])) << shift[p];
         assign aligned_q = 30'(signed'(selected[31:16])) << shift[p];
 
