@@ -68,8 +68,10 @@ class Case:
 # Cases
 # ----------------------------------------------------------------------------
 
+# An initial energy of 2^-5 keeps every burst within section 1, the one at
+# -6 dBFS included (an eighth of its input power)
 def workload():
-    case = Case('workload', 101)
+    case = Case('workload', 101, energy=0x1C8000)
     levels = [-6, -12, -18, -24, -30, -9, -15, -21, -27, -10, -20, -14]
     names = list(channel.CHANNELS)
     index = 0
