@@ -189,9 +189,12 @@ gain is aligned with the regressor converged, but the block-diagonal forms, whic
 correlation between the samples and the decisions, stayed far from exact RLS after 26 training
 symbols. The three-channel form followed exact RLS in double precision and was chosen. Finding P1
 then showed that it loses its bits in 16-bit words. The cause and a form that holds 16-bit words are
-given in the specification's section 2.8, at the price of a kernel placed at 193 cycles with four
-pairs and one word issued a cycle. The burst may not grow, so more issue or operand bandwidth is
-needed. Section 4 gives the review of the first such change. Findings S1, S2 and P1 stay open.
+given in the specification's section 2.8. The datapath now scales each burst, holds its vectors in
+formats by part with error feedback and gives each lane scalar an exponent. Its update needs more
+issue and operand bandwidth than one word a cycle and one read port a bank give, and sections 4 and 5
+give the reviews of the changes that provide it. The datapath meets the decision limit on every
+judged case of the bench but one, whose initial energy is a thirteenth of the input power at a
+forgetting factor of 0.95. Findings S1, S2 and P1 stay open.
 
 4 Dual issue and kernel pushes
 ==============================
@@ -215,10 +218,10 @@ specification. The following table gives the findings.
        and the best placement shown was 180 cycles without register limits, a burst of about
        32,562 cycles. A search that times out marks no bound.
      - High
-     - The placement model proved 177 cycles infeasible for the two-stage schedule, with the ports
-       and pairs together as the cause (run mend1). The change is not adopted as it stands, and its
-       RTL is not on the main line. Open.
-     - Run mend1, sections 4 and 6.
+     - With one read port a bank, 177 cycles is infeasible (run mend1). The second read port and
+       sixteen lane registers of section 5 place the update at 177 cycles with the register limits,
+       and a burst takes 32,006 cycles idle and 32,009 back to back on the bench (run mend2).
+     - Run mend2; the bench's workload run (FIGURE burst_cycles).
    * - A2
      - A push that waits for no room and issues two cycles after another, with dec_ready low and one
        decision held, finds room still signalled and overruns the two-entry buffer, so a decision is
@@ -238,7 +241,8 @@ specification. The following table gives the findings.
        waits only in the drain, so the interface's statement that the core stops at a symbol
        boundary would no longer hold.
      - Low
-     - The interface text changes with the RTL. Open.
+     - The interface specification (section 5) states that the core keeps its decisions in bank B
+       and waits only once every decision of the burst is computed.
      - The bench's backpressure run.
    * - A5
      - An alignment of 4 with a lane exponent of 7 shifts a product of 0x8000 and 0x8000 to 2^41,
@@ -253,3 +257,86 @@ specification. The following table gives the findings.
      - Every write of a lane register sets its exponent, 0 unless GSEL = 2, as the model does, and
        V_GAIN applies none.
      - The bench's word-for-word match of the trial RTL (run mend1, section 3).
+
+5 Second read port and lane registers
+=====================================
+
+The update of section 4 needs a bank to serve a home read and a network read in one cycle, and more
+lane scalar registers than eight. The change gives each bank a network read on port B when a home
+read or push holds port A, with an operand register for the port B word. It was reviewed, while its
+RTL was being written, by a reviewer who had no part in it and was given the requirements, the change
+and the present specifications. It then proposed that seven lane codes rotate with the update parity. The placement
+model showed seven registers too few on the line of one update, so the RTL gives the lane codes a
+fourth bit and the scalar unit sixteen lane registers instead. The following table gives the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The 177-cycle placement was shown only without register limits, and 178 cycles already
+       exceeds the burst time.
+     - High
+     - The generator places 177 cycles with fourteen of the fifteen free lane registers and
+       thirteen of the fourteen free float registers counted, then assigns both exactly.
+     - Run mend2; make microcode checks every placement rule over a whole burst.
+   * - B2
+     - A C_WAITDEC inside the kernel would hold issue while issued pair words run on, so a later
+       network read could meet a write on port B.
+     - High
+     - None needed. The kernel holds no C_WAITDEC, and its pushes with PMODE = PUSH_IF_ROOM never
+       hold issue (specification, section 7.5). C_WAITDEC stays in the drain.
+     - The bench's backpressure run.
+   * - B3
+     - The burst time of 162 + 180 P cycles assumes push slots that the placement may not give.
+     - Medium
+     - The burst is measured, not estimated: 31,993 cycles by the generator and 32,009 on the bench.
+     - The bench's workload run (FIGURE burst_cycles).
+   * - B4
+     - An update of 177 cycles only keeps the present burst time, 2.2 times the 14,500-cycle goal.
+     - Medium
+     - None. The goal stays open in signoff/pending with its figure.
+     - Pending row of the burst_cycles goal.
+   * - B5
+     - The port rule was given to the kernel solver only, so a set-up that overlaps the last kernel
+       update could meet three accesses on one bank.
+     - Medium
+     - The list schedule of the set-ups, the whole-burst check and the bit-exact model take the same
+       rule (model/microcode.py BANK_ACCESSES, model/datapath.py).
+     - make microcode; every bench burst matches the model word for word.
+   * - B6
+     - A set-up word of stage 1 belongs to the update of the other parity, so a rotating lane code
+       could name a register that no set-up word wrote.
+     - Medium
+     - Withdrawn with the rotation. Lane codes have four bits and no parity.
+     - None needed.
+   * - B7
+     - The constant lane register's bit pattern was not stated.
+     - Low
+     - The set-up writes it with S_IMM (0x0800), as every other lane write, in register 15.
+     - The bench's word-for-word match.
+   * - B8
+     - The change gave no area or flop figures.
+     - Low
+     - Given from synthesis in run mend2.
+     - Run mend2.
+   * - B9
+     - One select flop a bank drives 32 multiplexers along a 700 um pin row.
+     - Low
+     - Left to the placement's repair. Open until a layout of this RTL.
+     - None yet.
+   * - B10
+     - The interface table of meeting requests lacked a home and a network read of one bank, a push
+       with a network read, and one word read on both ports. The macro's datasheet states no conflict
+       handling.
+     - Low
+     - Rows added to the interface specification (section 8). A network read of the word that port
+       A reads in the same cycle takes port A's data, so no word is read on both ports.
+     - make microcode; the bench's word-for-word match.
+

@@ -289,8 +289,8 @@ over, even when the other buffer is free.
 
 A burst's processing time P runs from the transfer of its last word, or from
 the transfer of the previous burst's ``dec_last`` if that is later, to the
-transfer of its own ``dec_last``, with ``dec_ready`` held high. P is 32,161
-cycles for a burst that finds the core idle and 32,170 cycles for a burst that
+transfer of its own ``dec_last``, with ``dec_ready`` held high. P is 32,006
+cycles for a burst that finds the core idle and 32,009 cycles for a burst that
 follows another without a gap (Nance-DFE datapath specification, section 8.7).
 F is the fill time of a burst at the full input rate, 624 cycles for 156 words
 at 4 cycles each.
@@ -298,12 +298,11 @@ at 4 cycles each.
 With four carriers aligned to a timeslot, the first two bursts fill the two
 buffers and the third and fourth wait, each for the buffer that the core frees
 as it finishes reading a burst. At the full input rate the third burst's first
-word is accepted 31,466 cycles after the transfer of the first burst's last
-word, and the fourth burst's first word 63,006 cycles after the transfer of the
-second burst's last word. The channelizer must hold a waiting burst for that
-long. The four bursts take 129,292 cycles from the first word to the last
-``dec_last``, about 4P + F, against a timeslot of 76,730 cycles. Four aligned
-carriers therefore overrun the timeslot while P exceeds 14,500 cycles.
+word is accepted 31,357 cycles after it is offered, and the fourth burst's
+first word 31,389 cycles after it is offered. The channelizer must hold a
+waiting burst for that long. The fourth burst's last ``dec_last`` comes 51,731
+cycles after the end of its timeslot of 76,730 cycles. Four aligned carriers
+therefore overrun the timeslot while P exceeds 14,500 cycles.
 
 5 Decision stream
 =================
@@ -319,8 +318,10 @@ the bursts completed.
 ``dec_first`` and ``dec_last`` do not change while ``dec_valid`` is 1 and
 ``dec_ready`` is 0. ``dec_first`` and ``dec_last`` are 0 while ``dec_valid``
 is 0. ``dec_ready`` may be held low for any time. The output
-holds two decisions in a skid buffer, and the core stops at a symbol boundary
-when the buffer is full and resumes when it has room. No decision is lost,
+holds two decisions in a skid buffer. While it has no room the core keeps
+computing and holds its decisions in bank B, and once every decision of the
+burst is computed the core waits until the output has room for each of the
+rest. No decision is lost,
 repeated or reordered by back-pressure, and the decisions themselves do not
 depend on the timing of ``dec_ready``. A burst's processing time P is
 measured with ``dec_ready`` held high, and grows by the cycles in which the
@@ -503,6 +504,9 @@ Input write and core read on a burst buffer      Cannot meet, a buffer is either
 Burst completes and core frees the other buffer  Both take effect in the same cycle, order free
 New burst while both buffers are in use          Waits with ``smp_ready`` low, no word is lost (section 4.4)
 Read and write of one bank word in one cycle     Never issued, the update schedule excludes it
+Home and network read of one bank in one cycle   Home read on port A, network read on port B
+Network read with a push on bank B               Push on port A, network read on port B
+One bank word read by a home and a network read  One read on port A, its data serves both
 ``smp_first`` inside a burst                     Burst in progress dropped, new burst started
 APB write to a held register during a burst      No effect on the burst or the core until COMMIT
 COMMIT during a burst's processing               The burst keeps its set, the new set applies from the next
@@ -513,7 +517,7 @@ Two counter events in one cycle                  Both counted
 Counter event during a status transfer           Sent in the next status transfer
 Configuration and status transfers together      Independent, order free
 Status update and a read of a status register    The read returns all old or all new values of that register
-``dec_ready`` low for any time                   Core stops at a symbol boundary, nothing lost or reordered
+``dec_ready`` low for any time                   Decisions held in bank B, nothing lost or reordered
 Core reset during a decision transfer            ``dec_valid`` falls at once, no transfer in that cycle
 ===============================================  =============================================================
 

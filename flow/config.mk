@@ -44,8 +44,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# The microcode ROM and the small register arrays are built from logic
-export SYNTH_MEMORY_MAX_BITS = 32768
+# The microcode ROM (512 lines of 115 bits) and the small register arrays
+# are built from logic
+export SYNTH_MEMORY_MAX_BITS = 65536
 
 # State registers keep the RTL's encoding. The FSM pass recoded the scalar
 # unit's form2_q to one-hot, and the proof against the RTL cannot pair it.
