@@ -170,7 +170,7 @@ allowed.
 runs/mend1_model.patch holds the model and generator (the trial's datapath, the constants of section
 2, dual issue, the home moves, the kernel pushes and the 211-cycle placement), and
 runs/mend1_rtl.patch the RTL of sections 3 and 6 without the generated ROM. Both apply with git apply
-at the commit that added them, the model patch first, and `make cases` then writes the ROM and the
+at commit 7769a5a, the model patch first, and `make cases` then writes the ROM and the
 cases. Their kernel is placed at 211 cycles, beyond the burst time, so the main line keeps its RTL,
 model and ROM, and its bench, layout and sign-off figures stand. Not run on the patched RTL:
 synthesis of the dual-issue sequencer, place and route, mutants, gate-level simulation and

@@ -240,7 +240,7 @@ Open:
   10.2% more cells, with the lanes' round stage one gate level deeper. The placement model proves
   177 cycles, the longest update that keeps the present burst time, infeasible for the two-stage
   schedule. The model and RTL are kept as runs/mend1_model.patch and runs/mend1_rtl.patch, which
-  apply at the commit that added them (runs/mend1.rst, section 7).
+  apply with git apply at commit 7769a5a (runs/mend1.rst, section 7).
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
 - Setup. clean12's three passes with the stage of commit 5843fe1 left -0.498 ns over 23 endpoints
