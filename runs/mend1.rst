@@ -114,7 +114,7 @@ while the same model without the bank ports, or without the pair cycles, places 
 31 s. A two-slot pair word reads its home bank every other cycle, and the network reads of the
 other pairs into that bank must fall between, so four pairs loaded to 148 to 163 cycles cannot keep
 their words on compatible phases. With the register limits the generator placed 211 cycles and found
-no placement at 190 in 600 s.
+no placement at 190 in 600 s, nor at 190 in 900 s with 32 float registers in place of 24.
 
 Variants were tried in the placement model only, each without register limits and with the
 CP-SAT status after the time given. A home read one cycle late lets the preload enter the
@@ -134,6 +134,7 @@ Network read free to come a cycle early                       177     unknown, 1
 Both of the last two                                          177     unknown, 1,200 s
 Decrement from the direct error (recurrence 99)               177     unknown, 1,200 s
 Three stages instead of two                                   176     unknown, 1,200 s
+All words, ports and pairs                                    182     unknown, 900 s
 ============================================================  ======  ======================
 
 5 Burst time
