@@ -25,7 +25,7 @@ microcode:
 # The kernel placement is stored in model/kernel_schedule.txt. This target
 # searches it again with the CP-SAT solver of OR-Tools (minutes a period),
 # from the last period of KERNEL_PERIODS down to the first.
-KERNEL_PERIODS ?= 146 176
+KERNEL_PERIODS ?= 170 177
 
 schedule:
 	$(PYTHON) model/microcode.py --solve $(KERNEL_PERIODS)

@@ -6,31 +6,44 @@ Nance-DFE datapath specification
 ================
 
 Every vector entry and lane operand is a complex pair of 16-bit two's-complement halves, stored as one
-bank word {Q[31:16], I[15:0]}. The formats are listed in the following table.
+bank word {Q[31:16], I[15:0]}. A vector whose entries meet both samples and decisions holds its sample
+part (the entries that multiply samples) and its decision part (the entries that multiply decisions)
+in formats of their own. The formats are listed in the following table.
 
-==========================  ==========  ============================================================
-Quantity                    Format      Notes
-==========================  ==========  ============================================================
-Samples r, regressor u      Q1.15       after derotation, per I and Q
-Weights w                   Q1.15
-Training and decisions d    Q1.15       8PSK points, 0x5A82 for 1/sqrt(2), 0x7FFF for 1
-Predictors A, B             Q4.12       A holds the error filter [1, -a], entry 0 = 0x1000
-Gain K, extended gain       Q1.15       mantissa with shared block exponent g
-Energies Ef, Eb, factor al  float       16-bit mantissa m in [0x8000, 0xFFFF], 6-bit exponent e
-Scalars on the lanes        Q1.15       complex, loaded per vector operation
-Accumulator                 Q10.30      40 bits, products exact
-==========================  ==========  ============================================================
+==============================  ==========  ========================================================
+Quantity                        Format      Notes
+==============================  ==========  ========================================================
+Samples r, regressor lines      Q1.15       after derotation and the burst scale, per I and Q
+Training and decisions d        Q1.15       8PSK points, 0x5A82 for 1/sqrt(2), 0x7FFF for 1
+Weights w                       Q3.13       sample and decision parts
+A2, A3, sample part             Q3.13       entry 0 holds 1 (0x2000)
+A2, A3, decision part           Q1.15
+B1                              Q5.11       sample and decision parts
+B2, B3, sample part             Q2.14       the entry of the leaving sample holds -1 (0xC000)
+B2, B3, decision part           Q1.15
+Gains kt, k1 .. k3, r1, r2      Q1.15       mantissa under the block exponent G
+Unit word                       Q4.12       0x1000
+Energies, factors, scalars      float       section 3.2
+Lane scalars L0 to L15          Q1.15       complex, with a 3-bit exponent x from 0 to 7
+Accumulator                     Q10.30      40 bits, wraps modulo 2^40
+==============================  ==========  ========================================================
 
-A float value is (m / 2^16) * 2^(e - 32), zero is m = 0. The ENERGY register holds the initial energy
-E0 in this format and resets to 0x1B8000 (2^-6). The accepted input level is an RMS sample magnitude from
--30 dBFS to -6 dBFS, and the accepted initial energy lies from 2^-8 to 2^-4 and must not be less than
-the input power divided by 16. Outside these ranges the recursion may saturate or call the rescue of
+A lane scalar with halves L and exponent x stands for L * 2^x. A positive real float (m, e) with m in
+[0x8000, 0xFFFF] has the value (m / 2^16) * 2^(e - 32), and zero is m = 0. The ENERGY register holds the
+initial energy E0 in this format and resets to 0x1B8000 (2^-6). The accepted input level is an RMS
+sample magnitude from -30 dBFS to -6 dBFS, and the accepted initial energy lies from 2^-8 to 2^-4 and
+must not be less than the input power divided by 16. The accepted forgetting factor lies from 0.95 to
+0.99 (LAMBDA 0xF333 to 0xFD71). Outside these ranges the recursion may saturate or call the rescue of
 section 2.6.
 
+Every burst is scaled by 2^s, where s is the burst scale of section 6.1, from 0 to 7. IO_LOADWORD
+shifts each sample half left by s as it enters the regressor, and the ENERGY source of the scalar
+unit reads E0 4^s (section 3.3). The recursion therefore runs on the scaled burst and starts every
+entry, the decision entries too, from the initial energies of section 2.3 with E0 4^s in place of E0.
+
 A gain mantissa k stands for k * 2^-G, where G is the block exponent of section 3.4. The set-up words
-of each pass write G = e - 31 for both parities, with e the exponent of E0, so the mantissa holds
-4 * E0 * K. The largest gain entry is about 1.13 / E0 (section 2.2), so the mantissa reaches 4.5 and
-saturates.
+of each pass write G = e - 35 for both parities, with e the exponent of E0 4^s, so the mantissa holds
+from K * E0 4^s / 8 to K * E0 4^s / 4, and gain entries below 4 / (E0 4^s) do not saturate.
 
 2 Recursion
 ===========
@@ -114,8 +127,9 @@ Gains kt, k1 .. k3, r1, r2     1.13 / E0        decision entry of the first trai
 =============================  ===============  =============================================
 
 The weights exceed Q1.15 at every input level (3.1 at -6 dBFS), B1 exceeds Q4.12 and the gain
-mantissa exceeds 1, so the bit-exact datapath of section 3 saturates. Section 2.7 shows that no other
-division of the 16 bits keeps the recursion near exact RLS.
+mantissa exceeds 1, so a datapath that holds each vector in one fixed format saturates. Section 2.7
+shows that no other division of the 16 bits keeps the recursion near exact RLS, and section 2.8 gives
+the formats by vector part of the present datapath.
 
 2.3 Start of a pass and what the form leaves out
 ------------------------------------------------
@@ -204,7 +218,8 @@ recursion is not exact again until the next pass. stat_rescue pulses once per re
 The recursion is exact only while its vectors are the exact least-squares quantities, because every
 stage builds the next gain from them. Rounded vectors give a gain that no longer matches them, and
 the error grows from update to update until the gains and predictors saturate or the recursion
-diverges. This is what happens in the bit-exact datapath of section 3.
+diverges. This is what happened in the bit-exact datapath of the first release, which held each vector
+in one fixed format.
 
 The precision that the recursion needs was measured in the floating-point model of the operation
 list, with chosen vectors rounded to nearest after every write and all else in double precision.
@@ -235,7 +250,7 @@ following table.
 =======================================================  ==============  ==========
 Configuration                                            Cases over 2 %  Largest
 =======================================================  ==============  ==========
-Bit-exact datapath of section 3                          41 of 41        90.5 %
+Bit-exact datapath of the first release                  41 of 41        90.5 %
 Vectors 16 fraction bits, scalars 16-bit mantissas       25 of 41        diverges
 Vectors 24 fraction bits, scalars 16-bit mantissas       13 of 41        diverges
 Vectors 20 fraction bits, scalars 24-bit mantissas       1 of 41         2.2 %
@@ -375,16 +390,16 @@ where a is the alignment of the gain half (3 when it is read as Q4.12). Both sta
 K c < 2^a. In exact arithmetic over scaled bursts the gain reaches 1.56 / (E0 4^s), these scalars reach
 1.25 and their product 12.2, and over unscaled bursts the product reaches 141 (model/precision.py
 --ranges). One gain exponent a pass therefore cannot serve a pass whose scaled initial energy is below
-about 1, because the gain at the start of the pass and the scalars set opposite bounds on G. The
-datapath of section 3 brings the three-channel form within section 2.5 only once it scales the burst,
+about 1, because the gain at the start of the pass and the scalars set opposite bounds on G. A
+datapath brings the three-channel form within section 2.5 only once it scales the burst,
 starts every entry from E0 4^s, holds the weights and predictors in fixed formats by part with error
 feedback, and either gives each lane scalar an exponent of its own, applied as a shift of its products,
 or moves the gain exponent with the gain from update to update. Error feedback needs the direct
 backward error of each backward stage, a dot product over 16, 15 and 14 entries, which adds 45 complex
-MACs and 90 pair cycles to the 521 of the present kernel's 696 (section 8.3). Each stage also takes two
+MACs and 90 pair cycles to the 521 of the first release's 174-cycle kernel. Each stage also takes two
 dot words over the sample and decision lines, the loads of their results and a few scalar words to
-form the corrected errors, some 24 to 33 words against the 34 issue slots that the kernel's 140 words
-leave free in 174 cycles. A bit-exact model of such a datapath, with lane scalar exponents from 0 to 7
+form the corrected errors, some 24 to 33 words against the 34 issue slots that that kernel's 140 words
+left free. A bit-exact model of such a datapath, with lane scalar exponents from 0 to 7
 and B2 moved to bank B, meets section 2.5 over the grid (0 of 105 cases over 2 %, largest 1.7 %). With
 formats by part, the conversion factor's decrement taken from the direct backward error through an
 operation that keeps the real part of a product, and gains up to 4 / (E0 4^s), it reads 0 of 105
@@ -395,13 +410,24 @@ found at 174, 184 or 192 cycles (run precision2). The burst may not grow, so mor
 bandwidth is needed. With feedback constants of 1.5, 2 and 2 and the conversion factor's decrement
 taken from the energy's corrected error, the same datapath reads 0 of 105 cases over 2 % (largest
 0.3 %), but it still misses the limit where the initial energy lies between 1/16 and 1/4 of the input
-power, which section 1 accepts and the grid does not reach (3 to 18 % at lambda 0.95 to 0.98). With a
-second issue slot for scalar and reciprocal words, no home read for a zero-preload V_GAIN and the homes
-of A3d, B2f and B3f moved, the placement model proves an update of 177 cycles infeasible, and 177 is
-the longest that keeps the burst time of the interface specification (section 4.4) once the decisions
-leave during the forward kernel. The bank ports and the pairs set this limit together (run mend1).
-The datapath of section 3 does none of this yet, so it keeps the formats of section 1 and does not
-meet section 2.5.
+power, which section 1 accepts and the grid does not reach. The datapath of section 3 is this datapath:
+scaled bursts, formats by part with error feedback, lane scalar exponents, these feedback constants,
+a scalar issue slot beside each word, a network read on port B beside a home read, and sixteen lane
+registers, with the update placed at 177 cycles (section 8). On the bench it meets section 2.5 in
+every judged case but low_ratio, an initial energy of a thirteenth of the input power at lambda 0.95,
+where 13.4 % of the decisions differ (run mend2).
+
+The misses at low initial energy come from the gain. Its block exponent is set for a pass from
+E0 4^s, and in the first training updates the gain rises to about 1.4 / (E0 4^s). When the first
+training decision leaves through the oldest-decision stage, the gain cancels to 2^-5 to 2^-8 of that
+peak where E0 lies between 1/16 and 1/4 of the input power, and the rounding error built up before the
+cancellation stays, so the late gain keeps 5 to 8 significant bits. The fast transversal form then
+amplifies the error: in exact arithmetic a perturbation of B1 or of the gain grows 100 to 700 times
+over 64 updates, where the same perturbation of P in exact RLS grows at most 13 times and decays.
+Over levels of -6 to -22 dBFS at SNR 18 dB and initial energies of 1/16 to 1/4 of the input power,
+7 to 16 of about 72 judged bursts miss the limit at each forgetting factor from 0.95 to 0.99, by up to
+19 % (run mend2). Gain adjusts of -1 and -2, a gain exponent moved every update and feedback constants
+of 1.25, 1.5 and 2.5 did not remove the misses.
 
 3 Arithmetic
 ============
@@ -410,40 +436,46 @@ meet section 2.5.
 -------------------
 
 Each lane holds a 40-bit two's-complement accumulator in Q10.30, so a value v is held as the integer
-v * 2^30. Every product of two 16-bit halves is exact, and it is aligned into Q10.30 by the format of
-its bank operand X (the half that comes from a bank word). The other operand Y, a lane scalar register
-half or a regressor half, is always Q1.15. The formats are selected by the SHIFT field as given in the
-following table.
+v * 2^30. Every product multiplies a bank half X by a half Y of a lane scalar register or a regressor
+entry, which is Q1.15. A bank half in the format Q(1 + a).(15 - a) has the alignment a, and its
+product is added to the accumulator shifted left by a, which places it in Q10.30. Every pair word
+carries two alignments of 3 bits and a flag, as given in the following table. The kernel uses
+alignments 0 to 4 (Q1.15 to Q5.11).
 
-=====  ============  ===============  =================  ============  ===========================
-SHIFT  Home format   Network format   Typical use        Result shift  Preload shift (PRE = 1)
-=====  ============  ===============  =================  ============  ===========================
-0      Q1.15         Q1.15            w, gain mantissa   15            15
-1      Q4.12         Q1.15            A, b               18            18
-2      Q1.15         Q4.12            gain from A and b  15            15
-3      Q4.12         Q4.12            spare              18            18
-4..7   reserved
-=====  ============  ===============  =================  ============  ===========================
+=======  ==========================================================================================
+Field    Use
+=======  ==========================================================================================
+HALIGN   alignment of the home half: the V_DOT products, the preload and the result shift
+NALIGN   alignment of the network half: the V_AXPY and V_GAIN products
+OUT15    result shift of 15 whatever HALIGN is, so that the result is Q1.15
+=======  ==========================================================================================
 
-A product X * Y is added to the accumulator shifted left by 3 when X is a Q4.12 half and unshifted
-when X is a Q1.15 half. In V_DOT the multiplier X is a home half, so its format is the home format. In
-V_AXPY and V_GAIN it is a network half, so its format is the network format.
+In V_DOT the home half multiplies the regressor half, and the product is shifted left by HALIGN. In
+V_AXPY and V_GAIN the network half multiplies the lane scalar half. A V_GAIN product is shifted left by
+NALIGN. A V_AXPY product is shifted left by NALIGN plus the exponent x of L[SA] (section 3.3), so the
+lane exponent enters as a shift of the network product. V_GAIN applies no lane exponent to either
+scalar.
 
 At the first slot of an entry the accumulator is loaded with the preload and the first product, and
 every later slot of the entry adds its product. The preload is 0 for PRE = 0, the home half h shifted
-left by the preload shift for PRE = 1, and for PRE = 2 the home half shifted left by
-p = 15 + dg (Q1.15 home) or p = 18 + dg (Q4.12 home), where dg is the block exponent change of
-section 3.4. For PRE = 2 the preload is 0 when p < 0, and p is taken as 23 when p > 23. PRE = 3 is
-reserved. The accumulator wraps modulo 2^40. It cannot overflow in a valid operation, because a
-preload is at most 2^38 in magnitude and so is a 16-entry dot product of Q4.12 and Q1.15 halves.
+left by p = 15 + HALIGN for PRE = 1, and for PRE = 2 the home half shifted left by
+p = 15 + HALIGN + dg, where dg is the block exponent change of section 3.4. For PRE = 2 the preload is 0
+when p < 0, and p is taken as 23 when p > 23. PRE = 3 is reserved.
+
+The shifted products and the accumulator wrap modulo 2^40, and nothing in the lanes saturates before
+the result. A preload is at most 2^38 in magnitude. A product of two halves is at most 2^30, so a
+product shifted left by 9 bits or more can leave the 40-bit range, and the sum then wraps. The fields
+allow a shift of up to 14 bits, and the kernel's V_AXPY words shift by up to 10 (NALIGN 3 with a lane
+exponent of 7), which takes a product of two halves of -32768 to 2^40.
 
 A result leaves the accumulator in one step. The accumulator is shifted right by the result shift s,
-rounded half to even on the s bits shifted out, and saturated to -32768 .. 32767:
+which is 15 + HALIGN, or 15 when OUT15 is set, rounded half to even on the s bits shifted out, and
+saturated to -32768 .. 32767:
 
     r = sat16(rhe(acc / 2^s))
 
-where rhe(x) is the integer nearest to x, with ties to the even integer. No other rounding point
-exists in the lanes.
+where rhe(x) is the integer nearest to x, with ties to the even integer. A result is therefore written
+in the home format, or as Q1.15 with OUT15. No other rounding point exists in the lanes.
 
 3.2 Float format
 ----------------
@@ -472,18 +504,22 @@ A float is converted to a lane half by L(x) = sat16(rhe(x * 2^15)), applied to e
 3.3 Scalar unit
 ---------------
 
-The scalar unit holds sixteen float registers F0 to F15 and writes the eight lane scalar registers L0
-to L7, each a complex pair of 16-bit halves {Q, I} that the pairs read. A scalar word names a
-destination SDST and sources SSRCA (a) and SSRCB (b). Source codes 0 to 15 are F0 to F15, code 16 is
-the forgetting factor, code 17 the initial energy and codes 18 to 31 read as zero. The forgetting factor
-reads as F(LAMBDA / 2^16), and the initial energy as F(m * 2^(e - 48)) with m = ENERGY[15:0] and
-e = ENERGY[21:16], so an unnormalized ENERGY value is normalized on the way in. Destination codes 0 to 15
-are F0 to F15 and codes 16 to 23 are L0 to L7.
+The scalar unit holds 24 float registers, F0 to F15 and F24 to F31, named by their register codes, and
+writes the sixteen lane scalar registers L0 to L15 that the pairs read. Each lane scalar register holds
+a complex pair of 16-bit halves {Q, I} and a 3-bit lane exponent x. A scalar word names a destination
+SDST and sources SSRCA (a) and SSRCB (b). Source codes 0 to 15 and 24 to 31 are the float registers,
+code 16 is the forgetting factor, code 17 the initial energy and codes 18 to 23 read as zero. The
+forgetting factor reads as F(LAMBDA / 2^16), and the initial energy as F(m * 2^(e - 48 + 2s)) with
+m = ENERGY[15:0], e = ENERGY[21:16] and s the burst scale (section 6.1), so the ENERGY source reads
+E0 4^s and an unnormalized ENERGY value is normalized on the way in. Destination codes 0 to 15 and 24
+to 31 are the float registers. Destination codes 16 to 23 name a lane register for S_TOFIX and S_IMM,
+L[8 * SLANE + SDST - 16], with SLANE the lane bit of the scalar word (section 7.1).
 
 The flags CA and CB replace a and b by their conjugates before use, and NG negates the result before
-rounding. The adjust exponent k of S_LOAD, S_TOFIX and S_GEXP is the signed 6-bit field ADJ plus the
-block exponent term selected by GSEL (0 none, 1 plus G, 2 minus G, 3 reserved), where G is the block
-exponent of the word's own update. The operations are given in the following table.
+rounding. The adjust exponent k of S_LOAD and S_TOFIX is the signed 6-bit field ADJ plus the block
+exponent term selected by GSEL (0 none, 1 plus G, 2 minus G, 3 plus dg), where G is the block exponent
+of the word's own update and dg its change from the update before (section 3.4). The operations are
+given in the following table.
 
 ========  ===  ====================================================================================
 Op        OP   Result
@@ -496,27 +532,36 @@ S_SUB     3    F[dst] = F(a - b)
 S_ABS2    4    F[dst] = F(abs(a)^2), a real float
 S_CONJ    5    F[dst] = conj(a), exact
 S_NEG     6    F[dst] = -a, exact
-S_TOFIX   7    L[dst] = L(a * 2^k) for each part
-S_IMM     8    F[dst] = F(IMM * 2^(X - 48)) with X = bits 21:16, or L[dst] = {0, IMM}
+S_TOFIX   7    L[dst] = L(a * 2^(k - x)) for each part, with lane exponent x
+S_IMM     8    F[dst] = F(IMM * 2^(X - 48)) with X = bits 21:16, or L[dst] = {0, IMM} with x = 0
 S_RANGE   9    Sets the rescue flag of the word's update unless a is real, positive and in range
 S_GEXP    10   G of the word's update = e(a) - 32 + ADJ
+S_MULR    11   F[dst] = F(Re(a * b)), a real float
 ========  ===  ====================================================================================
+
+S_TOFIX writes the lane exponent x with the halves. With GSEL = 2, x is the smallest value from 0 to 7
+at which neither part of L(a * 2^(k - x)) saturates, or 7 when every value saturates, and x is 0 for
+a zero operand. With any other GSEL, x is 0. Every write of a lane register therefore sets its
+exponent, and a V_AXPY that reads the register applies x as a shift of its products (section 3.1), so
+that the lanes see the scalar a * 2^k.
 
 In S_RANGE the test fails when a is zero, c_r <= 0, c_i is not zero, e < LO or e > HI, where
 LO = IMM[5:0] and HI = IMM[11:6] are unsigned. S_CONJ and S_NEG are exact because a mantissa never
 reaches -65536. The flags CA, CB and NG apply to every op that reads the named operand, and NG is
-ignored by S_RANGE, S_GEXP and S_IMM.
+ignored by S_ABS2, S_RANGE, S_GEXP and S_IMM.
 
 3.4 Block exponent
 ------------------
 
 The gain and extended gain are stored as Q1.15 mantissas with one block exponent per update. The
-sequencer keeps two block exponent registers, indexed by the parity of the update (section 7.4).
+scalar unit keeps two block exponent registers, indexed by the parity of the update (section 7.4).
 S_GEXP of update m writes the register of m, and the words of update m read it as G. The block exponent
 change of update m is dg = G(m) - G(m - 1), taken from both registers when the pair word issues. A
 gain vector written in update m - 1 at G(m - 1) is moved to G(m) by a pair operation with PRE = 2,
 which multiplies the preloaded home half by 2^dg. G lies from -64 to 62 and dg from -126 to 126, so
-the registers hold G in 7 bits and dg in 8 bits, both signed.
+the registers hold G in 7 bits and dg in 8 bits, both signed. The set-up words of each pass write both
+registers from the ENERGY source (section 1) and the kernel writes neither, so G holds through a pass
+and dg is 0 in every update.
 
 4 Reciprocal
 ============
@@ -545,9 +590,10 @@ from 1/x = (1/z) * 2^(32 - e) = m_r * 2^(e_r - 48) with m_r = (1/z) * 2^15.
 
 A burst is processed in two passes of 89 updates, each one kernel loop of section 8. A pass starts with
 C_PASS, clears the lines S, D and P, writes zeros over the state vectors that its first update reads and
-the constant entries of both parity regions (A2 and A3 entry 0 and the unit word, 0x1000), and sets
-al = 1, g = 1, the copy factor to 1, the energies of section 2.3 and the gain block exponent of both
-parities. The weights start from zero in both passes. The passes are given in the following table.
+the constant entries of both parity regions (entry 0 of A2 and A3, the unit word and the -1 entries of
+B2 and B3, section 1), and sets al = 1, g = 1, the copy factor to 1, the energies of section 2.3 with
+E0 4^s in place of E0, and the gain block exponent of both parities from E0 4^s. The weights start
+from zero in both passes. The passes are given in the following table.
 
 ================  ===================================================  ======================
 Pass              Updates                                              Decision source
@@ -577,9 +623,10 @@ PC        0         58        decisions published at the start of the pass
 ========  ========  ========  ==============================================
 
 Every tracking decision is parked in bank B, regions 8 to 15, at its place in transmission order, and
-the forward pass publishes its own decisions as it parks them. After the forward pass the sequencer
-releases the burst buffer and pushes the 116 decisions in order, each after a C_WAITDEC. Samples outside
-words 0 .. 155 read as zero.
+the forward pass publishes its own decisions as it parks them. During the forward pass two pushes an
+update send the published decisions in order whenever the output has room. After the forward pass the
+sequencer releases the burst buffer, and a drain loop pushes the rest, each after a C_WAITDEC, and ends
+once every published decision is pushed. Samples outside words 0 .. 155 read as zero.
 
 6 Derotation and slicer
 =======================
@@ -596,6 +643,13 @@ C[0] = 0x7FFF, C[16] = 0x8000 and C[8] = 0. The derotated halves are
     Q' = sat16(rhe((Q * C[p] - I * S[p]) / 2^15))
 
 with both sums exact. The burst buffer holds the derotated word in the layout of smp_data.
+
+The burst scale s is found as the derotated words are written to the burst buffer. Each half is XORed
+with its own sign, and the results are ORed over the burst, starting again at word 0. The burst scale
+is the number of leading zeros in bits 14:0 of this union, at most 7, which is the largest left shift,
+at most 7, that keeps every half of the derotated burst within 16 bits. The burst buffer keeps s
+with the burst's tags, and the sequencer samples it with them when the burst starts. The buffer holds
+the words unscaled, and IO_LOADWORD applies the shift (section 7.5).
 
 6.2 Slicer and reliability
 --------------------------
@@ -628,8 +682,13 @@ and a symbol on a decision boundary gives 0.
 7.1 Microword
 -------------
 
-A microword is 50 bits. One word is issued per cycle, followed by WAIT idle cycles, unless the sequencer
-holds. The fields common to every unit are given in the following table.
+The microcode ROM holds lines of 115 bits. Bits 63:0 of a line hold a word of any unit. Bits 114:64 are
+the scalar slot, which in the kernel can hold a scalar or reciprocal word of 51 bits that is issued in
+the same cycle as the word below it. Outside the kernel the slot is 0. One line is issued per cycle, followed
+by the WAIT idle cycles of its lower word, unless the sequencer holds. A slot word has WAIT = 0, a line
+with a slot word has no scalar or reciprocal word below it, and a C_ENDLOOP line has no slot word, so
+the scalar unit and the reciprocal unit together take at most one word a cycle. The fields common to
+every word are given in the following table.
 
 =========  =======  ====================================================================
 Field      Bits     Meaning
@@ -637,36 +696,43 @@ Field      Bits     Meaning
 COND       49:48    0 always, 1 only if the word's update is not rescued, 2 only if it is
 UNIT       47:45    0 control, 1..4 pair W K F B, 5 scalar, 6 reciprocal, 7 I/O
 OP         44:41    operation within the unit
-WAIT       40:37    idle cycles after this word
+WAIT       40:37    idle cycles after this line
 STAGE      36       the word belongs to update n - STAGE (section 7.4)
 =========  =======  ====================================================================
 
-A word whose COND does not hold is issued as a no-operation and still takes its cycle. The pair words
-use bits 35:0 as follows.
+A word whose COND does not hold is issued as a no-operation and still takes its cycle. A slot word has
+its own COND and STAGE. The pair words use bits 62:50 and 35:0 as follows, and bits 63 and 5 are 0.
 
 =========  =======  ====================================================================
 Field      Bits     Meaning
 =========  =======  ====================================================================
+OUT15      62       result shift of 15, section 3.1
+NALIGN     61:59    network alignment, section 3.1
+HALIGN     58:56    home alignment, section 3.1
+NSTART     55:53    bits 3:1 of the network start index (not V_DOT)
+HSTART     52:50    bits 3:1 of the home start index
 LEN        35:32    entries minus one
-RD         31:27    home read {region[3:0], start}
+RD         31:27    home read {region[3:0], start[0]}
 WR         26:22    home write {region[3:0], no write}
 WROFF      21       write index = read index + 1
 NBANK      20:19    network source bank (0 W, 1 K, 2 F, 3 B)
-NREG       18:14    network source {region[3:0], start}, or regressor {line, offset[3:0]}
-SA         13:11    lane scalar register A
-SB         10:8     lane scalar register B
+NREG       18:14    network source {region[3:0], start[0]}, or regressor {line, offset[3:0]}
+SA         13:11    bits 2:0 of lane scalar register A
+SB         10:8     bits 2:0 of lane scalar register B
 CONJ       7:6      bit 7 conjugates the home operand, bit 6 the network or regressor operand
-SHIFT      5:3      formats, section 3.1
+SB3        4        bit 3 of lane scalar register B
+SA3        3        bit 3 of lane scalar register A
 PRE        2:1      preload: 0 zero, 1 home, 2 home moved by the block exponent change
 PP         0        region LSB xor update parity
 =========  =======  ====================================================================
 
-The scalar, reciprocal and I/O words use bits 35:0 as follows. Fields that an operation does not name
-are 0.
+The scalar, reciprocal and I/O words use bits 50 and 35:0 as follows. Fields that an operation does not
+name are 0.
 
 =========  =======  ====================================================================
 Field      Bits     Meaning
 =========  =======  ====================================================================
+SLANE      50       bit 3 of a lane register destination
 SDST       35:31    scalar destination
 SSRCA      30:26    scalar source a
 SSRCB      25:21    scalar source b
@@ -674,7 +740,7 @@ GSEL       20:19    block exponent term of the adjust exponent
 CA, CB     18, 17   conjugate a, conjugate b
 NG         16       negate the result
 IMM        15:0     immediate, with ADJ = IMM[5:0] as a signed adjust exponent
-PMODE      1:0      I/O: FTF line push mode
+PMODE      1:0      I/O: FTF line push mode, or the push mode of IO_PUSH
 MASK       4:2      I/O: lines cleared by IO_CLEAR (bit 2 S, bit 3 D, bit 4 P)
 REGION     8:5      I/O: park region of bank B
 =========  =======  ====================================================================
@@ -687,10 +753,12 @@ The reciprocal word R_START (OP 0) reads F[SSRCA] and writes F[SDST], and ignore
 A pair operation runs over LEN + 1 entries, j = 0 .. LEN, and each entry takes the number of cycles
 (slots) given in the table below. A bank address is {region, index}, 16 words a region. For an update of
 parity q (section 7.4), every region field is used with its LSB inverted when PP and q are both 1.
-Entry j reads the home word at {RD region, (RD start + j) mod 16}, writes the result at
-{WR region, (RD start + j + WROFF) mod 16} unless the WR no-write bit is set, and reads its network word
-at {NREG region, (NREG start + j) mod 16} of bank NBANK. In V_DOT, NREG addresses the regressor instead
-(section 7.5): entry j uses regressor line NREG[4] at index (NREG[3:0] + j) mod 16.
+The home start index is hs = {HSTART, RD[0]} and the network start index ns = {NSTART, NREG[0]}.
+Entry j reads the home word at {RD region, (hs + j) mod 16}, writes the result at
+{WR region, (hs + j + WROFF) mod 16} unless the WR no-write bit is set, and reads its network word at
+{NREG region, (ns + j) mod 16} of bank NBANK. In V_DOT, NREG addresses the regressor instead
+(section 7.5): entry j uses regressor line NREG[4] at index (NREG[3:0] + j) mod 16. A V_GAIN with
+PRE = 0 reads no home word. NBANK must not be the pair's own bank, and in V_GAIN neither may NBANK xor 1.
 
 ==========  ======  ==================================================================
 Op (OP)     Slots   Result of entry j
@@ -705,7 +773,8 @@ V_MOVE (4)  1       home = h_j, copied
 Here h is the home word, conjugated when CONJ[7] is set, x is the regressor entry (V_DOT) or the word of
 bank NBANK, y the word of bank NBANK xor 1 at the same address (V_GAIN), both conjugated when CONJ[6] is
 set, and sa, sb are L[SA] and L[SB]. A conjugate negates the sign of a product, never a half, so it is
-exact. V_DOT ignores PRE and starts from zero, and V_FILL and V_MOVE ignore PRE, SHIFT and CONJ.
+exact. V_DOT ignores PRE and starts from zero, and V_FILL and V_MOVE ignore PRE, the alignment fields,
+the lane exponent and CONJ.
 
 Lane 2b forms the real part and lane 2b+1 the imaginary part. With sh = -1 when CONJ[7] is set and sx =
 -1 when CONJ[6] is set (else +1), the products of each slot are given in the following table. X is the
@@ -723,12 +792,15 @@ V_GAIN     2, 3  as V_AXPY slots 0, 1 with y   as V_AXPY slots 0, 1 with y
                  and sb                        and sb
 =========  ====  ============================  ============================
 
-In V_DOT each lane multiplies its own half in slot 0 and the partner lane's half, taken from the pair's
-network register, in slot 1. The preload of V_AXPY and V_GAIN is hI for lane 2b and sh * hQ for lane
-2b+1, aligned as in section 3.1. After its last slot, each entry's accumulators are rounded by the
-result shift into the pair result register {Q, I}, which is also the word written to the home bank, and
-the two 40-bit accumulators are kept as the pair accumulator registers for S_LOAD. V_FILL and V_MOVE
-load the result register with the copied word and leave the accumulator registers unchanged.
+In V_DOT the home word reaches the pair's network register from port A of its own bank, aligned by
+HALIGN, and both lanes take their home halves from there, lane 2b hI in slot 0 and hQ in slot 1, and
+lane 2b+1 the other way round. In V_AXPY and V_GAIN the network register holds the word of bank NBANK
+or NBANK xor 1, aligned by NALIGN and, in V_AXPY, the lane exponent of L[SA]. The preload of V_AXPY and
+V_GAIN is hI for lane 2b and sh * hQ for lane 2b+1, aligned as in section 3.1. After its last slot,
+each entry's accumulators are rounded by the result shift into the pair result register {Q, I},
+which is also the word written to the home bank, and the two 40-bit accumulators are kept as the pair
+accumulator registers for S_LOAD. V_FILL and V_MOVE load the result register with the copied word and
+leave the accumulator registers unchanged.
 
 7.3 Timing
 ----------
@@ -737,20 +809,21 @@ A word issued in cycle T starts its operation in cycle T. The cycles of a pair o
 T with c = number of slots per entry, as given in the following table. A cycle named for a bank access is
 the cycle in which the address is at the SRAM pins.
 
-==============================================  =====================
-Event                                           Cycle
-==============================================  =====================
-Lane scalar registers, dg and parity sampled    T
-Home read of entry j (port A)                   T + c*j
-Network read of entry j, bank NBANK             T + c*j
-Network read of entry j, bank NBANK xor 1       T + 4*j + 2
-Regressor entry of entry j sampled (V_DOT)      T + c*j
-Operands of slot k of entry j in the lanes      T + c*j + k + 3
-Result register holds entry j                   T + c*(j + 1) + 5
-Bank write of entry j (port B)                  T + c*(j + 1) + 5
-Accumulator registers hold the last entry       from T + c*(LEN + 1) + 5
-Next operation on the same pair may issue       T + c*(LEN + 1)
-==============================================  =====================
+=======================================================  ========================
+Event                                                    Cycle
+=======================================================  ========================
+Lane scalars, lane exponents, dg and parity sampled      T
+Home read of entry j (port A)                            T + c*j
+Network read of entry j, bank NBANK (port A or B)        T + c*j
+Network read of entry j, bank NBANK xor 1 (port A or B)  T + 4*j + 2
+Operand register of port A or B holds a word read at t   t + 2
+Regressor entry of entry j sampled (V_DOT)               T + c*j
+Operands of slot k of entry j in the lanes               T + c*j + k + 3
+Result register holds entry j                            T + c*(j + 1) + 5
+Bank write of entry j (port B)                           T + c*(j + 1) + 5
+Accumulator registers hold the last entry                from T + c*(LEN + 1) + 5
+Next operation on the same pair may issue                T + c*(LEN + 1)
+=======================================================  ========================
 
 The other units have the following latencies. A result written "at t" is seen by a word issued in
 cycle t or later.
@@ -774,27 +847,38 @@ IO_PUSH bank B read (port A), OC incremented    T
 IO_PUSH dec_push                                T + 3
 ==============================================  =====================
 
-The scalar unit and the reciprocal unit each accept one word per cycle. The decision loop of the filter
-output is therefore 8 cycles from the last weight read (cycle T + 2*LEN of V_DOT) to the feedback entry,
-which must be read by the next V_DOT no earlier than that.
+The scalar unit and the reciprocal unit together accept one word per cycle, from the scalar slot or
+from the lower word of a line. The decision loop of the filter output is therefore 8 cycles from the
+last weight read (cycle T + 2*LEN of V_DOT) to the feedback entry, which must be read by the next V_DOT
+no earlier than that.
 
-The schedule must never issue two bank reads on one port in one cycle, two writes to one bank word or
-register in one cycle, or a read of a bank word in the cycle in which it is written. The microcode
-generator checks these rules, and the model reports every violation.
+A bank serves in one cycle at most one home read or push, one network read and one write, and at most
+two of them. Home reads and pushes use port A and writes port B. A network read uses port A, unless a
+home read or push holds port A in that cycle, and then port B. A network read of the word that port A
+reads in the same cycle takes port A's data and leaves port B unused. A word read on port B waits in an
+operand register of its own, with the same latency as the port A operand registers of the lanes. A
+pair's own V_DOT home word reaches its network register from port A.
+
+The schedule must keep to these bank rules, and must never issue two writes to one register in one
+cycle or a read of a bank word in the cycle in which it is written. The microcode generator checks
+these rules, and the model reports every violation.
 
 7.4 Sequencer
 -------------
 
 The sequencer waits until a burst is held (burst_avail) and a configuration set is loaded (cfg_loaded),
-samples cfg_lambda, cfg_energy and cfg_train and the burst tags for the whole burst, clears the output
-counter OC, and starts at ROM address 0. The control operations are given in the following table.
+samples cfg_lambda, cfg_energy, cfg_train, the burst tags and the burst scale for the whole burst,
+clears the output counter OC, and starts at ROM address 0. Each line issues its lower word and its slot
+word, if any, in the same cycle T (section 7.1). The control operations are given in the following
+table.
 
 =============  ===  ===========================================================================
 Op             OP   Action
 =============  ===  ===========================================================================
 C_NOP          0    none
 C_LOOP         1    starts a kernel of COUNT (bits 7:0) updates at the next word, n = 0
-C_ENDLOOP      2    ends the kernel iteration, n = n + 1, back to TARGET (bits 16:8) while n <= COUNT
+C_ENDLOOP      2    ends the kernel iteration, n = n + 1, back to TARGET (bits 16:8) while n <= COUNT,
+                    unless DRAINED (bit 0) is set and every published decision is pushed (OC >= PC)
 C_PASS         3    starts a pass, n = 0, both rescue flags cleared, pass registers loaded
 C_WAITDEC      4    holds the next word until dec_space is 1 and no earlier push is in flight
 C_RELEASE      5    pulses burst_release
@@ -804,9 +888,10 @@ C_HALT         6    ends the burst program
 The update counter n counts kernel iterations. A word with STAGE = s belongs to update m = n - s, and
 the parity of m selects the block exponent register, the rescue flag and the region inversion of PP. A
 kernel of COUNT = U runs U + 1 iterations: in iteration 0 the words with STAGE = 1 are issued as
-no-operations, and in iteration U the words with STAGE = 0 are. Control words are never suppressed
-by STAGE, and one kernel loop is active at a time. Words before C_LOOP run with n = 0, so
-set-up words with STAGE = 1 belong to update -1, of parity 1. At each C_ENDLOOP the rescue flag of the
+no-operations, and in iteration U the words with STAGE = 0 are. A slot word is suppressed by its own
+STAGE and COND, apart from the word below it. Control words are never suppressed by STAGE, and one
+kernel loop is active at a time. Words before C_LOOP run with n = 0, so set-up words with STAGE = 1
+belong to update -1, of parity 1. At each C_ENDLOOP the rescue flag of the
 parity of the new n is cleared.
 
 The rescue flag of update m is set by a failing S_RANGE or reciprocal operand of update m. The first
@@ -830,21 +915,22 @@ PC         32:26    decisions published for IO_PUSH
 --------------------------------
 
 The regressor holds three lines of complex Q1.15 entries, entry 0 being the newest: the sample line
-S (10 T/2 samples), the decision line D (4 decision points) and the FTF line P (16 entries). Line 0 of
-the V_DOT address space reads S[0..9] at indices 0 to 9, D[0..3] at 10 to 13 and zero at 14 and 15, and
-line 1 reads P[0..15]. A line shift moves every entry one place older, drops the oldest and writes the
+S (10 T/2 samples), the decision line D (5 decision points) and the FTF line P (16 entries). Line 0 of
+the V_DOT address space reads S[0..9] at indices 0 to 9, D[0..4] at 10 to 14 and zero at 15, and line 1
+reads P[0..15]. A line shift moves every entry one place older, drops the oldest and writes the
 new value at entry 0. The I/O operations are given in the following table, for a word of update m in a
 pass with direction d (+1 forward, -1 backward).
 
 =============  ===  =====================================================================================
 Op             OP   Action
 =============  ===  =====================================================================================
-IO_LOADWORD    0    Reads burst word WP, zero when WP > 155, and shifts its two samples into S, then
-                    WP = (WP + d) mod 256
+IO_LOADWORD    0    Reads burst word WP, zero when WP > 155, shifts each half left by the burst scale s,
+                    and shifts its two samples into S, then WP = (WP + d) mod 256
 IO_SLICE       1    Slices the pair W result register into the decision register (symbol, reliability)
                     and shifts D by the training point T[TI + d*m] when m < TC, else by the slicer point
 IO_CLEAR       2    Clears the lines named by MASK to zero
-IO_PUSH        3    When OC < PC, reads bank B word {REGION, 0} + OC, pushes it, and OC = OC + 1
+IO_PUSH        3    When OC < PC, and with PMODE = 1 only when the output has room, reads bank B word
+                    {REGION, 0} + OC, pushes it, and OC = OC + 1
 IO_PARK        4    When m >= TC, writes the decision register to bank B word
                     {REGION, 0} + PX + d*(m - TC), and PC = PC + 1 when d = +1
 =============  ===  =====================================================================================
@@ -856,9 +942,14 @@ also shifts the new D[0] into P. Bank B addresses wrap modulo 256.
 
 A parked or pushed word holds the decision in bits 10:0 as {reliability[7:0], symbol[2:0]}, and the
 upper bits are 0. IO_PUSH drives dec_push_data with the burst's slot and carrier tags above these bits,
-dec_push_first when OC = 0 and dec_push_last when OC = 115. It must follow a C_WAITDEC that saw
-dec_space 1, with no other push in between. The training symbol index TI + d*m is taken modulo 32, and
-an index above 25 gives symbol 0.
+dec_push_first when OC = 0 and dec_push_last when OC = 115. An IO_PUSH with PMODE = 0 must follow a
+C_WAITDEC that saw dec_space 1, with no other push in between. An IO_PUSH with PMODE = 1
+(PUSH_IF_ROOM) pushes only when the output has room, that is when dec_space is 1 and no earlier push
+is in flight, does nothing otherwise and never holds issue. The kernel carries two such pushes an
+update, so that published decisions leave during the forward pass as the output takes them. The drain
+loop after the forward pass pushes the rest, each after a C_WAITDEC, and its C_ENDLOOP sets DRAINED, so
+that it ends once every published decision is pushed. The training symbol index TI + d*m is taken
+modulo 32, and an index above 25 gives symbol 0.
 
 8 Schedule
 ==========
@@ -868,35 +959,39 @@ an index above 25 gives symbol 0.
 
 Each pass runs one update per kernel iteration in a static modulo schedule of two stages. The words of
 update m issue in iterations m (STAGE 0) and m + 1 (STAGE 1), so two updates overlap. The kernel of this
-release is 174 cycles: 139 words of the update and C_ENDLOOP, with the five-cycle scalar unit of section
-7.3. The generator reports the figures in the following table.
+release is 177 cycles: 168 words of the update and C_ENDLOOP, of which 110 scalar and reciprocal words
+take the scalar slot of a ROM line (section 7.1). The generator reports the figures in the following
+table.
 
 ==============================  ===============================================
 Figure                          Value
 ==============================  ===============================================
-Kernel period                   174 cycles
-Words per kernel                140 in 2 stages
+Kernel period                   177 cycles
+Words per kernel                169 in 2 stages
 Decision loop                   9 cycles (section 8.5)
-Float registers                 10 of the 15 that hold no state (162-cycle placement)
-Lane registers                  7 of the 7 that hold no constant
+Float registers                 12 of the 14 that hold no state
+Lane registers                  10 of the 15 that hold no constant
 ==============================  ===============================================
 
 The placement is stored with the model as the issue cycle of every word of one update. It is found by
-the CP-SAT solver of OR-Tools on a circle of the period, with the last slot kept for C_ENDLOOP. Each word
-takes one issue slot, each pair word holds its pair for its slots, and each bank read holds port A of
-its bank for one cycle. The lane registers are assigned inside the solver, because the pair words that
-read a lane value set most of its life, and a count of live values within the registers does not always
-allow an assignment. A second pass keeps the pair and I/O words and moves the scalar words to shorten
-the float register lives. A changed latency or word makes the stored placement fail its checks, and
-make schedule then searches a new one, one period at a time, from the stored placement when that one
-still holds and otherwise from the start.
+the CP-SAT solver of OR-Tools on a circle of the period, with the last cycle kept for C_ENDLOOP. Each word
+takes one issue slot of its kind, each pair word holds its pair for its slots, and each bank access
+takes the resources of section 7.3: one home read or push, one network read and one write a cycle, two
+of them at most. A first pass places every word with the lane and float register lives counted against
+one register less than there are, because a count on the circle does not always allow an assignment.
+A second pass keeps the pair and I/O words, assigns the lane registers exactly and moves the scalar
+words to shorten the float register lives. An update whose first word is not in cycle 0 idles through
+the leading cycles, so that every update takes the whole period. A changed latency or word makes the
+stored placement fail its checks, and make schedule then searches a new one, one period at a time,
+from the stored placement when that one still holds and otherwise from the start.
 
 The generator does not rely on the solver. Before it writes the ROM, it derives every dependency from
 the words' reads and writes at the timing of section 7.3 and checks each one, together with the issue
-slots, pair cycles, bank ports, network words, the read window of each S_LOAD and IO_SLICE, the decision
-loop and the register assignment. It checks the rules of section 7.3 over the whole burst program. It
-then runs the program, and the same words one at a time in program order, on the bit-exact model over
-three bursts, one of them with a rescue, and stops unless the decisions and the rescues agree exactly.
+slots, pair cycles, bank accesses, network words, the read window of each S_LOAD and IO_SLICE, the
+decision loop, the spacing of the kernel pushes and the register assignment. It checks the rules of
+section 7.3 over the whole burst program, set-ups and drain included. It then runs the program, and the
+same words one at a time in program order, on the bit-exact model over three bursts, one of them with a
+rescue, and stops unless the decisions and the rescues agree exactly.
 
 8.2 Bounds
 ----------
@@ -906,26 +1001,22 @@ The period has the lower bounds given in the following table, for the latencies 
 =================================  ======  ===============================================================
 Bound                              Cycles  Cause
 =================================  ======  ===============================================================
-Issue                              140     139 words an update and C_ENDLOOP, one word a cycle
-Pair F                             140     pair work of section 8.3
-Port A of bank F                   124     70 home reads of pair F and 54 network reads by pairs B and K
-Dependency cycles across updates   104     longest dependency cycle per update of distance, no resource
+Pair B                             163     pair work of section 8.3
+Dependency cycles across updates   119     longest dependency cycle per update of distance, no resource
                                            limit
+Issue                              111     110 scalar and reciprocal words in the scalar slot and
+                                           C_ENDLOOP
 =================================  ======  ===============================================================
 
-The issue slots and pair F set the bound at 140 cycles. With the bank ports and the lane registers left
-out, the solver places the kernel in 142 cycles and shows 141 cycles to be impossible, each within 20
-seconds, so the dependencies cost two cycles over the resource bound and the ports and lane registers
-cost the rest. A pair word of two slots reads its home bank on every other cycle, and the network reads
-that other pairs make into that bank must fall on the cycles between, so two pairs that read each
-other's banks at the same time must start their words on opposite parities. The 14 lane values of an
-update share seven registers, and each lives from its S_TOFIX to the last pair word that reads it, so
-each lane factor is converted once and read by every block of its gain. With a three-cycle scalar unit
-the search placed 162 cycles and found no placement of 161 cycles within eight minutes. With the
-five-cycle unit of this release it placed 174 cycles and found none of 173 cycles within 150 seconds.
+Pair B sets the bound at 163 cycles. Without register limits the solver places the kernel in 177
+cycles and shows 174 cycles to be impossible within 60 seconds, and with one read port a bank it
+showed 177 cycles to be impossible. A pair word of two slots reads its home bank on every other cycle,
+so with one port the network reads that other pairs make into that bank had to fall on the cycles
+between. With the register limits the solver placed 177 cycles. 175 and 176 cycles were not searched
+to an end.
 
-Even at the bound the two kernels of a burst take 2 x 90 x 140 = 25,200 cycles, so the goal of 14,500
-cycles a burst cannot be met with this recursion and instruction set by any placement.
+Even at the bound of pair B the two kernels of a burst take 2 x 90 x 163 = 29,340 cycles, so the goal of
+14,500 cycles a burst cannot be met with this recursion and instruction set by any placement.
 
 8.3 Pair work
 -------------
@@ -937,26 +1028,30 @@ given in the following table.
 =====  ===========================================================================  ======
 Pair   Words                                                                        Cycles
 =====  ===========================================================================  ======
-W      filter dot, weight update, ef2 dots, A2 update, fb parts of B2 and B3        134
-K      decision word, gains r1, r2 and kt (backward stages)                         126
-F      ef3 dots, A3 update, B1 update, ff parts of B2 and B3                        140
-B      gains k1, k2, k3 (forward stages)                                            121
+W      filter dot, weight update, ef2 dots, A2 update, fb parts of B2 and B3 and    150
+       their direct-error dots
+K      decision word, ef3 dot and update of A3d, gains r1, r2 and kt (backward      148
+       stages), leaving-decision word
+F      ef3 dot and update of A3f, B1 update and its direct-error dots, ff part of    156
+       B2 and its direct-error dot
+B      gains k1, k2, k3 (forward stages), ff part of B3 and its direct-error dot    163
 =====  ===========================================================================  ======
 
 The gain of an update passes from bank B to bank K and back through two V_GAIN words with a zero preload,
-which copy one vector exactly (the gain read as Q4.12 times 0x1000) and add the other. The entries that
-give mu1, mu2 and mu3 are computed first, so the backward stages wait for three short chains only, and
-the forward and backward gain words run in blocks of four to six entries so that they follow one
-another through the pairs.
+which copy one vector exactly and add the other, and read no home word. The entries that give mu1, mu2
+and mu3 are computed first, so the backward stages wait for three short chains only, and the forward
+and backward gain words run in blocks of four to six entries so that they follow one another through
+the pairs. Over an update bank W serves 75 home reads, 37 network reads and 37 writes, bank K 42, 78
+and 50, bank F 78, 39 and 38, and bank B 54, 57 and 58, against 354 port cycles a bank.
 
 8.4 Dependencies between updates
 --------------------------------
 
 The schedule relies on the dependencies between updates given in the following table. The slack is the
 smallest margin of the stored placement over the separation that the timing of section 7.3 requires.
-The slacks were taken from the 162-cycle placement with the three-cycle scalar unit and were not
-measured again for the 174-cycle placement, which the generator checks against every dependency before
-it writes the ROM.
+The slacks were taken from the 162-cycle placement with the three-cycle scalar unit of an earlier
+release and were not measured again for the 177-cycle placement, which the generator checks against
+every dependency before it writes the ROM.
 Distance 2 marks the double-buffered vectors, whose region written by update m is written again by
 update m + 2 only after update m + 1 has read it.
 
@@ -990,22 +1085,24 @@ read, within the limit of 10. IO_PARK issues no earlier than T + 36, because the
 decision register a cycle after the feedback line. The weight update of the same update needs xi and g,
 and the next filter dot reads w(m) entry by entry behind it.
 
-8.6 Instruction set assumed
----------------------------
+8.6 Instruction set used
+------------------------
 
-The schedule uses the following additions to section 7, which the datapath and its model must provide
-before the ROM can run.
+The schedule relies on the following features of section 7.
 
 ==============================================  ===================================================
-Addition                                        Use
+Feature                                         Use
 ==============================================  ===================================================
-Start index of 4 bits for RD and NREG           high 3 bits in word bits 52:50 (home) and 55:53
-                                                (network), 56-bit word
+Start index of 4 bits for RD and NREG           vectors of up to 16 entries at any start
 D line of 5 entries, D[4] at line 0 index 14    the leaving decision in the ef dots
 Training index above 25 gives the zero point    zero decisions of the leading updates
 GSEL = 3 adds the block exponent change dg      the copy factor of the gain
-Float registers F16 .. F23 at codes 24 .. 31    register pressure of two overlapped updates
+Float registers at codes 24 .. 31               register pressure of two overlapped updates
 Eight reciprocal operands an update             section 2.1
+Scalar slot in each ROM line                    110 scalar and reciprocal words beside 58 others
+Network read on port B beside a home read       two pairs reading one bank in a cycle
+Sixteen lane registers                          lane scalars of two overlapped updates
+IO_PUSH with PMODE = PUSH_IF_ROOM               decisions sent during the forward kernel
 ==============================================  ===================================================
 
 8.7 Burst
@@ -1016,23 +1113,24 @@ by a list schedule that lets fills of different pairs run side by side. Each sec
 it follows every earlier one: its reads come after their writes, its writes after their reads and
 writes, and it uses a port or pair only after they have finished with it. A set-up therefore waits
 only for the resources that the kernel before it still holds, not for that kernel to settle, and a
-kernel starts while the last fills of its set-up are still in flight. The cycles of a burst with the output always ready are given in the following
-table.
+kernel starts while the last fills of its set-up are still in flight. The cycles of a burst with the
+output always ready are given in the following table.
 
 ================================  ========
 Part                              Cycles
 ================================  ========
-Backward set-up                   64
-Backward kernel, 90 iterations    15,661
-Wait for pair F                   2
-Forward set-up                    64
-Forward kernel, 90 iterations     15,661
-Release and 116 pushes            351
-Total                             31,803
+Backward set-up                   51
+Backward kernel, 90 iterations    15,931
+Wait for the last updates         9
+Forward set-up                    51
+Forward kernel, 90 iterations     15,931
+Release and the last pushes       20
+Total                             31,993
 ================================  ========
 
-The forward set-up waits 2 cycles for pair F, which the last backward update still holds. The bench
-measures FIGURE burst_cycles 32,170 in its workload run. The difference of 367 cycles comes from the
-drain, because C_WAITDEC holds each push until the one before it has reached the output, which takes six
-cycles a push where the program allows three. The burst takes 32,170 cycles against the goal of 14,500,
-so the goal is not met (section 8.2).
+With the output always ready, the pushes of the forward kernel send the decisions as they are
+published, and the drain leaves as soon as the last one is pushed. The bench measures a processing
+time of 32,006 cycles with the core idle and 32,009 back to back (FIGURE burst_cycles in its workload
+run), counted from the transfer of the burst's last word to that of its ``dec_last`` (interface
+specification, section 4.4). The burst takes 32,009 cycles against the goal of 14,500, so the goal is
+not met (section 8.2).

@@ -113,7 +113,7 @@ S_MULR  = 11
 # scalar register codes
 SRC_LAMBDA = 16
 SRC_ENERGY = 17
-DST_LANE   = 16   # L0..L7 are destinations 16..23
+DST_LANE   = 16   # L0..L7 at destinations 16..23, L8..L15 there with SLANE
 GSEL_NONE, GSEL_PLUS, GSEL_MINUS = 0, 1, 2
 
 # reciprocal unit ops

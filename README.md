@@ -8,49 +8,23 @@ data-symbol decisions with an 8-bit reliability each. Eight 16x16 multiply-accum
 four two-port 256x32 SRAM banks, and two 256x64 SRAMs buffer the bursts.
 
 **This revision is not signed off.** The full-size RTL runs the generated equalizer program and
-matches the bit-exact model word for word on every burst that the bench completes. Its recursion is
-exact in double precision but loses its bits in the 16-bit words of the present datapath, so 26 to
-82% of its decisions differ from exact RLS, and a burst takes 32,170 cycles against 14,500 (see
-Status). The float model of the recursion places the loss at the decision entries' initial energy
-and follows exact RLS in 16-bit words once each burst is scaled and every entry starts from the
-scaled energy, and a bit-exact trial with error feedback meets the 2% limit, but its update was
-placed at 193 cycles against 174, a burst about 11% longer (specification, section 2.8). The burst
-may not grow. Run mend1 built that datapath in RTL with new feedback constants and a second issue
-slot for scalar words. Its bench matches the model word for word and its decisions run meets the
-limit in all six cases, but its update is placed at 211 cycles (38,106 cycles a burst), initial
-energies below a quarter of the input power still miss, and the placement model proves that the
-update cannot be placed in the 177 cycles that the present burst time allows, because the bank
-ports and the pairs together set the limit. That work is kept as patches and the main line's
-datapath is unchanged. The
-block is routed to GDS and judged by the sign-off command. Run clean12 is the first `make signoff`
-from a clean checkout to run end to end (commit 5843fe1, eight threads, over two sessions): GDS,
-three ECO passes, the views, the whole sign-off run in both modes and the project's own checks.
-The command passed 21 checks, drc, LVS, routing, antenna, equivalence, RTL, electrical and clocks
-among them; it failed setup (-0.498 ns over 23 endpoints after the third pass, hold met) and the
-record of main figures (wire length 4% over a record from the former floorplan), and the checks
-that wait on the bench's failing runs stayed open. The own checks passed but for the floorplan
-check's clock gate count, which predated the trunk script's gate copies and is corrected (commit
-09af3b2), with insertion 2.632 ns and skew 0.451 ns. Since then the ECO stage no longer takes delay
-cells for fanout buffers, and it gives the trees that launch the worst setup paths an earlier clock
-by taking out a balance stage where their own inputs have room (useful skew, commit a773614). On
-clean12's block, passes from its second-pass database read -0.225 and -0.118 ns with the fanout fix
-(runs fix3 and fix4) and then -0.069 and +0.030 ns with the useful skew step (runs fix6 and fix7),
-setup and hold met at every corner in both modes after the last, electrical and clocks passing;
-a whole sign-off run on that database passed 21 checks, drc and LVS among them (runs/skew1.rst).
-`make eco` now runs four passes (commit 1f30dbe). This revision also gives the regressor's read
-port a copy of each pair's network index register (commit 82202a4), since the index paths across
-the middle SRAM row were clean12's worst; its build from an empty folder (run dup1) read -2.004 ns
-on its routed base at sign-off against clean12's -3.669 ns, and -0.839 ns over 9 endpoints after
-its first ECO pass against clean12's -1.288 ns over 53. Run clean13, `make signoff` of this
-revision's flow (commit 1f30dbe) from a clean clone, built a routed base identical to dup1's, and its
-first of four ECO passes read -0.769 ns over 24 endpoints at sign-off, with 24 slew and 4
-capacitance pins at slow and a clock tree of 2.677 ns and 0.480 ns; its build folder was lost with
-the machine during the second pass. Run clean14 built the same RTL and flow again from a clean
-clone and is the first `make signoff` of this revision to end (runs/clean14.rst): after four ECO
-passes the command passed 20 checks, drc, LVS, equivalence, RTL and clocks among them, and failed
-setup by 0.342 ns over 6 endpoints (a lane's result through the decision arithmetic to the FTF
-line, routed round the west end of the middle SRAM row) and the slew limit on three burst buffer
-data pins; every own check passed, with insertion 2.687 ns and skew 0.493 ns.
+matches the bit-exact model word for word on every burst that the bench completes. It holds the
+precision mend of the specification (section 2.8): bursts scaled by their burst scale, formats by
+vector part with error feedback, lane scalars with exponents of their own, a scalar issue slot beside
+each word, and decisions pushed during the forward kernel. A bank serves a home and a network read in
+one cycle, the network read on port B, and the scalar unit holds sixteen lane registers, so the
+update is placed at 177 cycles and a burst takes 32,009 cycles on the bench (32,006 with the core
+idle), against the 14,500-cycle goal (run mend2). The decision limit holds on every judged case of the
+bench but one: in low_ratio, whose initial energy is a thirteenth of the input power at a forgetting
+factor of 0.95, 13.4% of the decisions differ from exact RLS, because the gain loses its bits in the
+first updates of each pass (specification, section 2.8). This RTL has not been laid out. The layout
+and sign-off figures below are those of run clean14, `make signoff` of the RTL and flow of commit
+1f30dbe, whose datapath still rounded to the former fixed formats, and are the last layout that
+ended (runs/clean14.rst). After four ECO passes the command passed 20 checks there, drc, LVS,
+equivalence, RTL and clocks among them, and failed setup by 0.342 ns over 6 endpoints (a lane's
+result through the decision arithmetic to the FTF line, routed round the west end of the middle SRAM
+row) and the slew limit on three burst buffer data pins; every own check passed, with insertion
+2.687 ns and skew 0.493 ns.
 
 ![Routed block, run clean14](doc/images/routed.png)
 
@@ -61,16 +35,12 @@ in grey. It is generated by scripts/layout_dump.tcl and scripts/layout_picture.p
 ## Targets and results
 
 The following table gives the specification's targets against the figures measured so far. Each
-figure names its run in runs/runs.rst. The routed figures are from run clean14 where it is named (`make signoff NUM_CORES=8` of the RTL and flow of commit 1f30dbe from a clean clone, runs/clean14.rst), and otherwise from run clean12: `make signoff
-NUM_CORES=8` from a clean clone of commit 5843fe1, to GDS, three ECO passes with that commit's
-stage, the views, the whole sign-off run on the third pass's database (both modes, three corners)
-and the project's own checks (runs/clean12.rst, sections 7 and 8). Since then the ECO stage bars
-delay cells as fanout buffers (commit 7a896bf); its pass on clean12's second-pass database and a
-further pass are runs fix3 and fix4, and two passes with the useful skew step (commit a773614)
-after them runs fix6 and fix7 (runs/skew1.rst). fp3 (commit 3e7e54c, before the reciprocal register change) is
-the earlier build that met setup, after seven passes. The schedule figures are from commit
-5d51a10, and the bench figures from commit 49661a4, where the decision limit moved into runs of its
-own (run bench2); the RTL has not changed since run dup1.
+figure names its run in runs/runs.rst. The schedule and bench figures are from run mend2, on this
+revision's RTL. The routed figures are from run clean14 (`make signoff NUM_CORES=8` of the RTL and
+flow of commit 1f30dbe from a clean clone, runs/clean14.rst) where it is named, and otherwise from
+run clean12 (`make signoff NUM_CORES=8` of commit 5843fe1, runs/clean12.rst, sections 7 and 8) and
+the passes from its database (runs fix3, fix4, fix6 and fix7, runs/skew1.rst). None of them is of
+this revision's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -84,9 +54,9 @@ own (run bench2); the RTL has not changed since run dup1.
 | Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | clean14: 2.687 ns and 0.493 ns after four passes; clean12: insertion 2.632 ns, skew 0.451 ns after the third pass (scripts/clock_tree.tcl); 2.562 ns and 0.506 ns on the routed base | clean12 |
 | Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | clean14, clean12 |
 | No unknown control output after reset | four-state simulation | passes (116 decisions, 0 unknown) | clean14, clean12 |
-| Burst cycles | at most 14,500 | 32,170 (bench FIGURE burst_cycles; the generator gives 31,803) | bench |
-| Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 25.9 to 82.3% in the six cases of the decisions run, whose reference makes no symbol error, and 69.4% in the workload run | bench2 |
-| Testbench | BENCH PASS on every run | 14 of 16 items pass; the decisions run fails on the decision limit, the workload run on the limit and on timeslot overrun | bench2 |
+| Burst cycles | at most 14,500 | 32,009 back to back, 32,006 idle (bench FIGURE burst_cycles; the generator gives 31,993), with the update at 177 cycles | mend2 |
+| Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 0% in six cases of the decisions run and 0 of 464 in the workload run; 13.4% (31 of 232) in low_ratio (lambda 0.95, initial energy a thirteenth of the input power), whose reference makes no symbol error | mend2 |
+| Testbench | BENCH PASS on every run | 14 of 16 items pass; the decisions run fails on low_ratio's decision limit, the workload run on timeslot overrun | mend2 |
 | Cells (planned) | 31,000 | 74,353 without buffers, by hierarchical synthesis of commit f2e408f | trial2 |
 | Utilization | 52% | 52.16% at floorplan and routed, aspect 1.504 | clean12 |
 | Detailed routing | no violation | 0 on the base and after each pass | clean12 |
@@ -208,39 +178,26 @@ Closed in this revision:
   reset and back-pressure runs judge everything else and pass, so they gate CI again. A core that
   no longer sends its status again after an APB reset alone (tests/cases/stat_resend_removed.patch)
   now fails the bench check, where it used to read OPEN.
-- The interface specification gives the processing time P that the block meets (32,161 cycles with
-  the core idle, 32,170 back to back) and says that four aligned carriers overrun the timeslot
-  while P exceeds 14,500 cycles.
+- The precision mend in RTL (runs mend1 and mend2): scaled bursts, formats by vector part with
+  error feedback, lane scalar exponents, a scalar issue slot in each ROM line, kernel pushes that
+  never hold issue, a network read on port B beside a home read, and sixteen lane registers. The
+  update is placed at 177 cycles with the register limits, and the bench runs every burst word for
+  word as the model. The interface specification gives the processing time P that the block meets
+  (32,006 cycles with the core idle, 32,009 back to back) and says that four aligned carriers overrun
+  the timeslot while P exceeds 14,500 cycles. Review findings A1, A2, A4 and B1 to B10 but B9 are
+  closed (design review record, sections 4 and 5).
 
 Open:
-- The recursion (review finding P1). The datapath rounds the three-channel form's vectors to the
-  fixed formats of the specification's section 1 and starts every entry from E0, and 26 to 82% of
-  its decisions differ from exact RLS. The float model places the loss at the decision entries'
-  initial energy: with bursts scaled by their burst scale s and every entry started from E0 4^s,
-  the form follows exact RLS under ideal exponents (0 of 105 cases over 2%), and with error
-  feedback in fixed formats by vector part it stays within 0.9% (section 2.8, run precision2).
-  The datapath needs scaled bursts, lane scalars with an exponent of their own, formats by vector
-  part and error feedback. Bit-exact trials outside the repository read 5 of 105 cases over 2%
-  (largest 2.9%) without the feedback at the present 174 cycles an update, and with it 0 of 105
-  (largest 0.6%, no burst over 2 of 116, no rescue), but the feedback's dot products load pairs F
-  and B to 172 and 167 cycles an update, and that kernel was placed at 193 cycles, 35,203 cycles a
-  burst against the generator's present 31,803. Its 167 words and pair F's 172 cycles fill 96% and
-  99% of a 174-cycle update, and no placement was found at 174, 184 or 192 cycles, so the limit is
-  met only with a burst about 11% longer unless the update gets more issue or operand bandwidth
-  (specification, section 2.8). The trial's change to the model is kept as
-  runs/precision2_trial7.patch (commit 698a9ee), and its figures were read again from it. Run mend1
-  then took it further. Feedback constants of 1.5, 2 and 2 give 0 of 105 grid cases over 2%
-  (largest 0.3%) and bring commit to 1 of 464 and commit_alt to 27 of 464 without rescue, but
-  initial energies of 1/16 to 1/4 of the input power, which the grid never reached, still read 3 to
-  18%. A second issue slot for scalar and reciprocal words, no home read for a zero-preload V_GAIN,
-  three vector homes moved and decisions pushed during the forward kernel were reviewed (findings A1
-  to A6) and built in RTL. With the generator's best placement under register limits, 211 cycles,
-  the bench matched the model word for word, the decisions run passed (0 differences in each case)
-  and the workload run read 3.4% and 38,106 cycles a burst. Synthesis of the datapath part read
-  10.2% more cells, with the lanes' round stage one gate level deeper. The placement model proves
-  177 cycles, the longest update that keeps the present burst time, infeasible for the two-stage
-  schedule. The model and RTL are kept as runs/mend1_model.patch and runs/mend1_rtl.patch, which
-  apply with git apply at commit 7769a5a (runs/mend1.rst, section 7).
+- The recursion (review finding P1) at low initial energy. Where the initial energy lies between
+  1/16 and 1/4 of the input power, the gain rises to about 1.4 / (E0 4^s) in the first training
+  updates, its block exponent is set for that peak, and after the oldest-decision stage cancels it
+  the late gain keeps 5 to 8 significant bits. The fast transversal form then amplifies the error.
+  The bench's low_ratio case reads 13.4%, and a sweep over levels of -6 to -22 dBFS at SNR 18 dB read
+  7 to 16 judged bursts of about 72 over 2% at each forgetting factor from 0.95 to 0.99 (run mend2,
+  section 6). Gain adjusts, a moving gain exponent and other feedback constants did not close it.
+- Layout of this revision. Its RTL has not been placed and routed; the second read
+  port adds a 32-bit operand register and a select a bank (finding B9), the lane register file
+  grows from 8 to 16, and the ROM from 64 to 115 bits a line.
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
 - Setup. clean12's three passes with the stage of commit 5843fe1 left -0.498 ns over 23 endpoints
@@ -313,9 +270,9 @@ Open:
   fixed in this revision, and the check passes on its floorplan database (run rtl1), on the
   routed database of clean12's first ECO pass and in clean12's whole run, where equiv passes too
   with the cloned clock gate (the rtl check leaves 41 of 28,938 compare points to random cycles).
-- Bench: the workload and decisions runs fail on the decision limit and are listed in
-  signoff/pending, so coverage, mutants, gatesim, power and IR drop are not judged by the sign-off
-  command.
+- Bench: the decisions run fails on low_ratio's decision limit and the workload run on timeslot
+  overrun, both listed in signoff/pending, so coverage, mutants, gatesim, power and IR drop are not
+  judged by the sign-off command.
 - RTL freeze is not declared, because the recursion change is pending.
 - runs/signoff.csv holds the 13 main figures of eco4's sign-off run (every check but drc, with
   --record). clean12's whole run, the first to compare against it, failed on wire length (5.398e6
