@@ -41,7 +41,7 @@ read_slang $source rtl/dfe_clock_gate.sv $out/gate_stub.sv --top dfe_pair_contro
 prep -top dfe_pair_control
 async2sync
 chformal -lower
-select -assert-count 4 t:\$assert
+select -assert-count 3 t:\$assert
 delete t:\$assert a:src=*:$index_line.* %d
 select -assert-count 1 t:\$assert
 dffunmap
