@@ -144,7 +144,49 @@ These figures are of mend1's datapath, which this run keeps. More gain mantissa 
 each pass, a different start of the pass, or the conventional P update of the specification's
 section 2.7 remain. The analysis scripts were run outside the tree and are not kept.
 
-7 Review
+7 Synthesis and placement
+=========================
+
+`make place NUM_CORES=8` of commit d82624f (the ROM limit of the flow raised first, since the 115-bit
+ROM came to 51,200 bits after its constant columns against SYNTH_MEMORY_MAX_BITS of 32,768) ran
+synthesis, floorplan and placement in 20 min. The following table compares it with the synthesis of
+the earlier revisions.
+
+=====================================  ============  ============  ============
+Figure                                 Main line     mend1 trial   mend2
+=====================================  ============  ============  ============
+Cells without synthesis buffers        79,894        88,010        93,995
+Cell area without buffers (um²)        1,083,404     1,171,516     1,237,170
+Flops                                  8,798         9,071         9,508
+Core at 52% (um)                       2,183 x 1,452 not placed    2,284 x 1,520
+=====================================  ============  ============  ============
+
+After detailed placement the flow report reads WNS -2.08 ns and TNS -87.2 ns, against -0.51 ns and
+-12.05 ns for clean12 at the same stage. A timing query on the placed database with placement
+parasitics gave 167 failing endpoints, grouped in the following table by the units of their start
+and end points.
+
+====================================  =========  ===========
+Start and end                         Endpoints  Worst (ns)
+====================================  =========  ===========
+lane 0 to regressor (FTF line)        42         -2.076
+lane 0 to slicer                      27         -1.375
+sequencer to sequencer                23         -0.974
+pair W to pair W                      3          -0.610
+sample input to sample input          56         -0.334
+reciprocal unit to scalar unit        5          -0.309
+scalar unit to scalar unit            9          -0.270
+pair K to lane 3, pair F to lane 5    2          -0.269
+====================================  =========  ===========
+
+The worst paths run from lane 0's result magnitude through the decision arithmetic to the FTF line
+and the slicer, the family that decided clean14's setup, now about 6 ns of logic before the wire. The
+sequencer's paths start at the wider ROM, and the sample input's at the burst scale. The port B
+operand path does not appear. The decision loop is 9 cycles against its limit of 10, so one more
+stage in the slicer fits the schedule. This placement misses the placement bar of -0.375 ns, and it
+was not carried on to routing.
+
+8 Review
 ========
 
 The second read port and the lane registers were reviewed (design review record, section 5). B1 is
@@ -153,10 +195,11 @@ B5 by the same port rule in the list schedule, the whole-burst check and the mod
 interface rows and the port A data for a word read twice. B6 and B7 went with the rotation. B9 (the
 select's fan-out) waits on a layout of this RTL.
 
-8 Not done
+9 Not done
 ==========
 
 The low-ratio misses of section 6 are open, and the decisions run fails on low_ratio. The RTL of this
-run has not been placed and routed, mutated, gate-simulated or checked for equivalence, and the
+run has been placed but not routed, mutated, gate-simulated or checked for equivalence, and its
+placement misses the placement bar (section 7), and the
 layout and sign-off figures of the README are those of run clean14 (commit 1f30dbe). Findings A5 (a
 shifted product wraps the accumulator) and B9 are open.

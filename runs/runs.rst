@@ -762,3 +762,15 @@ each run is in the file that the first column names.
      - not routed
      - not routed
      - 1,171,516 (synthesis, without buffers)
+   * - mend2
+     - d82624f (placement), c6ccd20 and 9125a53 (bench); generator, CP-SAT, bench (lock, design,
+       bench), make place at eight threads
+     - update placed at 177 cycles with a second read port and sixteen lane registers; bench
+       matches the model, FIGURE burst_cycles 32,009, decisions run fails on low_ratio (13.4%);
+       detailed placement
+     - -2.08 (flow report after detailed placement)
+     - -87.2
+     - not timed
+     - not routed
+     - not routed
+     - 1,237,170 (synthesis, without buffers)

@@ -57,7 +57,7 @@ this revision's RTL.
 | Burst cycles | at most 14,500 | 32,009 back to back, 32,006 idle (bench FIGURE burst_cycles; the generator gives 31,993), with the update at 177 cycles | mend2 |
 | Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 0% in six cases of the decisions run and 0 of 464 in the workload run; 13.4% (31 of 232) in low_ratio (lambda 0.95, initial energy a thirteenth of the input power), whose reference makes no symbol error | mend2 |
 | Testbench | BENCH PASS on every run | 14 of 16 items pass; the decisions run fails on low_ratio's decision limit, the workload run on timeslot overrun | mend2 |
-| Cells (planned) | 31,000 | 74,353 without buffers, by hierarchical synthesis of commit f2e408f | trial2 |
+| Cells (planned) | 31,000 | 93,995 without buffers, 9,508 flops, by synthesis of this revision (make place of commit d82624f); 74,353 by the first hierarchical synthesis of commit f2e408f | mend2, trial2 |
 | Utilization | 52% | 52.16% at floorplan and routed, aspect 1.504 | clean12 |
 | Detailed routing | no violation | 0 on the base and after each pass | clean12 |
 | Routing, antenna, grid, macros, placement, size, corners, parasitics, SDC, exceptions | sign-off checks | pass | clean12 |
@@ -195,9 +195,13 @@ Open:
   The bench's low_ratio case reads 13.4%, and a sweep over levels of -6 to -22 dBFS at SNR 18 dB read
   7 to 16 judged bursts of about 72 over 2% at each forgetting factor from 0.95 to 0.99 (run mend2,
   section 6). Gain adjusts, a moving gain exponent and other feedback constants did not close it.
-- Layout of this revision. Its RTL has not been placed and routed; the second read
-  port adds a 32-bit operand register and a select a bank (finding B9), the lane register file
-  grows from 8 to 16, and the ROM from 64 to 115 bits a line.
+- Layout of this revision. Its RTL has been placed but not routed (run mend2, `make place` of commit
+  d82624f): 93,995 cells without synthesis buffers, 9,508 flops, a core of 2,284 x 1,520 um at 52%,
+  and WNS -2.08 ns, TNS -87.2 ns after detailed placement (clean12: -0.51 ns). The worst paths run
+  from lane 0's result through the decision arithmetic to the FTF line and the slicer (-2.08 ns
+  and -1.38 ns), then the sequencer's ROM (-0.97 ns) and the sample input's burst scale (-0.33 ns).
+  The decision loop has one cycle to spare for another slicer stage. Finding B9 (the port B
+  select's fanout) waits on a routed database.
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
 - Setup. clean12's three passes with the stage of commit 5843fe1 left -0.498 ns over 23 endpoints
