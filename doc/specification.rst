@@ -838,7 +838,7 @@ Reciprocal result and rescue flag               at T + 8
 IO_LOADWORD sample_rd_en                        T
 IO_LOADWORD lines shifted                       at T + 3
 IO_SLICE reads the pair W result register       T
-IO_SLICE feedback line                          at T + 1
+IO_SLICE feedback line                          at T + 2
 IO_SLICE decision register for IO_PARK          at T + 2
 IO_CLEAR lines cleared                          at T + 1
 IO_PARK bank B write (port B)                   T + 1
@@ -968,7 +968,7 @@ Figure                          Value
 ==============================  ===============================================
 Kernel period                   177 cycles
 Words per kernel                169 in 2 stages
-Decision loop                   9 cycles (section 8.5)
+Decision loop                   10 cycles (section 8.5)
 Float registers                 12 of the 14 that hold no state
 Lane registers                  10 of the 15 that hold no constant
 ==============================  ===============================================
@@ -1080,10 +1080,12 @@ the constant lane (0x1000) keep fixed registers.
 -----------------
 
 The filter dot issues at T, reads its last weight at T + 26 and leaves y in the pair W result register
-at T + 33. IO_SLICE issues at T + 34 and the decision is in D at T + 35, 9 cycles after the last weight
-read, within the limit of 10. IO_PARK issues no earlier than T + 36, because the reliability reaches the
-decision register a cycle after the feedback line. The weight update of the same update needs xi and g,
-and the next filter dot reads w(m) entry by entry behind it.
+at T + 33. IO_SLICE issues at T + 34, the slicer registers the decided point at the end of that cycle,
+and the point is in D at T + 36, 10 cycles after the last weight read, at the limit of 10. The register
+splits the decision's arithmetic from the write of the lines, which were one path of about 9 ns on the
+placed block (run mend2). IO_PARK issues no earlier than T + 36, when the decision register holds the
+symbol and reliability. The weight update of the same update needs xi and g, and the next filter dot
+reads w(m) entry by entry behind it.
 
 8.6 Instruction set used
 ------------------------

@@ -524,11 +524,14 @@ class Datapath:
             symbol, reliability = arith.slice_symbol(yi, yq)
             point = self.training_point(m) if m < self.tc else arith.POINTS[symbol]
 
-            def commit():
+            def decide():
                 self.decision = (symbol, reliability)
+
+            def commit():
                 self.line_d = [point] + self.line_d[:-1]
                 if pmode == 1:
                     self.line_p = [point] + self.line_p[:-1]
+            self.at(now + 1, decide)
             self.at(now + isa.LAT_SLICE, commit)
 
         elif op == isa.IO_CLEAR:

@@ -171,11 +171,9 @@ def events(op, parity, pp=True):
                     Event('w', ('line', 'S'), isa.LAT_LOADWORD),
                     Event('w', ('line', 'P'), isa.LAT_LOADWORD)]
         elif op.code == isa.IO_SLICE:
-            # the reliability reaches the decision register a cycle after the feedback
-            # line, so IO_PARK must not follow IO_SLICE directly
             out += [Event('r', ('result', isa.BANK_W), 0),
                     Event('w', ('line', 'D'), isa.LAT_SLICE),
-                    Event('w', ('decision',), isa.LAT_SLICE + 1)]
+                    Event('w', ('decision',), isa.LAT_DECISION)]
         elif op.code == isa.IO_PARK:
             out += [Event('r', ('decision',), 0), Event('u', ('write', isa.BANK_B), isa.LAT_PARK),
                     Event('w', ('parked',), isa.LAT_PARK + 1)]

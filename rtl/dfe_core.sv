@@ -872,6 +872,19 @@ module dfe_core (
     // ========================================================================
 
     logic [31:0] point;
+    logic        decision_shift_q;
+    logic        decision_ftf_q;
+
+    // The slicer's point enters the lines a cycle after the slice
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decision_shift_q <= 1'b0;
+            decision_ftf_q   <= 1'b0;
+        end else begin
+            decision_shift_q <= slice;
+            decision_ftf_q   <= slice_ftf;
+        end
+    end
 
     dfe_regressor u_regressor (
         .clk            (clk),
@@ -882,9 +895,9 @@ module dfe_core (
         .load_ftf_mode  (load_ftf_mode),
         .load_scale     (scale),
         .sample_data    (sample_rd_data),
-        .decision_shift (slice),
+        .decision_shift (decision_shift_q),
         .decision_point (point),
-        .decision_ftf   (slice_ftf),
+        .decision_ftf   (decision_ftf_q),
         .clear          (clear),
         .clear_mask     (clear_mask),
         .read_address   (regressor_address),
@@ -926,7 +939,7 @@ module dfe_core (
         end else if (dot_last_read[0]) begin
             loop_open_q <= 1'b1;
             loop_age_q  <= 5'd1;
-        end else if (slice) begin
+        end else if (decision_shift_q) begin
             loop_open_q <= 1'b0;
         end else if (loop_open_q && loop_age_q != 5'd31) begin
             loop_age_q <= loop_age_q + 5'd1;
@@ -939,7 +952,7 @@ module dfe_core (
                 assert (!busy[p]);
             end
         end
-        if (slice && loop_open_q) begin
+        if (decision_shift_q && loop_open_q) begin
             assert (loop_age_q + 5'd1 <= 5'(DECISION_LOOP_LIMIT));
         end
         for (int b = 0; b < 4; b++) begin

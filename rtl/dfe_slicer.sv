@@ -119,15 +119,20 @@ module dfe_slicer (
         end
     end
 
-    // The feedback line takes the training point or the decided point at the
-    // end of the slice cycle. A training index above 25 gives the zero point.
+    // The feedback line takes the training point or the decided point a
+    // cycle after the slice, from a register that keeps the decision's
+    // arithmetic and the line's write in cycles of their own. A training
+    // index above 25 gives the zero point.
+    logic [31:0] next_point;
+    logic [31:0] point_q;
+
     always_comb begin
         if (train && train_zero) begin
-            point = 32'd0;
+            next_point = 32'd0;
         end else if (train) begin
-            point = constellation(train_symbol);
+            next_point = constellation(train_symbol);
         end else begin
-            point = constellation(decision);
+            next_point = constellation(decision);
         end
     end
 
@@ -254,6 +259,7 @@ module dfe_slicer (
 
     always_ff @(posedge slice_clk) begin
         symbol_q         <= decision;
+        point_q          <= next_point;
         below_controls_q <= gap_controls(neighbour(decision, 1'b0), negative_i, negative_q);
         above_controls_q <= gap_controls(neighbour(decision, 1'b1), negative_i, negative_q);
         magnitude_i_q    <= magnitude_real;
@@ -329,6 +335,7 @@ module dfe_slicer (
         reliability_q <= (below_reliability < above_reliability) ? below_reliability : above_reliability;
     end
 
+    assign point       = point_q;
     assign symbol      = symbol_q;
     assign reliability = reliability_q;
 
