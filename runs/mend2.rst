@@ -182,9 +182,32 @@ pair K to lane 3, pair F to lane 5    2          -0.269
 The worst paths run from lane 0's result magnitude through the decision arithmetic to the FTF line
 and the slicer, the family that decided clean14's setup, now about 6 ns of logic before the wire. The
 sequencer's paths start at the wider ROM, and the sample input's at the burst scale. The port B
-operand path does not appear. The decision loop is 9 cycles against its limit of 10, so one more
-stage in the slicer fits the schedule. This placement misses the placement bar of -0.375 ns, and it
-was not carried on to routing.
+operand path does not appear. The decision loop was 9 cycles against its limit of 10, so the slicer
+now registers its decided point and the lines take it a cycle later (commit 75ef90e). The placement
+was searched again at 177 cycles with the slice's line write at 2 cycles, and the bench read as in
+section 5. A build with Verilator's --assert ran the decisions, workload and backpressure runs with
+no assertion firing, and the same build with the loop limit set to 9 failed on the decision loop
+assertion.
+
+`make place NUM_CORES=8` of commit 75ef90e (94,149 cells without buffers, 9,519 flops, 23 min)
+then gave 80 failing endpoints with placement parasitics, WNS -0.665 ns and TNS -11.30 ns, as given
+in the following table.
+
+====================================  =========  ===========
+Start and end                         Endpoints  Worst (ns)
+====================================  =========  ===========
+sequencer to sequencer                15         -0.665
+scalar unit to scalar unit            31         -0.373
+port B select to network register     4          -0.118
+reciprocal unit to scalar unit        27         -0.108
+pair B to pair B                      2          -0.104
+lane 0 to lane 0                      1          -0.019
+====================================  =========  ===========
+
+The lane to FTF line and slicer paths are gone. The worst now runs from the ROM address through the
+ROM's logic and the fetch decode to the next ROM address, 7.57 ns, the path that also led clean13's
+first ECO pass. The port B select reaches the network registers with -0.118 ns (finding B9). The
+placement misses the placement bar of -0.375 ns by 0.29 ns and was not carried on to routing.
 
 8 Review
 ========
@@ -200,6 +223,6 @@ select's fan-out) waits on a layout of this RTL.
 
 The low-ratio misses of section 6 are open, and the decisions run fails on low_ratio. The RTL of this
 run has been placed but not routed, mutated, gate-simulated or checked for equivalence, and its
-placement misses the placement bar (section 7), and the
+placement misses the placement bar by 0.29 ns (section 7), and the
 layout and sign-off figures of the README are those of run clean14 (commit 1f30dbe). Findings A5 (a
 shifted product wraps the accumulator) and B9 are open.

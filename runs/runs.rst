@@ -763,14 +763,14 @@ each run is in the file that the first column names.
      - not routed
      - 1,171,516 (synthesis, without buffers)
    * - mend2
-     - d82624f (placement), c6ccd20 and 9125a53 (bench); generator, CP-SAT, bench (lock, design,
-       bench), make place at eight threads
+     - 75ef90e (second placement), d82624f (first), c6ccd20, 9125a53 and 75ef90e (bench);
+       generator, CP-SAT, bench (lock, design, bench), make place at eight threads
      - update placed at 177 cycles with a second read port and sixteen lane registers; bench
        matches the model, FIGURE burst_cycles 32,009, decisions run fails on low_ratio (13.4%);
-       detailed placement
-     - -2.08 (flow report after detailed placement)
-     - -87.2
+       detailed placement, first -2.08 ns, then -0.665 ns with the slicer's point registered
+     - -0.665 (placement parasitics, 80 endpoints)
+     - -11.30
      - not timed
      - not routed
      - not routed
-     - 1,237,170 (synthesis, without buffers)
+     - 1,237,820 (synthesis, without buffers)

@@ -46,7 +46,7 @@ this revision's RTL.
 |---|---|---|---|
 | Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | not met: run clean14, the main line's make signoff, reads -0.342 ns over 6 of 18,091 endpoints after four passes (TNS -1.92 ns; passes -0.769, -0.414, -0.316, -0.342 ns, routed base -2.004 ns), hold +0.045 ns at fast. Earlier, on clean12's RTL: setup -0.498 ns over 23 of 18,057 endpoints after three passes (TNS -6.09 ns), the sequencer's clear_next_q to the banks' read addresses and lane 1's result to the regressor's FTF line; routed base -3.669 ns over 219, passes -1.288 and -0.614 ns. With the fanout buffer fix from the second pass's database: -0.225 ns over 5, then -0.118 ns over 5; with the useful skew step two more passes read -0.069 ns over 5, then +0.030 ns with hold +0.048 ns (met in both modes at every corner, on clean12's RTL, not the main line's). fp3 met setup after seven passes (+0.031 ns) | clean14, clean12, fix3, fix4, fix6, fix7, fp3 |
 | Hold | met at every corner | met in both modes at every corner, worst +0.040 ns at fast | clean12 |
-| Placement timing bar | WNS no worse than -0.375 ns | -0.31 ns, TNS -1.61 ns with placement parasitics; clean12's flow report after detailed placement reads -0.51 ns, TNS -12.05 ns, which is not the same measurement | fp3, clean12 |
+| Placement timing bar | WNS no worse than -0.375 ns | not met by this revision: -0.665 ns, TNS -11.30 ns over 80 endpoints with placement parasitics (the sequencer's ROM address to the next address); fp3 met it (-0.31 ns, TNS -1.61 ns) on an earlier RTL | mend2, fp3 |
 | Timing at global routing and routed | | -0.069 ns (TNS -0.18 ns) at global routing with no overflow, and -2.74 ns routed (flow report, nominal extraction); the gap is the detours of nets that cross the middle SRAM row (runs/fp3.rst, section 3.1) | clean12 |
 | Build from an empty build folder | `make signoff` | clean14: routed base and GDS in 2 h 44 min at eight threads, ECO passes of 1 h 45 min, 1 h 5 min, about 1 h and 40 min with their extractions, GDS and views in 15 min, the whole sign-off run in 2 h 41 min (drc 9,491 s) and the own checks; it ran over two sessions, resuming at the third pass | clean14 |
 | Slew, capacitance, fanout | Liberty and SDC limits | clean14: 3 slew pins at slow after four passes (burst buffer data inputs, 0.654 ns against 0.595 ns), capacitance and fanout met. clean12: met after the third pass, port buffers too (the electrical check passes); the base read 529 slew pins at slow, the first pass 28 slew and 2 capacitance pins, the second 4 slew pins | clean12 |
@@ -57,7 +57,7 @@ this revision's RTL.
 | Burst cycles | at most 14,500 | 32,009 back to back, 32,006 idle (bench FIGURE burst_cycles; the generator gives 31,993), with the update at 177 cycles | mend2 |
 | Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 0% in six cases of the decisions run and 0 of 464 in the workload run; 13.4% (31 of 232) in low_ratio (lambda 0.95, initial energy a thirteenth of the input power), whose reference makes no symbol error | mend2 |
 | Testbench | BENCH PASS on every run | 14 of 16 items pass; the decisions run fails on low_ratio's decision limit, the workload run on timeslot overrun | mend2 |
-| Cells (planned) | 31,000 | 93,995 without buffers, 9,508 flops, by synthesis of this revision (make place of commit d82624f); 74,353 by the first hierarchical synthesis of commit f2e408f | mend2, trial2 |
+| Cells (planned) | 31,000 | 94,149 without buffers, 9,519 flops, by synthesis of this revision (make place of commit 75ef90e); 74,353 by the first hierarchical synthesis of commit f2e408f | mend2, trial2 |
 | Utilization | 52% | 52.16% at floorplan and routed, aspect 1.504 | clean12 |
 | Detailed routing | no violation | 0 on the base and after each pass | clean12 |
 | Routing, antenna, grid, macros, placement, size, corners, parasitics, SDC, exceptions | sign-off checks | pass | clean12 |
@@ -196,12 +196,12 @@ Open:
   7 to 16 judged bursts of about 72 over 2% at each forgetting factor from 0.95 to 0.99 (run mend2,
   section 6). Gain adjusts, a moving gain exponent and other feedback constants did not close it.
 - Layout of this revision. Its RTL has been placed but not routed (run mend2, `make place` of commit
-  d82624f): 93,995 cells without synthesis buffers, 9,508 flops, a core of 2,284 x 1,520 um at 52%,
-  and WNS -2.08 ns, TNS -87.2 ns after detailed placement (clean12: -0.51 ns). The worst paths run
-  from lane 0's result through the decision arithmetic to the FTF line and the slicer (-2.08 ns
-  and -1.38 ns), then the sequencer's ROM (-0.97 ns) and the sample input's burst scale (-0.33 ns).
-  The decision loop has one cycle to spare for another slicer stage. Finding B9 (the port B
-  select's fanout) waits on a routed database.
+  75ef90e): 94,149 cells without synthesis buffers, 9,519 flops, a core of 2,284 x 1,520 um at 52%,
+  and with placement parasitics WNS -0.665 ns and TNS -11.30 ns over 80 endpoints, against the
+  placement bar of -0.375 ns. The worst run from the sequencer's ROM address through the ROM's logic
+  to the next address (-0.665 ns), then within the scalar unit (-0.373 ns). The slicer registers
+  its point since the first placement of this RTL, whose decision paths read -2.08 ns. The port B
+  select reaches the network registers with -0.118 ns (finding B9).
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
 - Setup. clean12's three passes with the stage of commit 5843fe1 left -0.498 ns over 23 endpoints
