@@ -17,7 +17,8 @@ update is placed at 177 cycles and a burst takes 32,009 cycles on the bench (32,
 idle), against the 14,500-cycle goal (run mend2). The decision limit holds on every judged case of the
 bench but one: in low_ratio, whose initial energy is a thirteenth of the input power at a forgetting
 factor of 0.95, 13.4% of the decisions differ from exact RLS, because the gain loses its bits in the
-first updates of each pass (specification, section 2.8). This RTL has not been laid out. The layout
+first updates of each pass (specification, section 2.8). This RTL has been placed (WNS -0.665 ns
+with placement parasitics, run mend2) but not routed or signed off. The layout
 and sign-off figures below are those of run clean14, `make signoff` of the RTL and flow of commit
 1f30dbe, whose datapath still rounded to the former fixed formats, and are the last layout that
 ended (runs/clean14.rst). After four ECO passes the command passed 20 checks there, drc, LVS,
