@@ -199,7 +199,8 @@ scheduled figure. It cannot meet 80 cycles an update with eight lanes.
 
 The exact double-precision RLS equalizer that the bench compares with runs over the same regressors as
 the recursion: cleared lines at the start of each pass, the five leading updates with zero decisions
-and the initial correlation of section 2.3. The bench fails when,
+and the initial correlation of section 2.3 with E0 4^s in place of E0, over the burst scaled by 2^s
+(section 1). The bench fails when,
 in any case whose reference makes fewer than 5 % symbol errors, more than 2 % of the tracking decisions
 of the bit-exact model differ from the reference.
 
