@@ -33,6 +33,18 @@ schedule:
 cases: microcode
 	$(PYTHON) model/make_cases.py
 
+# Precision studies of the model, outside make ci. sweep runs the bit-exact
+# datapath against exact RLS over levels, initial energies and forgetting
+# factors and fails while any judged burst misses the decision limit;
+# sensitivity rounds the update's operation list to ideal mantissas.
+STUDY_PROCESSES ?= 8
+
+sweep:
+	cd model && $(PYTHON) sweep.py --processes $(STUDY_PROCESSES)
+
+sensitivity:
+	cd model && $(PYTHON) sensitivity.py floats --processes $(STUDY_PROCESSES)
+
 # ============================================================================
 # Checks
 # ============================================================================

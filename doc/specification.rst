@@ -418,17 +418,18 @@ registers, with the update placed at 177 cycles (section 8). On the bench it mee
 every judged case but low_ratio, an initial energy of a thirteenth of the input power at lambda 0.95,
 where 13.4 % of the decisions differ (run mend2).
 
-The misses at low initial energy come from the gain. Its block exponent is set for a pass from
-E0 4^s, and in the first training updates the gain rises to about 1.4 / (E0 4^s). When the first
-training decision leaves through the oldest-decision stage, the gain cancels to 2^-5 to 2^-8 of that
-peak where E0 lies between 1/16 and 1/4 of the input power, and the rounding error built up before the
-cancellation stays, so the late gain keeps 5 to 8 significant bits. The fast transversal form then
-amplifies the error: in exact arithmetic a perturbation of B1 or of the gain grows 100 to 700 times
-over 64 updates, where the same perturbation of P in exact RLS grows at most 13 times and decays.
-Over levels of -6 to -22 dBFS at SNR 18 dB and initial energies of 1/16 to 1/4 of the input power,
-7 to 16 of about 72 judged bursts miss the limit at each forgetting factor from 0.95 to 0.99, by up to
-19 % (run mend2). Gain adjusts of -1 and -2, a gain exponent moved every update and feedback constants
-of 1.25, 1.5 and 2.5 did not remove the misses.
+The misses at low initial energy do not come from the gain alone. The gain's block exponent is set
+for a pass from E0 4^s, and where E0 lies between 1/16 and 1/4 of the input power the late gain keeps
+6 to 9 significant bits, but a gain exponent that follows the gain's largest word, which keeps 9 to
+13, leaves the misses as they were. The update amplifies the rounding of its predictors: a change of
+B1 or A2 moves the filter output at later updates by up to about 100 times its size where E0 is 1/16
+of the input power, against about 35 where it is half of it. With every word and scalar rounded to a
+16-bit mantissa under its own exponent, which no 16-bit datapath betters, the update misses the limit
+in 10 of 169 judged bursts over levels of -6 to -30 dBFS, E0 of 1/16 to 1/2 of the input power,
+forgetting factors of 0.95, 0.97 and 0.99, three channels and SNR 18 dB, with 20-bit mantissas in 1 and with 24-bit
+in none, and the exact RLS with a relative noise of 3e-5 on each correction of P misses in 2 of them.
+The datapath misses in 36 of the 169, by up to 24.1 % (model/sweep.py and model/sensitivity.py,
+run mend3).
 
 3 Arithmetic
 ============

@@ -616,6 +616,9 @@ class FloatMachine:
             value = (get(op.a, op.ca) * get(op.b, op.cb)).real + 0j
         elif code == isa.S_TOFIX:
             value = get(op.a, op.ca)
+            if op.name in ('lb1', 'lb2', 'lb3'):
+                # EE holds twice the predictor's error
+                value = value / 2
             if op.ng:
                 value = -value
             self.lane[op.dst] = value

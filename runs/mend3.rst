@@ -1,0 +1,145 @@
+==================================================================
+mend3: where the decisions at low initial energy lose their way
+==================================================================
+
+1 Purpose
+=========
+
+Runs mend1 and mend2 left the datapath missing the decision limit of the specification (section 2.5)
+where the initial energy E0 lies between 1/16 and 1/4 of the input power, and traced the misses to
+the gain's block exponent, which is set once a pass for the gain's early peak. This run measures the
+misses over a fixed grid with a script kept in the tree, tries the gain exponent that follows the
+gain, and measures how much precision the update's operation list needs at all. No RTL, microcode
+or layout changed. Every figure below is from the model at commit 3e873e5 or the commit that adds
+this record, at fourteen processes (the runs repeat exactly at any process count).
+
+2 The grid
+==========
+
+model/sweep.py draws one burst a point: urban, hilly and spread channels, input levels of -6 to
+-30 dBFS in steps of 4 dB, E0 of 1/16, 1/10, 0.16, 1/4 and 1/2 of the input power where section 1
+accepts it, forgetting factors 0.95, 0.97 and 0.99, seeds 0 and 1, SNR 18 dB. It runs each burst
+through the bit-exact datapath with the ROM of model/microcode.py and through the exact RLS over the
+scaled burst, and judges each point whose reference makes fewer than 5 % symbol errors. Of 630
+points, 252 are accepted by section 1 and 169 of them judged. `python3 model/sweep.py --processes 14` (48 s):
+
+======  ===============================  =======
+Lambda  Judged bursts over 2 %, largest  Rescues
+======  ===============================  =======
+0.95    14 of 59, 21.6 %                 7
+0.97    11 of 56, 17.2 %                 38
+0.99    11 of 54, 24.1 %                 0
+======  ===============================  =======
+
+The misses lie at E0 of 1/16 to 1/4 of the input power, at -6 to -18 dBFS; no point at 1/2 misses.
+The same grid run in program order (`--in-order`) reads the same counts and largest shares.
+The grid is a different draw from the sweep of run mend2 (section 6), so the counts differ from its
+table.
+
+3 A gain exponent that follows the gain
+=======================================
+
+`sensitivity.py gain` runs the bit-exact datapath in program order, one word at a time without a
+placement, and prints the largest half of the gain words that each update writes. In the spread case
+at -10 dBFS, E0 1/16 of the input power, lambda 0.99 (28 of 116 decisions differ), the largest word
+of the first pass holds 1,890 of 32,767 in the leading updates and 5,438 in the first training
+updates, then 2,724 at update 9, 157 at update 16 and 57 to 164 from update 20 to the end of the
+pass (63 to 281 in the second pass), so the late gain keeps 6 to 9 significant bits, as runs mend1
+and mend2 found.
+
+runs/mend3_gain_tracker.patch (it applies to the model of the commit that adds this record) gives the model a
+tracker: the words that the last stage writes into the gain OR their magnitudes into a register
+(preload code 3), and an S_GEXP from a new source sets the next update's exponent so that the
+largest word of the gain sits 3 bits below the top, moving finer by at most 2 bits an update (the
+range of the copy's lane scalar) and never coarser than the exponent of the pass set from E0 4^s.
+The weight update's lane scalar takes the exponent of the update before. In exact arithmetic over
+208 points (these channels and the flat one, ratios up to 4, a script run outside the tree and not
+kept) the largest gain word of an update was at most 6.24 times the previous gain's, so 3 bits of
+headroom hold it.
+
+With the tracker the same case's gain words hold 1,079 to 5,992 from update 11 on (517 to 8,339 in
+the second pass), and the grid (`sweep.py --in-order`) reads 16 of 59, 10 of 56 and 9 of 54 judged
+bursts over 2 % (largest 23.3 %, 33.6 % and 22.4 %), against 14, 11 and 11 without it. A first
+version without the floor moved the exponent coarser than the pass's and read 14, 18 and 12 with
+543 rescues. The tracker is not kept: the gain's bits are not what decides these cases.
+
+4 How much precision the operation list needs
+=============================================
+
+model/sensitivity.py runs the operation list in doubles and rounds what it is told to.
+
+With every bank word, every scalar and every lane value rounded to a mantissa under its own
+exponent, which no 16-bit datapath can better, the grid reads (`sensitivity.py floats`):
+
+==================  ===============================
+Mantissa            Judged bursts over 2 %, largest
+==================  ===============================
+16 bits             10 of 169, 9 of 116
+20 bits             1 of 169, 3 of 116
+24 bits             0 of 169, 0 of 116
+==================  ===============================
+
+Every one of these misses lies where the reference itself makes 1 or 2 symbol errors. The exact RLS
+with a relative noise of 3e-5 on each rank-one correction of P misses in 2 of the same 169
+(`sensitivity.py rls`: the spread channel at -6 and -10 dBFS, E0 1/16 of the input power, lambda
+0.95, 3 and 9 of 116), so near the limit even a conventional update with 16-bit-like rounding
+misses once its decisions cross the reference's few errors and the feedback carries the difference.
+
+The bit-exact datapath misses in 36 of 169, 26 more than ideal 16-bit mantissas, and 10 of its
+misses have a reference without any symbol error. `sensitivity.py perturb` changes one vector at
+update 12 of the first pass by 1e-9 an entry and reads the change of the filter output at updates
+22, 30, 60 and 88 over that size. Over the urban, hilly and spread channels at -10 and -14 dBFS,
+lambda 0.95 and 0.99, seed 0 (six points at E0 1/16 of the input power, all at -10 dBFS, and twelve
+at 1/2):
+
+======  ===============  ===============
+Vector  E0 1/16 of power  E0 1/2 of power
+======  ===============  ===============
+B1      7.5 to 98.5      0.16 to 31.7
+A2      0.75 to 100      0.43 to 37
+gain    0.07 to 5.3      0.15 to 6.0
+w       0.48 to 25.9     0.15 to 8.3
+======  ===============  ===============
+
+The backward predictor B1 of the oldest decision and the forward predictor A2 amplify most, and both
+amplify more at low E0. B1 is held in Q5.11 and Q4.12, the coarsest formats of the datapath, so its
+rounding, amplified tens of times, reaches the decisions. The gain amplifies least, which agrees with
+section 3.
+
+The same study with the feedback constant CQ of the backward stages changed (`--cq`; the feedback
+constants are (1 + CQ) / 2, CQ and CQ, and the set-up writes CQ = 2) reads for B1:
+
+====  ===============  ===============
+CQ    E0 1/16 of power  E0 1/2 of power
+====  ===============  ===============
+0     8.6 to 1,060     0.48 to 177
+1     3.7 to 52.6      0.55 to 8.7
+1.5   5.0 to 54.5      0.39 to 15.3
+2     7.5 to 98.5      0.16 to 31.7
+3     15.8 to 1,600    0.52 to 53.7
+====  ===============  ===============
+
+CQ = 1, the backward errors taken direct, halves the growth at low E0, but no constant brings it
+near the growth at half the input power.
+
+5 Conclusion
+============
+
+The misses do not come from the gain's exponent alone. The present operation list amplifies the
+rounding of its predictors, B1 and A2 most, about three times more where E0 is 1/16 of the input
+power than where it is half of it, and even with ideal 16-bit mantissas it misses in 10 of 169
+judged bursts of this grid. A mend within 16-bit words therefore needs an update whose predictors
+amplify less (CQ = 1 is a first step, not tried on the decisions), or formats for B1 and A2 that
+follow their size; neither was built here.
+Section 2.5's limit is also met by the exact RLS under a noise of 3e-5 in only 167 of the 169, which
+bounds what any 16-bit update can reach on this grid.
+
+6 Not done
+==========
+
+No RTL, ROM or layout changed; the bench and its decisions run read as in run mend2 (low_ratio
+13.4 %). The decisions case at a forgetting factor of 0.97 to 0.99 that is to be drawn after the
+datapath's constants are chosen was not added, since no constants were chosen. recursion.FloatMachine
+had dropped the halving of the corrected backward error (its decisions differed from the exact RLS
+in 94 to 104 of 116 in six low-ratio cases); that is fixed, and unrounded it now decides as the exact
+RLS in all six, and with 24-bit mantissas in all 169 judged bursts of section 4.

@@ -16,8 +16,11 @@ one cycle, the network read on port B, and the scalar unit holds sixteen lane re
 update is placed at 177 cycles and a burst takes 32,009 cycles on the bench (32,006 with the core
 idle), against the 14,500-cycle goal (run mend2). The decision limit holds on every judged case of the
 bench but one: in low_ratio, whose initial energy is a thirteenth of the input power at a forgetting
-factor of 0.95, 13.4% of the decisions differ from exact RLS, because the gain loses its bits in the
-first updates of each pass (specification, section 2.8). This RTL has been placed (WNS -0.665 ns
+factor of 0.95, 13.4% of the decisions differ from exact RLS. Over a sweep of levels, initial
+energies and forgetting factors the datapath misses the limit in 36 of 169 judged bursts, all where
+the initial energy lies between 1/16 and 1/4 of the input power, because the update amplifies the
+rounding of its predictors there; even ideal 16-bit mantissas miss in 10 (specification, section
+2.8; run mend3). This RTL has been placed (WNS -0.665 ns
 with placement parasitics, run mend2) but not routed or signed off. The layout
 and sign-off figures below are those of run clean14, `make signoff` of the RTL and flow of commit
 1f30dbe, whose datapath still rounded to the former fixed formats, and are the last layout that
@@ -56,7 +59,7 @@ this revision's RTL.
 | Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | clean14, clean12 |
 | No unknown control output after reset | four-state simulation | passes (116 decisions, 0 unknown) | clean14, clean12 |
 | Burst cycles | at most 14,500 | 32,009 back to back, 32,006 idle (bench FIGURE burst_cycles; the generator gives 31,993), with the update at 177 cycles | mend2 |
-| Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 0% in six cases of the decisions run and 0 of 464 in the workload run; 13.4% (31 of 232) in low_ratio (lambda 0.95, initial energy a thirteenth of the input power), whose reference makes no symbol error | mend2 |
+| Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 0% in six cases of the decisions run and 0 of 464 in the workload run; 13.4% (31 of 232) in low_ratio (lambda 0.95, initial energy a thirteenth of the input power), whose reference makes no symbol error; `make sweep`: 36 of 169 judged bursts over 2%, largest 24.1% | mend2, mend3 |
 | Testbench | BENCH PASS on every run | 14 of 16 items pass; the decisions run fails on low_ratio's decision limit, the workload run on timeslot overrun | mend2 |
 | Cells (planned) | 31,000 | 94,149 without buffers, 9,519 flops, by synthesis of this revision (make place of commit 75ef90e); 74,353 by the first hierarchical synthesis of commit f2e408f | mend2, trial2 |
 | Utilization | 52% | 52.16% at floorplan and routed, aspect 1.504 | clean12 |
@@ -189,13 +192,18 @@ Closed in this revision:
   closed (design review record, sections 4 and 5).
 
 Open:
-- The recursion (review finding P1) at low initial energy. Where the initial energy lies between
-  1/16 and 1/4 of the input power, the gain rises to about 1.4 / (E0 4^s) in the first training
-  updates, its block exponent is set for that peak, and after the oldest-decision stage cancels it
-  the late gain keeps 5 to 8 significant bits. The fast transversal form then amplifies the error.
-  The bench's low_ratio case reads 13.4%, and a sweep over levels of -6 to -22 dBFS at SNR 18 dB read
-  7 to 16 judged bursts of about 72 over 2% at each forgetting factor from 0.95 to 0.99 (run mend2,
-  section 6). Gain adjusts, a moving gain exponent and other feedback constants did not close it.
+- The recursion (review finding P1) at low initial energy. `make sweep` (630 points: three channels,
+  -6 to -30 dBFS, initial energies of 1/16 to 1/2 of the input power, forgetting factors 0.95, 0.97
+  and 0.99, SNR 18 dB) reads 14 of 59, 11 of 56 and 11 of 54 judged bursts over 2% (largest 21.6%,
+  17.2% and 24.1%), every miss at an initial energy of 1/16 to 1/4 of the input power; the bench's
+  low_ratio case reads 13.4% (runs mend2 and mend3). The late gain keeps 6 to 9 bits under its pass
+  exponent, but an exponent that follows the gain (runs/mend3_gain_tracker.patch) read 16, 10 and 9,
+  so the gain is not what decides. A change of B1 or A2 moves the filter output later by up to about
+  100 times its size at an initial energy of 1/16 of the input power, against about 35 at one half,
+  and the update with every word and scalar rounded to an ideal 16-bit mantissa misses in 10 of the
+  169 (`make sensitivity`), all where the reference itself errs; the exact RLS with a relative noise
+  of 3e-5 on P misses in 2. Open: an update whose predictors amplify less, or formats for B1 and A2
+  that follow their size. Gain adjusts, other feedback constants and the gain tracker did not close it.
 - Layout of this revision. Its RTL has been placed but not routed (run mend2, `make place` of commit
   75ef90e): 94,149 cells without synthesis buffers, 9,519 flops, a core of 2,284 x 1,520 um at 52%,
   and with placement parasitics WNS -0.665 ns and TNS -11.30 ns over 80 endpoints, against the
@@ -303,6 +311,8 @@ NumPy. `make schedule` also needs OR-Tools.
 | `make microcode` | regenerates rtl/dfe_microcode.sv from the stored kernel placement and checks it |
 | `make schedule` | searches the kernel placement again |
 | `make cases` | regenerates tests/cases from the model |
+| `make sweep` | the bit-exact datapath against exact RLS over 630 points of level, initial energy and forgetting factor; fails while a judged burst misses the decision limit (run mend3: 36 of 169) |
+| `make sensitivity` | the update's operation list with every word and scalar rounded to 16-, 20- and 24-bit mantissas over the same points (run mend3: 10, 1 and 0 of 169 over the limit) |
 
 ## Layout
 
@@ -310,7 +320,7 @@ NumPy. `make schedule` also needs OR-Tools.
 |---|---|
 | rtl/ | SystemVerilog, one module per file; dfe_microcode.sv is generated |
 | tb/ | top-level testbench |
-| model/ | bit-exact model, exact RLS, channel and case generators, microcode generator, precision study |
+| model/ | bit-exact model, exact RLS, channel and case generators, microcode generator, precision studies |
 | tests/cases/ | generated test bursts and the damaged inputs of the project's own checks |
 | constraints/ | one SDC per mode |
 | flow/ | flow settings and hook scripts |
