@@ -300,8 +300,8 @@ buffers and the third and fourth wait, each for the buffer that the core frees
 as it finishes reading a burst. At the full input rate the third burst's first
 word is accepted 31,357 cycles after it is offered, and the fourth burst's
 first word 31,389 cycles after it is offered. The channelizer must hold a
-waiting burst for that long. The fourth burst's last ``dec_last`` comes 51,923
-cycles after the end of its timeslot of 76,730 cycles. Four aligned carriers
+waiting burst for that long. The fourth burst's last ``dec_last`` comes 51,731
+cycles after the end of its timeslot, 76,923 cycles of the 7.5 ns clock (576.9 us). Four aligned carriers
 therefore overrun the timeslot while P exceeds 14,500 cycles.
 
 5 Decision stream

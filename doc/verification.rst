@@ -161,14 +161,16 @@ Nance-DFE design review record.
        reset sets the burst after it.
      - S5
    * - ``+test=decisions +seed=1``
-     - Seven cases one after another, each from both resets with its own set and with ``dec_ready``
+     - Eight cases one after another, each from both resets with its own set and with ``dec_ready``
        held high: burst 1 of ``backpressure`` (three-path, -15 dBFS), burst 0 of ``reset``,
        ``commit`` and ``commit_alt`` (flat, -14 and -16 dBFS), both bursts of ``low_energy``
        (-30 dBFS, initial energy 2^-8) and ``high_energy`` (-6 dBFS, 2^-4), each on the flat and
        the three-path channel at SNR 25 dB, and both bursts of ``low_ratio`` (hilly and spread
        channels, -10 dBFS, initial energy 2^-7, a thirteenth of the input power, lambda 0.95,
-       SNR 25 dB). The decision-error limit is judged over each case alone, and a case that cannot
-       be judged fails the run.
+       SNR 25 dB) and of ``held_out`` (three-path and spread channels, -10 dBFS, initial energy
+       2^-7, lambda 0.98, SNR 18 dB, bursts first drawn after the datapath's formats were set). The
+       decision-error limit is judged over each case alone, and a case that cannot be judged fails
+       the run.
      - S1, P1
 
 Two rules cannot be seen at the ports, and the bench does not reach inside the block: the

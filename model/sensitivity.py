@@ -1,22 +1,16 @@
 #!/usr/bin/env python3
 # ============================================================================
-# sensitivity.py : how much precision the update's operation list needs
+# sensitivity.py : precision that the update's operation list needs
 # ============================================================================
-#
-# Three studies of the update of recursion.py, run in program order in complex
-# doubles by recursion.FloatMachine (not the bit-exact datapath):
-#
-#   floats    every bank word and every scalar and lane value rounded to a
-#             mantissa of --bits bits under its own exponent, the best that
-#             words of that many bits can do, over the sweep grid of sweep.py
-#   perturb   growth of a small perturbation of one vector at one update, as
-#             the change of the filter output at later updates divided by it
-#   rls       the exact RLS of rls.py with a relative noise on each rank-one
-#             correction of P, over the same grid
-#   gain      the largest word of the gain that each update of the bit-exact
-#             datapath writes, run in program order, for the points given
-#
-# Each point is judged as in sweep.py (datapath specification, section 2.5).
+
+"""Studies of the update of recursion.py over the grid of sweep.py.
+
+floats   every word, scalar and lane value rounded to a mantissa of --bits bits
+         under its own exponent, run in program order in doubles
+perturb  change of the filter output after a small change of one vector
+rls      the exact RLS with a relative noise on each rank-one correction of P
+gain     largest gain word of each update of the bit-exact datapath, in program order
+"""
 
 import argparse
 import math
@@ -223,7 +217,8 @@ def report(title, results):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(description=__doc__,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument('study', choices=('floats', 'perturb', 'rls', 'gain'))
     parser.add_argument('--bits', default='16,20,24', help='floats: mantissa widths')
     parser.add_argument('--noise', type=float, default=3e-5, help='rls: relative noise')

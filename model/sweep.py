@@ -1,21 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# sweep.py : decisions of the bit-exact datapath against exact RLS over
-#            input level, initial energy and forgetting factor
+# sweep.py : datapath decisions against exact RLS over a grid
 # ============================================================================
-#
-# Each point draws one burst with channel.make_burst, runs it through the
-# bit-exact datapath (model/datapath.py with the ROM of model/microcode.py, or
-# a ROM image given with --rom) and through the exact RLS of rls.py over the
-# scaled burst, and counts the tracking decisions that differ. A point is
-# judged where the reference makes fewer than 5 % symbol errors, and it misses
-# where more than 2 % of its 116 decisions differ (datapath specification,
-# section 2.5). The initial energy of a point is a ratio of the burst's input
-# power, within section 1 (2^-8 to 2^-4, not below the input power over 16).
 
 import argparse
 import math
-import os
 import sys
 from multiprocessing import Pool
 
@@ -23,7 +12,6 @@ import numpy as np
 
 import arith
 import channel
-import isa
 import rls
 from datapath import Datapath
 
@@ -44,8 +32,9 @@ def lambda_register(value):
 
 
 def point(chan, level, ratio, lam, seed, snr=18.0):
-    """(lambda register, energy register, derotated words, transmitted tracking symbols)
-    or None where the energy falls outside section 1"""
+    """(lambda register, energy register, derotated words, transmitted tracking symbols) of
+    one burst, or None where the initial energy, a ratio of the input power, lies outside
+    2^-8 to 2^-4"""
     power = 10 ** (level / 10)
     energy = ratio * power
     if energy < 2.0 ** -8 or energy > 2.0 ** -4:
@@ -59,6 +48,8 @@ def point(chan, level, ratio, lam, seed, snr=18.0):
 ROM = None
 
 
+# A point is judged where the reference makes fewer than 5 % symbol errors, and
+# misses where more than 2 % of its 116 decisions differ from the reference
 def job(key):
     chan, level, ratio, lam, seed, snr = key
     made = point(chan, level, ratio, lam, seed, snr)

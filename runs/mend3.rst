@@ -9,9 +9,10 @@ Runs mend1 and mend2 left the datapath missing the decision limit of the specifi
 where the initial energy E0 lies between 1/16 and 1/4 of the input power, and traced the misses to
 the gain's block exponent, which is set once a pass for the gain's early peak. This run measures the
 misses over a fixed grid with a script kept in the tree, tries the gain exponent that follows the
-gain, and measures how much precision the update's operation list needs at all. No RTL, microcode
-or layout changed. Every figure below is from the model at commit 3e873e5 or the commit that adds
-this record, at fourteen processes (the runs repeat exactly at any process count).
+gain, measures how much precision the update's operation list needs at all, and widens the two
+formats that saturated. Only the ROM of the RTL changed. Sections 2 to 4 are of the model at commit
+19bb9db, section 5 of the commit that follows it, at six to fourteen processes (the runs repeat
+exactly at any process count).
 
 2 The grid
 ==========
@@ -122,24 +123,84 @@ CQ    E0 1/16 of power  E0 1/2 of power
 CQ = 1, the backward errors taken direct, halves the growth at low E0, but no constant brings it
 near the growth at half the input power.
 
-5 Conclusion
+5 Weight and forward predictor formats
+======================================
+
+The same exact-arithmetic run (a script run outside the tree, 368 points including the flat channel
+and ratios up to 8) read the largest value of each vector part. The weights' sample part reached 6.3
+in the first 20 updates and 5.1 later, over the 4.0 of Q3.13, and the decision part of A3 reached 1.2,
+over the 1.0 of Q1.15. With the saturation of each written word counted in the bit-exact datapath,
+the weights saturated in 16 points of the grid, among them the spread channel at -10 dBFS and E0
+1/16 of the input power, whose misses were the largest at each forgetting factor (23, 20 and 28 of
+116). Every other vector part stayed within its format in exact arithmetic (B1 10.3 and 4.5 in Q5.11, A2
+2.0 in Q3.13 and 0.93 in Q1.15, A3 2.0 in Q3.13, B2 and B3 1.6 and 1.2 in Q2.14 and 0.7 in Q1.15).
+
+The weights were moved to Q4.12 and the decision part of A3 to Q2.14. Both are microcode changes
+(commit that follows this record): the alignments of y and wu (3, 0, 1 and 3, 2, 0), of e3d and u3d
+(1, 0, 0 and 1, 2, 0) and of c3d and c3t (0, 1, 0), and the adjust of the step that meets the
+weights in the first copy (lnsf1, -1 to 0). The RTL is unchanged but for the ROM. The grid then read
+as follows.
+
+======  ==============================  ==============================
+Lambda  Before, over 2 % (largest)      After, over 2 % (largest)
+======  ==============================  ==============================
+0.95    14 of 59 (21.6 %)               10 of 59 (32.8 %)
+0.97    11 of 56 (17.2 %)               9 of 56 (19.0 %)
+0.99    11 of 54 (24.1 %)               8 of 54 (9.5 %)
+======  ==============================  ==============================
+
+The weights no longer saturate anywhere on the grid. B1, A2 and B2 still saturate in 4 points, 2
+of them misses (the spread channel at -10 and -14 dBFS, E0 1/10 of the input power, lambda 0.95),
+where the datapath has already left the exact trajectory. Of the 27 misses left, 22 have a
+reference that makes 1 to 5 symbol errors, where ideal 16-bit mantissas miss too, and 5 have a
+reference without error. The weights alone in Q4.12 read 12, 10 and 8, and with the decision part of A2 in
+Q2.14 as well 12, 9 and 8; that change was not kept.
+
+On the bench's cases the generator (make cases) reads as follows, in decisions differing from RLS.
+
+============  ==========  ==========
+Case          Before      After
+============  ==========  ==========
+workload      6 of 1392   1 of 1392
+reset         0 of 464    2 of 464
+commit        1 of 464    2 of 464
+commit_alt    27 of 464   21 of 464
+low_ratio     31 of 232   0 of 232
+held_out      13 of 232   8 of 232
+============  ==========  ==========
+
+The others read as before (0 in backpressure, low_level, low_energy and high_energy). held_out is a
+new case of the decisions run: the three-path and spread channels at -10 dBFS, E0 2^-7 (0.078 of the
+input power), lambda 0.98, SNR 18 dB, seed 2030, drawn once after the formats above were set. It
+fails with either format, 3.4 % after and 5.6 % before, the three-path burst 7 of 116 with a
+reference without error.
+
+`signoff run signoff/nance_dfe.toml --only lock,design,bench` then read lock and design passing and
+bench 14 of 16, every burst matching the model word for word:
+
+    NOTE case low_ratio RLS reference: 0 symbol errors (0.0%), 0 decisions differ (0.0%), 232 compared
+    NOTE case held_out RLS reference: 1 symbol errors (0.4%), 8 decisions differ (3.4%), 232 compared
+    ERROR ... case held_out: 3.4% of the decisions differ from the RLS reference, more than 2%
+
+The workload run fails only on the timeslot overrun, as before.
+
+6 Conclusion
 ============
 
-The misses do not come from the gain's exponent alone. The present operation list amplifies the
-rounding of its predictors, B1 and A2 most, about three times more where E0 is 1/16 of the input
-power than where it is half of it, and even with ideal 16-bit mantissas it misses in 10 of 169
-judged bursts of this grid. A mend within 16-bit words therefore needs an update whose predictors
-amplify less (CQ = 1 is a first step, not tried on the decisions), or formats for B1 and A2 that
-follow their size; neither was built here.
-Section 2.5's limit is also met by the exact RLS under a noise of 3e-5 in only 167 of the 169, which
-bounds what any 16-bit update can reach on this grid.
+The misses do not come from the gain's exponent alone. The weights' format was too narrow for low
+initial energy, and the update amplifies the rounding of its predictors, B1 and A2 most, about three
+times more where E0 is 1/16 of the input power than where it is half of it. Even with ideal 16-bit
+mantissas the update misses in 10 of 169 judged bursts of this grid, and the exact RLS under a noise
+of 3e-5 on P in 2, which bounds what any 16-bit update can reach here. A mend within 16-bit words
+needs an update whose predictors amplify less (CQ = 1 is a first step in exact arithmetic, but in
+the bit-exact datapath it read 36, 27 and 19 misses with 900 rescues, so it needs formats of its
+own), or formats for B1 and A2 that follow their size.
 
-6 Not done
+7 Not done
 ==========
 
-No RTL, ROM or layout changed; the bench and its decisions run read as in run mend2 (low_ratio
-13.4 %). The decisions case at a forgetting factor of 0.97 to 0.99 that is to be drawn after the
-datapath's constants are chosen was not added, since no constants were chosen. recursion.FloatMachine
+Only the ROM of the RTL changed. This revision has not been placed, routed or signed off; the
+placement of run mend2 is of commit 75ef90e. recursion.FloatMachine
 had dropped the halving of the corrected backward error (its decisions differed from the exact RLS
 in 94 to 104 of 116 in six low-ratio cases); that is fixed, and unrounded it now decides as the exact
 RLS in all six, and with 24-bit mantissas in all 169 judged bursts of section 4.

@@ -775,11 +775,12 @@ each run is in the file that the first column names.
      - not routed
      - 1,237,820 (synthesis, without buffers)
    * - mend3
-     - the commit that adds runs/mend3.rst (model only); model/sweep.py and model/sensitivity.py at
-       fourteen processes, runs/mend3_gain_tracker.patch
-     - decisions sweep 36 of 169 judged bursts over 2% (largest 24.1%); with a gain exponent that
-       follows the gain 35 of 169; ideal 16-, 20- and 24-bit mantissas 10, 1 and 0 of 169; exact RLS
-       with 3e-5 noise on P 2 of 169
+     - 19bb9db (studies) and the commit that follows it (formats); model/sweep.py and
+       model/sensitivity.py at six to fourteen processes, runs/mend3_gain_tracker.patch, make cases,
+       bench (lock, design, bench)
+     - weights Q4.12 and A3's decision part Q2.14: sweep 27 of 169 judged bursts over 2% (36
+       before, 35 with the gain tracker); ideal 16-, 20- and 24-bit mantissas 10, 1 and 0 of 169;
+       bench 14 of 16, low_ratio 0% (13.4% before), new held_out case 3.4%
      - not timed
      - not timed
      - not timed

@@ -14,14 +14,16 @@ vector part with error feedback, lane scalars with exponents of their own, a sca
 each word, and decisions pushed during the forward kernel. A bank serves a home and a network read in
 one cycle, the network read on port B, and the scalar unit holds sixteen lane registers, so the
 update is placed at 177 cycles and a burst takes 32,009 cycles on the bench (32,006 with the core
-idle), against the 14,500-cycle goal (run mend2). The decision limit holds on every judged case of the
-bench but one: in low_ratio, whose initial energy is a thirteenth of the input power at a forgetting
-factor of 0.95, 13.4% of the decisions differ from exact RLS. Over a sweep of levels, initial
-energies and forgetting factors the datapath misses the limit in 36 of 169 judged bursts, all where
-the initial energy lies between 1/16 and 1/4 of the input power, because the update amplifies the
-rounding of its predictors there; even ideal 16-bit mantissas miss in 10 (specification, section
-2.8; run mend3). This RTL has been placed (WNS -0.665 ns
-with placement parasitics, run mend2) but not routed or signed off. The layout
+idle), against the 14,500-cycle goal (run mend2). The weights are held in Q4.12 and the decision part
+of A3 in Q2.14, since both saturated at low initial energy. The decision limit holds on every judged
+case of the bench but one: in held_out (a forgetting factor of 0.98, an initial energy of 0.078 of
+the input power, SNR 18 dB), 3.4% of the decisions differ from exact RLS. Over a sweep of levels,
+initial energies and forgetting factors the datapath misses the limit in 27 of 169 judged bursts,
+all where the initial energy lies between 1/16 and 1/4 of the input power, because the update
+amplifies the rounding of its predictors there; even ideal 16-bit mantissas miss in 10
+(specification, section 2.8; run mend3). The RTL of commit 75ef90e, which differs from this
+revision only in the ROM's contents, has been placed (WNS -0.665 ns with placement parasitics, run
+mend2); this revision has not been routed or signed off. The layout
 and sign-off figures below are those of run clean14, `make signoff` of the RTL and flow of commit
 1f30dbe, whose datapath still rounded to the former fixed formats, and are the last layout that
 ended (runs/clean14.rst). After four ECO passes the command passed 20 checks there, drc, LVS,
@@ -48,7 +50,7 @@ this revision's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | not met: run clean14, the main line's make signoff, reads -0.342 ns over 6 of 18,091 endpoints after four passes (TNS -1.92 ns; passes -0.769, -0.414, -0.316, -0.342 ns, routed base -2.004 ns), hold +0.045 ns at fast. Earlier, on clean12's RTL: setup -0.498 ns over 23 of 18,057 endpoints after three passes (TNS -6.09 ns), the sequencer's clear_next_q to the banks' read addresses and lane 1's result to the regressor's FTF line; routed base -3.669 ns over 219, passes -1.288 and -0.614 ns. With the fanout buffer fix from the second pass's database: -0.225 ns over 5, then -0.118 ns over 5; with the useful skew step two more passes read -0.069 ns over 5, then +0.030 ns with hold +0.048 ns (met in both modes at every corner, on clean12's RTL, not the main line's). fp3 met setup after seven passes (+0.031 ns) | clean14, clean12, fix3, fix4, fix6, fix7, fp3 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | not met: this revision's RTL is placed only (WNS -0.665 ns with placement parasitics, run mend2). Run clean14, make signoff of commit 1f30dbe's RTL and flow, read -0.342 ns over 6 of 18,091 endpoints after four passes (TNS -1.92 ns; passes -0.769, -0.414, -0.316, -0.342 ns, routed base -2.004 ns), hold +0.045 ns at fast. Earlier, on clean12's RTL: setup -0.498 ns over 23 of 18,057 endpoints after three passes (TNS -6.09 ns), the sequencer's clear_next_q to the banks' read addresses and lane 1's result to the regressor's FTF line; routed base -3.669 ns over 219, passes -1.288 and -0.614 ns. With the fanout buffer fix from the second pass's database: -0.225 ns over 5, then -0.118 ns over 5; with the useful skew step two more passes read -0.069 ns over 5, then +0.030 ns with hold +0.048 ns (met in both modes at every corner, on clean12's RTL, not the main line's). fp3 met setup after seven passes (+0.031 ns) | clean14, clean12, fix3, fix4, fix6, fix7, fp3 |
 | Hold | met at every corner | met in both modes at every corner, worst +0.040 ns at fast | clean12 |
 | Placement timing bar | WNS no worse than -0.375 ns | not met by this revision: -0.665 ns, TNS -11.30 ns over 80 endpoints with placement parasitics (the sequencer's ROM address to the next address); fp3 met it (-0.31 ns, TNS -1.61 ns) on an earlier RTL | mend2, fp3 |
 | Timing at global routing and routed | | -0.069 ns (TNS -0.18 ns) at global routing with no overflow, and -2.74 ns routed (flow report, nominal extraction); the gap is the detours of nets that cross the middle SRAM row (runs/fp3.rst, section 3.1) | clean12 |
@@ -59,8 +61,8 @@ this revision's RTL.
 | Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | clean14, clean12 |
 | No unknown control output after reset | four-state simulation | passes (116 decisions, 0 unknown) | clean14, clean12 |
 | Burst cycles | at most 14,500 | 32,009 back to back, 32,006 idle (bench FIGURE burst_cycles; the generator gives 31,993), with the update at 177 cycles | mend2 |
-| Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 0% in six cases of the decisions run and 0 of 464 in the workload run; 13.4% (31 of 232) in low_ratio (lambda 0.95, initial energy a thirteenth of the input power), whose reference makes no symbol error; `make sweep`: 36 of 169 judged bursts over 2%, largest 24.1% | mend2, mend3 |
-| Testbench | BENCH PASS on every run | 14 of 16 items pass; the decisions run fails on low_ratio's decision limit, the workload run on timeslot overrun | mend2 |
+| Decisions against matched RLS | at most 2% differ (specification, section 2.5) | 0% in seven cases of the decisions run, low_ratio among them (lambda 0.95, initial energy a thirteenth of the input power), and 0 of 464 in the workload run; 3.4% (8 of 232) in held_out (lambda 0.98, initial energy 0.078 of the input power, SNR 18 dB); `make sweep`: 27 of 169 judged bursts over 2%, largest 32.8% | mend3 |
+| Testbench | BENCH PASS on every run | 14 of 16 items pass; the decisions run fails on held_out's decision limit, the workload run on timeslot overrun | mend3 |
 | Cells (planned) | 31,000 | 94,149 without buffers, 9,519 flops, by synthesis of this revision (make place of commit 75ef90e); 74,353 by the first hierarchical synthesis of commit f2e408f | mend2, trial2 |
 | Utilization | 52% | 52.16% at floorplan and routed, aspect 1.504 | clean12 |
 | Detailed routing | no violation | 0 on the base and after each pass | clean12 |
@@ -188,17 +190,21 @@ Closed in this revision:
   update is placed at 177 cycles with the register limits, and the bench runs every burst word for
   word as the model. The interface specification gives the processing time P that the block meets
   (32,006 cycles with the core idle, 32,009 back to back) and says that four aligned carriers overrun
-  the timeslot while P exceeds 14,500 cycles. Review findings A1, A2, A4 and B1 to B10 but B9 are
-  closed (design review record, sections 4 and 5).
+  the timeslot while P exceeds 14,500 cycles. Review findings A1, A2, A4, B1 to B10 but B9, and C1
+  to C4 are closed (design review record, sections 4 to 6).
+- Weights in Q4.12 and A3's decision part in Q2.14 (run mend3), since both saturated at initial
+  energies of 1/16 to 1/4 of the input power. The bench's low_ratio case reads 0% (13.4% before).
 
 Open:
 - The recursion (review finding P1) at low initial energy. `make sweep` (630 points: three channels,
   -6 to -30 dBFS, initial energies of 1/16 to 1/2 of the input power, forgetting factors 0.95, 0.97
-  and 0.99, SNR 18 dB) reads 14 of 59, 11 of 56 and 11 of 54 judged bursts over 2% (largest 21.6%,
-  17.2% and 24.1%), every miss at an initial energy of 1/16 to 1/4 of the input power; the bench's
-  low_ratio case reads 13.4% (runs mend2 and mend3). The late gain keeps 6 to 9 bits under its pass
-  exponent, but an exponent that follows the gain (runs/mend3_gain_tracker.patch) read 16, 10 and 9,
-  so the gain is not what decides. A change of B1 or A2 moves the filter output later by up to about
+  and 0.99, SNR 18 dB) reads 10 of 59, 9 of 56 and 8 of 54 judged bursts over 2% (largest 32.8%,
+  19.0% and 9.5%), every miss at an initial energy of 1/16 to 1/4 of the input power, 22 of the 27
+  where the reference itself makes 1 to 5 symbol errors; the bench's held_out case reads 3.4% (run
+  mend3). With the weights in Q3.13 and A3's decision part in Q1.15, which saturated, the sweep read
+  14, 11 and 11 and low_ratio 13.4%. The late gain keeps 6 to 9 bits under its pass exponent, but an
+  exponent that follows the gain (runs/mend3_gain_tracker.patch) read 16, 10 and 9 on the former
+  formats, so the gain is not what decides. A change of B1 or A2 moves the filter output later by up to about
   100 times its size at an initial energy of 1/16 of the input power, against about 35 at one half,
   and the update with every word and scalar rounded to an ideal 16-bit mantissa misses in 10 of the
   169 (`make sensitivity`), all where the reference itself errs; the exact RLS with a relative noise
@@ -283,7 +289,7 @@ Open:
   fixed in this revision, and the check passes on its floorplan database (run rtl1), on the
   routed database of clean12's first ECO pass and in clean12's whole run, where equiv passes too
   with the cloned clock gate (the rtl check leaves 41 of 28,938 compare points to random cycles).
-- Bench: the decisions run fails on low_ratio's decision limit and the workload run on timeslot
+- Bench: the decisions run fails on held_out's decision limit and the workload run on timeslot
   overrun, both listed in signoff/pending, so coverage, mutants, gatesim, power and IR drop are not
   judged by the sign-off command.
 - RTL freeze is not declared, because the recursion change is pending.
