@@ -11,7 +11,7 @@ the gain's block exponent, which is set once a pass for the gain's early peak. T
 misses over a fixed grid with a script kept in the tree, tries the gain exponent that follows the
 gain, measures how much precision the update's operation list needs at all, and widens the two
 formats that saturated. Only the ROM of the RTL changed. Sections 2 to 4 are of the model at commit
-19bb9db, section 5 of the commit that follows it, at six to fourteen processes (the runs repeat
+19bb9db, section 5 of commit 65889d6, at six to fourteen processes (the runs repeat
 exactly at any process count).
 
 2 The grid
@@ -48,7 +48,7 @@ updates, then 2,724 at update 9, 157 at update 16 and 57 to 164 from update 20 t
 pass (63 to 281 in the second pass), so the late gain keeps 6 to 9 significant bits, as runs mend1
 and mend2 found.
 
-runs/mend3_gain_tracker.patch (it applies to the model of the commit that adds this record) gives the model a
+runs/mend3_gain_tracker.patch (it applies to the model of commit 19bb9db) gives the model a
 tracker: the words that the last stage writes into the gain OR their magnitudes into a register
 (preload code 3), and an S_GEXP from a new source sets the next update's exponent so that the
 largest word of the gain sits 3 bits below the top, moving finer by at most 2 bits an update (the
@@ -136,7 +136,7 @@ the weights saturated in 16 points of the grid, among them the spread channel at
 2.0 in Q3.13 and 0.93 in Q1.15, A3 2.0 in Q3.13, B2 and B3 1.6 and 1.2 in Q2.14 and 0.7 in Q1.15).
 
 The weights were moved to Q4.12 and the decision part of A3 to Q2.14. Both are microcode changes
-(commit that follows this record): the alignments of y and wu (3, 0, 1 and 3, 2, 0), of e3d and u3d
+(commit 65889d6): the alignments of y and wu (3, 0, 1 and 3, 2, 0), of e3d and u3d
 (1, 0, 0 and 1, 2, 0) and of c3d and c3t (0, 1, 0), and the adjust of the step that meets the
 weights in the first copy (lnsf1, -1 to 0). The RTL is unchanged but for the ROM. The grid then read
 as follows.
