@@ -196,11 +196,38 @@ needs an update whose predictors amplify less (CQ = 1 is a first step in exact a
 the bit-exact datapath it read 36, 27 and 19 misses with 900 rescues, so it needs formats of its
 own), or formats for B1 and A2 that follow their size.
 
-7 Not done
+7 Placement
+===========
+
+`make place NUM_CORES=8` of commit 65889d6 (synthesis, floorplan and placement, about 40 min beside
+a CI run at four threads) reads after detailed placement:
+
+    tns max -19.43
+    wns max -0.80
+
+A timing query with placement parasitics groups the 64 failing endpoints as follows.
+
+====================================  =========  ===========
+Start and end                         Endpoints  Worst (ns)
+====================================  =========  ===========
+pair W to pair W                      3          -0.804
+lane 0 to slicer                      24         -0.672
+pair F to pair F                      24         -0.558
+scalar unit to scalar unit            12         -0.530
+sequencer to sequencer                1          -0.004
+====================================  =========  ===========
+
+The worst runs from pair W's regressor index through the read decode to the regressor register,
+where a nand2_1 and an inv_1 take 1.54 and 1.62 ns on a heavy net. Against run mend2's placement of
+commit 75ef90e (-0.665 ns, TNS -11.30 ns over 80 endpoints, led by the sequencer) only the ROM's
+contents differ, so the two placements show the spread that a change of ROM contents gives. The
+placement bar of -0.375 ns is not met, and the placement was not carried on to routing.
+
+8 Not done
 ==========
 
-Only the ROM of the RTL changed. This revision has not been placed, routed or signed off; the
-placement of run mend2 is of commit 75ef90e. recursion.FloatMachine
+Only the ROM of the RTL changed. This revision has not been routed or signed off. Its synthesis
+report holds 194,276 cells, 94,388 of them other than buffers and ties, and 9,519 flops. recursion.FloatMachine
 had dropped the halving of the corrected backward error (its decisions differed from the exact RLS
 in 94 to 104 of 116 in six low-ratio cases); that is fixed, and unrounded it now decides as the exact
 RLS in all six, and with 24-bit mantissas in all 169 judged bursts of section 4.

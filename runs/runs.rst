@@ -780,9 +780,10 @@ each run is in the file that the first column names.
        bench (lock, design, bench)
      - weights Q4.12 and A3's decision part Q2.14: sweep 27 of 169 judged bursts over 2% (36
        before, 35 with the gain tracker); ideal 16-, 20- and 24-bit mantissas 10, 1 and 0 of 169;
-       bench 14 of 16, low_ratio 0% (13.4% before), new held_out case 3.4%
-     - not timed
-     - not timed
+       bench 14 of 16, low_ratio 0% (13.4% before), new held_out case 3.4%; make place of
+       65889d6 at eight threads
+     - -0.804 (placement parasitics, 64 endpoints)
+     - -19.43
      - not timed
      - not routed
      - not routed
