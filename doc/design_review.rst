@@ -340,49 +340,3 @@ findings.
        A reads in the same cycle takes port A's data, so no word is read on both ports.
      - make microcode; the bench's word-for-word match.
 
-
-6 Weight and forward predictor formats
-======================================
-
-The weights move from Q3.13 to Q4.12 and the decision part of A3 from Q1.15 to Q2.14, because in
-exact arithmetic both exceed their former formats where the initial energy lies between 1/16 and
-1/4 of the input power (weights 6.3, A3 1.2). The architecture is unchanged, and only the pair words'
-alignments and one lane scalar's adjust differ. The change was checked against the words that read
-or write the two vectors, as given in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 8 30 26
-
-   * - Item
-     - Failing case
-     - Severity
-     - Fix
-     - Covered by
-   * - C1
-     - The first copy adds the step times the weights, read through the network in Q4.12. With
-       the weights in Q4.12 the step's lane scalar doubles and keeps no spare bit, so a step above
-       the gain's top saturates it.
-     - Low
-     - The lane adjust goes from -1 to 0. The gain's top is at least 4 / (E0 4^s), and the largest
-       gain entry, the step included, reaches 1.93 / (E0 4^s) in exact arithmetic over 368 points.
-     - Run mend3, section 5; the bench's word-for-word match.
-   * - C2
-     - The filter output is read as Q1.15 through OUT15, and its products with the weights are
-       shifted by the home alignment, so a stale alignment would scale y by two.
-     - High
-     - y takes alignment 3, and wu preloads and rounds the weights at alignment 3.
-     - make microcode (program order against the placed ROM); the bench's decisions.
-   * - C3
-     - The decision part of A3 is read by e3d and u3d as home and by c3d and c3t through the
-       network, and one of them left at alignment 0 would mix Q1.15 and Q2.14 in k3.
-     - High
-     - All four take alignment 1 on that side. The sample part and the unit entry of A3 are
-       unchanged.
-     - make microcode; the bench's word-for-word match; run mend3's sweep.
-   * - C4
-     - One bit of the weights and of A3's decision part is given up to range.
-     - Low
-     - None. The sweep reads 27 misses of 169 against 36. On the bench's cases reset and commit
-       read 2 of 464 decisions differing against 0 and 1, and commit_alt 21 against 27.
-     - Run mend3, section 5.

@@ -15,10 +15,9 @@ Quantity                        Format      Notes
 ==============================  ==========  ========================================================
 Samples r, regressor lines      Q1.15       after derotation and the burst scale, per I and Q
 Training and decisions d        Q1.15       8PSK points, 0x5A82 for 1/sqrt(2), 0x7FFF for 1
-Weights w                       Q4.12       sample and decision parts
+Weights w                       Q3.13       sample and decision parts
 A2, A3, sample part             Q3.13       entry 0 holds 1 (0x2000)
-A2, decision part               Q1.15
-A3, decision part               Q2.14
+A2, A3, decision part           Q1.15
 B1                              Q5.11       sample and decision parts
 B2, B3, sample part             Q2.14       the entry of the leaving sample holds -1 (0xC000)
 B2, B3, decision part           Q1.15
@@ -415,11 +414,10 @@ taken from the energy's corrected error, the same datapath reads 0 of 105 cases 
 power, which section 1 accepts and the grid does not reach. The datapath of section 3 is this datapath:
 scaled bursts, formats by part with error feedback, lane scalar exponents, these feedback constants,
 a scalar issue slot beside each word, a network read on port B beside a home read, and sixteen lane
-registers, with the update placed at 177 cycles (section 8), and with the weights in Q4.12 and the
-decision part of A3 in Q2.14, since in exact arithmetic the weights reach 6.3 and that part 1.2 at
-initial energies of 1/16 to 1/4 of the input power. On the bench it meets section 2.5 in every judged
-case but held_out, lambda 0.98 with an initial energy of 0.078 of the input power at SNR 18 dB, where
-3.4 % of the decisions differ (run mend3).
+registers, with the update placed at 177 cycles (section 8). On the bench it meets section 2.5 in
+every judged case but low_ratio, an initial energy of a thirteenth of the input power at lambda 0.95,
+where 13.4 % of the decisions differ, and held_out, 0.078 of the input power at lambda 0.98 and
+SNR 18 dB, where 5.6 % differ (runs mend2 and mend3).
 
 The misses at low initial energy do not come from the gain alone. The gain's block exponent is set
 for a pass from E0 4^s, and where E0 lies between 1/16 and 1/4 of the input power the late gain keeps
@@ -431,8 +429,15 @@ of the input power, against about 35 where it is half of it. With every word and
 in 10 of 169 judged bursts over levels of -6 to -30 dBFS, E0 of 1/16 to 1/2 of the input power,
 forgetting factors of 0.95, 0.97 and 0.99, three channels and SNR 18 dB, with 20-bit mantissas in 1 and with 24-bit
 in none, and the exact RLS with a relative noise of 3e-5 on each correction of P misses in 2 of them.
-The datapath misses in 27 of the 169, by up to 32.8 % (model/sweep.py and model/sensitivity.py,
+The datapath misses in 36 of the 169, by up to 24.1 % (model/sweep.py and model/sensitivity.py,
 run mend3).
+
+In exact arithmetic the weights reach 6.3 and the decision part of A3 1.2 at these initial energies,
+beyond Q3.13 and Q1.15, and the datapath saturates the weights in 16 of the 169. The weights in
+Q4.12 and A3's decision part in Q2.14 reduce the misses to 27 and clear low_ratio, but over levels
+of -6 to -30 dBFS with E0 of 2^-8 to 2^-4 at lambda 0.98 and SNR 15 to 25 dB they miss in 4 of 320
+judged bursts where the present formats miss in none, so one fixed format cannot serve both ranges
+(run mend3).
 
 3 Arithmetic
 ============

@@ -168,7 +168,8 @@ Nance-DFE design review record.
        the three-path channel at SNR 25 dB, and both bursts of ``low_ratio`` (hilly and spread
        channels, -10 dBFS, initial energy 2^-7, a thirteenth of the input power, lambda 0.95,
        SNR 25 dB) and of ``held_out`` (three-path and spread channels, -10 dBFS, initial energy
-       2^-7, lambda 0.98, SNR 18 dB, bursts first drawn after the datapath's formats were set). The
+       2^-7, lambda 0.98, SNR 18 dB, bursts drawn once after the datapath's formats and constants
+       were last set). The
        decision-error limit is judged over each case alone, and a case that cannot be judged fails
        the run.
      - S1, P1

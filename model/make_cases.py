@@ -157,7 +157,7 @@ def low_ratio():
 
 
 # Initial energy 2^-7 at -10 dBFS at a forgetting factor of 0.98 and SNR 18 dB, with
-# bursts first drawn after the weight and forward predictor formats were set
+# bursts first drawn after the datapath's formats and constants were last set
 def held_out():
     case = Case('held_out', 2030, lam=0xFAE1, energy=0x1A8000)
     case.burst(2, 3, channel='urban', snr_db=18.0, level_dbfs=-10.0)

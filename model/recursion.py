@@ -245,11 +245,11 @@ def forward_energy(ops, k, error, inverse, gamma_before):
 
 
 ALIGN = {
-    'y': (3, 0, 1), 'wu': (3, 2, 0),
+    'y': (2, 0, 1), 'wu': (2, 2, 0),
     'e2f': (2, 0, 0), 'e2d': (0, 0, 0), 'u2f': (2, 2, 0), 'u2d': (0, 2, 0),
     'c2dt': (0, 0, 0), 'c2ft': (0, 2, 0), 'c2fa': (0, 2, 0), 'c2fb': (0, 2, 0), 'c2d': (0, 0, 0),
-    'e3f': (2, 0, 0), 'e3d': (1, 0, 0), 'u3f': (2, 2, 0), 'u3d': (1, 2, 0),
-    'c3t': (0, 1, 0), 'c3ft': (0, 2, 0), 'c3fa': (0, 2, 0), 'c3fb': (0, 2, 0), 'c3d': (0, 1, 0),
+    'e3f': (2, 0, 0), 'e3d': (0, 0, 0), 'u3f': (2, 2, 0), 'u3d': (0, 2, 0),
+    'c3t': (0, 0, 0), 'c3ft': (0, 2, 0), 'c3fa': (0, 2, 0), 'c3fb': (0, 2, 0), 'c3d': (0, 0, 0),
     'ub1f': (4, 3, 0), 'ub1d': (4, 3, 0), 'bf1': (4, 0, 0), 'bd1': (4, 0, 0),
     'c4fa': (0, 4, 0), 'c4fb': (0, 4, 0), 'c4t': (0, 4, 0), 'c4d': (0, 4, 0),
     'ub2f': (1, 2, 0), 'bf2': (1, 0, 0), 'c5fa': (0, 1, 0), 'c5fb': (0, 1, 0), 'c5t': (0, 1, 0),
@@ -323,7 +323,7 @@ def _update_ops():
     # extended gains, tails first: the entries that give mu1 and mu2
     ops += [
         scalar('lcopy', isa.S_TOFIX, 'Lcopy', 'CP', adj=-3, gsel=3),
-        scalar('lnsf1', isa.S_TOFIX, 'Lnsf1', 'SF1', ng=1, adj=0, gsel=isa.GSEL_PLUS),
+        scalar('lnsf1', isa.S_TOFIX, 'Lnsf1', 'SF1', ng=1, adj=-1, gsel=isa.GSEL_PLUS),
         copy_gain('c1dt', 'B', 'k1', 14, 1, 'k1', 'kt', 13, 'Lcopy', 'Lnsf1', wroff=1),
         scalar('lsf2', isa.S_TOFIX, 'Lsf2', 'SF2', gsel=isa.GSEL_PLUS),
         axpy('c2dt', 'B', 'k1', 15, 1, 'k2', 'A2', 15, 'Lsf2', isa.SHIFT_NET_Q313, home_ver=0),

@@ -87,7 +87,9 @@ def main():
     parser.add_argument('--lambdas', default='0.95,0.97,0.99')
     parser.add_argument('--channels', default='urban,hilly,spread')
     parser.add_argument('--seeds', default='0,1')
-    parser.add_argument('--snr', type=float, default=18.0)
+    parser.add_argument('--energies', help='initial energies in place of --ratios, as powers of '
+                        'two (-8,-6,-4); points below a sixteenth of the input power are left out')
+    parser.add_argument('--snr', default='18', help='SNRs in dB')
     parser.add_argument('--processes', type=int, default=8)
     parser.add_argument('--show', action='store_true', help='list every judged point')
     args = parser.parse_args()
@@ -99,9 +101,16 @@ def main():
     else:
         import microcode
         rom = list(microcode.rom_image())
-    keys = [(c, float(lv), float(r), float(lm), int(sd), args.snr)
+    def ratios(level):
+        if not args.energies:
+            return [float(r) for r in args.ratios.split(',')]
+        power = 10 ** (float(level) / 10)
+        return [2.0 ** int(e) / power for e in args.energies.split(',')
+                if 2.0 ** int(e) >= power / 16]
+
+    keys = [(c, float(lv), r, float(lm), int(sd), float(snr))
             for lm in args.lambdas.split(',') for c in args.channels.split(',')
-            for lv in args.levels.split(',') for r in args.ratios.split(',')
+            for snr in args.snr.split(',') for lv in args.levels.split(',') for r in ratios(lv)
             for sd in args.seeds.split(',')]
     with Pool(args.processes, initializer=init, initargs=(rom,)) as pool:
         results = pool.map(job, keys, chunksize=1)
@@ -120,9 +129,10 @@ def main():
         row[3] += rescues
         row[4] += hazards
         if args.show and judged or miss:
-            print('%-6s %5.1f dBFS ratio %.3f lambda %.3f seed %d: %3d of 116 differ, reference '
-                  '%d errors, %d rescues%s' % (key[0], key[1], key[2], key[3], key[4], differ,
-                                               errors, rescues, '  MISS' if miss else ''))
+            print('%-6s %5.1f dBFS ratio %.3f lambda %.3f seed %d SNR %g: %3d of 116 differ, '
+                  'reference %d errors, %d rescues%s' % (key[0], key[1], key[2], key[3], key[4],
+                                                         key[5], differ, errors, rescues,
+                                                         '  MISS' if miss else ''))
     total_miss = 0
     for lam in sorted(by_lambda):
         judged, miss, worst, rescues, hazards = by_lambda[lam]

@@ -10,7 +10,7 @@ where the initial energy E0 lies between 1/16 and 1/4 of the input power, and tr
 the gain's block exponent, which is set once a pass for the gain's early peak. This run measures the
 misses over a fixed grid with a script kept in the tree, tries the gain exponent that follows the
 gain, measures how much precision the update's operation list needs at all, and widens the two
-formats that saturated. Only the ROM of the RTL changed. Sections 2 to 4 are of the model at commit
+formats that saturated, which was withdrawn. The RTL at the end of the run is that of commit 75ef90e. Sections 2 to 4 are of the model at commit
 19bb9db, section 5 of commit 65889d6, at six to fourteen processes (the runs repeat
 exactly at any process count).
 
@@ -135,11 +135,12 @@ the weights saturated in 16 points of the grid, among them the spread channel at
 116). Every other vector part stayed within its format in exact arithmetic (B1 10.3 and 4.5 in Q5.11, A2
 2.0 in Q3.13 and 0.93 in Q1.15, A3 2.0 in Q3.13, B2 and B3 1.6 and 1.2 in Q2.14 and 0.7 in Q1.15).
 
-The weights were moved to Q4.12 and the decision part of A3 to Q2.14. Both are microcode changes
-(commit 65889d6): the alignments of y and wu (3, 0, 1 and 3, 2, 0), of e3d and u3d
+The weights were moved to Q4.12 and the decision part of A3 to Q2.14 in commit 65889d6, and the
+change was withdrawn in the commit that follows 98a8616 (runs/mend3_formats.patch, which applies to
+the model of the withdrawing commit). Both are microcode changes: the alignments of y and wu (3, 0, 1 and 3, 2, 0), of e3d and u3d
 (1, 0, 0 and 1, 2, 0) and of c3d and c3t (0, 1, 0), and the adjust of the step that meets the
-weights in the first copy (lnsf1, -1 to 0). The RTL is unchanged but for the ROM. The grid then read
-as follows.
+weights in the first copy (lnsf1, -1 to 0). The RTL is unchanged but for the ROM. The grid of
+section 2 then read as follows.
 
 ======  ==============================  ==============================
 Lambda  Before, over 2 % (largest)      After, over 2 % (largest)
@@ -156,7 +157,7 @@ reference that makes 1 to 5 symbol errors, where ideal 16-bit mantissas miss too
 reference without error. The weights alone in Q4.12 read 12, 10 and 8, and with the decision part of A2 in
 Q2.14 as well 12, 9 and 8; that change was not kept.
 
-On the bench's cases the generator (make cases) reads as follows, in decisions differing from RLS.
+On the bench's cases the generator (make cases) read as follows, in decisions differing from RLS.
 
 ============  ==========  ==========
 Case          Before      After
@@ -171,35 +172,58 @@ held_out      13 of 232   8 of 232
 
 The others read as before (0 in backpressure, low_level, low_energy and high_energy). held_out is a
 new case of the decisions run: the three-path and spread channels at -10 dBFS, E0 2^-7 (0.078 of the
-input power), lambda 0.98, SNR 18 dB, seed 2030, drawn once after the formats above were set. It
-fails with either format, 3.4 % after and 5.6 % before, the three-path burst 7 of 116 with a
-reference without error.
+input power), lambda 0.98, SNR 18 dB, seed 2030, drawn once, after the formats above were set and
+after the datapath's present formats and constants. It fails with either format, 3.4 % with the
+wider formats and 5.6 % with the present ones.
 
-`signoff run signoff/nance_dfe.toml --only lock,design,bench` then read lock and design passing and
-bench 14 of 16, every burst matching the model word for word:
+`signoff run signoff/nance_dfe.toml --only lock,design,bench` of commit 65889d6 read lock and design
+passing and bench 14 of 16, every burst matching the model word for word:
 
     NOTE case low_ratio RLS reference: 0 symbol errors (0.0%), 0 decisions differ (0.0%), 232 compared
     NOTE case held_out RLS reference: 1 symbol errors (0.4%), 8 decisions differ (3.4%), 232 compared
     ERROR ... case held_out: 3.4% of the decisions differ from the RLS reference, more than 2%
 
-The workload run fails only on the timeslot overrun, as before.
+The change was then run over a second grid, nearer the specification's own (sections 2.7 and 2.8):
+flat, three-path, hilly and spread channels at -6 to -30 dBFS in steps of 6 dB, E0 of 2^-8, 2^-6 and
+2^-4 where section 1 accepts it, SNR 15, 20 and 25 dB, seeds 0 to 2, lambda 0.98 (`sweep.py --energies
+-8,-6,-4`, 320 judged bursts). The section 2 grid was also drawn again with seeds 2 and 3 (157
+judged). The feedback constant CQ of 1.5, which the study of section 4 favoured, was run with both
+formats.
+
+=======================================  ==================  ==================  =============
+Datapath                                 Section 2 grid      Seeds 2 and 3       Second grid
+=======================================  ==================  ==================  =============
+Present formats, CQ 2                    36 of 169 (24.1 %)  not run             0 of 320
+Weights Q4.12, A3 decision Q2.14, CQ 2   27 of 169 (32.8 %)  26 of 157 (20.7 %)  4 of 320
+The same, CQ 1.5                         26 of 169 (11.2 %)  14 of 157 (6.9 %)   4 of 320
+Present formats, CQ 1.5                  24 of 169 (16.4 %)  not run             1 of 320
+Weights Q4.12 alone, CQ 2                30 of 169 (33.6 %)  not run             5 of 320
+A3 decision Q2.14 alone, CQ 2            not run             not run             1 of 320
+=======================================  ==================  ==================  =============
+
+Every change that helps at low E0 misses on the second grid, where the present datapath misses in
+none: the wider weights at E0 near the input power in the hilly channel (7 and 11 of 116 with a
+reference without error) and at E0 of 16 times the input power in the spread channel. A bit of the
+weights is needed at normal E0 and a bit of range at low E0, so one fixed format cannot serve both,
+and the change was withdrawn. The bench's cases, low_ratio at 13.4 % and held_out at 5.6 %, read as
+before it.
 
 6 Conclusion
 ============
 
-The misses do not come from the gain's exponent alone. The weights' format was too narrow for low
-initial energy, and the update amplifies the rounding of its predictors, B1 and A2 most, about three
+The misses do not come from the gain's exponent alone. The weights' format is too narrow for low
+initial energy and has no bit to spare at normal energy, and the update amplifies the rounding of its predictors, B1 and A2 most, about three
 times more where E0 is 1/16 of the input power than where it is half of it. Even with ideal 16-bit
 mantissas the update misses in 10 of 169 judged bursts of this grid, and the exact RLS under a noise
 of 3e-5 on P in 2, which bounds what any 16-bit update can reach here. A mend within 16-bit words
 needs an update whose predictors amplify less (CQ = 1 is a first step in exact arithmetic, but in
 the bit-exact datapath it read 36, 27 and 19 misses with 900 rescues, so it needs formats of its
-own), or formats for B1 and A2 that follow their size.
+own), or formats for the weights, B1 and A2 that follow their size, as the gain's exponent does.
 
 7 Placement
 ===========
 
-`make place NUM_CORES=8` of commit 65889d6 (synthesis, floorplan and placement, about 40 min beside
+`make place NUM_CORES=8` of commit 65889d6, with the withdrawn formats, (synthesis, floorplan and placement, about 40 min beside
 a CI run at four threads) reads after detailed placement:
 
     tns max -19.43
@@ -221,13 +245,14 @@ The worst runs from pair W's regressor index through the read decode to the regr
 where a nand2_1 and an inv_1 take 1.54 and 1.62 ns on a heavy net. Against run mend2's placement of
 commit 75ef90e (-0.665 ns, TNS -11.30 ns over 80 endpoints, led by the sequencer) only the ROM's
 contents differ, so the two placements show the spread that a change of ROM contents gives. The
-placement bar of -0.375 ns is not met, and the placement was not carried on to routing.
+placement bar of -0.375 ns is not met, and the placement was not carried on to routing. With the
+change withdrawn, the RTL is again that of commit 75ef90e.
 
 8 Not done
 ==========
 
-Only the ROM of the RTL changed. This revision has not been routed or signed off. Its synthesis
-report holds 194,276 cells, 94,388 of them other than buffers and ties, and 9,519 flops. recursion.FloatMachine
+The withdrawn RTL's synthesis report holds 194,276 cells, 94,388 of them other than buffers and
+ties, and 9,519 flops. The present RTL, that of commit 75ef90e, has not been routed or signed off. recursion.FloatMachine
 had dropped the halving of the corrected backward error (its decisions differed from the exact RLS
 in 94 to 104 of 116 in six low-ratio cases); that is fixed, and unrounded it now decides as the exact
 RLS in all six, and with 24-bit mantissas in all 169 judged bursts of section 4.

@@ -775,14 +775,15 @@ each run is in the file that the first column names.
      - not routed
      - 1,237,820 (synthesis, without buffers)
    * - mend3
-     - 19bb9db (studies) and the commit that follows it (formats); model/sweep.py and
-       model/sensitivity.py at six to fourteen processes, runs/mend3_gain_tracker.patch, make cases,
-       bench (lock, design, bench)
-     - weights Q4.12 and A3's decision part Q2.14: sweep 27 of 169 judged bursts over 2% (36
-       before, 35 with the gain tracker); ideal 16-, 20- and 24-bit mantissas 10, 1 and 0 of 169;
-       bench 14 of 16, low_ratio 0% (13.4% before), new held_out case 3.4%; make place of
-       65889d6 at eight threads
-     - -0.804 (placement parasitics, 64 endpoints)
+     - 19bb9db (studies), 65889d6 (wider formats, then withdrawn); model/sweep.py and
+       model/sensitivity.py at six to fourteen processes, runs/mend3_gain_tracker.patch,
+       runs/mend3_formats.patch, make cases, bench (lock, design, bench), make place of 65889d6 at
+       eight threads
+     - sweep 36 of 169 judged bursts over 2%; gain tracker 35; weights Q4.12 and A3's decision part
+       Q2.14 27 and low_ratio 0%, but 4 of 320 on a second grid where the present datapath misses
+       none, so withdrawn; ideal 16-, 20- and 24-bit mantissas 10, 1 and 0 of 169; new held_out
+       case 5.6%
+     - -0.804 (65889d6, placement parasitics, 64 endpoints)
      - -19.43
      - not timed
      - not routed
