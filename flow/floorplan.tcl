@@ -26,15 +26,16 @@ set bank_east   [expr {$core_right - $bank_width}]
 set buffer_west [expr {$core_right - 2 * $buffer_width - $gap}]
 set buffer_east [expr {$core_right - $buffer_width}]
 
-# The lane channel takes 52% of the core height, 754 um on the present
-# outline. At 44% (run clean6) a third of the flattened logic and most of
-# pair K went south of the middle row, and paths from the lane channel
-# crossed the row (placement WNS -0.48 ns, TNS -6.24 ns). At 52% the same
-# RTL and settings placed at -0.31 ns, TNS -1.61 ns (run fp3), and at 58%
-# at -0.50 ns (run fp4). The middle row snaps to the row grid, which keeps
-# it on the manufacturing grid too.
+# The lane channel takes 68% of the core height, which leaves the south
+# channel about 93 um of rows for the sample input and the burst buffer
+# control. At 52% the placer filled the south channel with the regressor,
+# the slicer and parts of lanes 0 and 1, 689 nets then crossed the middle
+# row east of its west end, and global routing did not converge (run fp6).
+# At 68% 79 nets cross it and global routing ends with no overflow. The
+# middle row snaps to the row grid, which keeps it on the manufacturing
+# grid too.
 set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
-set lane_channel [expr {0.52 * $core_height}]
+set lane_channel [expr {0.68 * $core_height}]
 set north_y  [expr {$core_top - $bank_height}]
 set middle_y [expr {$north_y - $lane_channel - $bank_height}]
 set middle_y [expr {$core_bottom + round(($middle_y - $core_bottom) / $row_height) * $row_height}]
