@@ -165,8 +165,13 @@ plan and to the records under runs/.
        west core edge and the centre of the middle row open (run fp2) reached -0.12 ns at global
        routing, but its review found that the clock trunk then crosses bank K, that the reciprocal,
        regressor and pair controls still sit south of the row, and that the K operand paths grow
-       by about 740 um, so it was not adopted. Open.
-     - Runs full1 and grt1.
+       by about 740 um, so it was not adopted. With the RTL of the precision mend the south channel
+       drew the regressor, the slicer and parts of the lane pairs, 689 nets crossed the row, and
+       global routing did not converge. The middle row now stands 68% of the core height below the
+       north row, so the south channel keeps 93 um of rows for the sample input and the burst buffer
+       control, 79 nets cross the row, and global routing ends with no overflow (run fp6). Open
+       until a layout of this floorplan is signed off.
+     - Runs full1, grt1 and fp6.
 
    * - L2
      - Each of the four quadrant clock taps fed sinks on both sides of the middle SRAM row, which

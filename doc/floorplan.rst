@@ -38,36 +38,38 @@ logic. Neighbours in a row are 40 um apart. The following table gives the rows.
 Row       Macros (west, east)       Orientation  Place
 ========  ========================  ===========  ===================================================
 North     u_bank_f, u_bank_b        R0           flush with the north edge, pins facing south
-Middle    u_bank_k, u_bank_w        MX           52% of the core height below the north row
+Middle    u_bank_k, u_bank_w        MX           68% of the core height below the north row
 South     u_buf0, u_buf1            MX           flush with the south edge, pins facing north
 ========  ========================  ===========  ===================================================
 
 The channels between the rows follow from the outline, as listed in the next table for the present
-core of 2,183.04 x 1,451.52 um (read off the floorplan database of run fp3).
+core of 2,284.32 x 1,519.56 um (read off the floorplan database of run fp6).
 
 ========================  ==========  ==========================================================
 Region                    Size        Derivation
 ========================  ==========  ==========================================================
-West strip                737 um      2,183.04 - 2 x 702.83 - 40, beside the north and middle rows
-Lane channel              754 um      0.52 x 1,451.52, snapped to the row grid
-South channel             305 um      1,451.52 - 2 x 136.97 - 754.22 - 118.78
-Southwest corner          574 um      2,183.04 - 2 x 784.48 - 40, west of the south row
+West strip                839 um      2,284.32 - 2 x 702.83 - 40, beside the north and middle rows
+Lane channel              1,034 um    0.68 x 1,519.56, snapped to the row grid
+South channel             93 um       1,519.56 - 2 x 136.97 - 1,033.94 - 118.78
+Southwest corner          675 um      2,284.32 - 2 x 784.48 - 40, west of the south row
 Bank gap                  40 um       between the two macros of a row
 ========================  ==========  ==========================================================
 
-The lane channel took 44% of the core height up to run clean6. At global placement there about a
-third of the cells without a unit name (the flattened logic) and most of pair K's own cells lay
-south of the middle row, and the worst paths crossed the row; placement read WNS -0.48 ns and TNS
--6.24 ns. With the middle row lower, at 52%, the same RTL and synthesis settings placed at -0.31 ns
-and TNS -1.61 ns, with a quarter of those cells south of the row at global placement (run fp3). The
-regressor still lies almost wholly south of the row there (94% of its named cells after detailed
-placement). A channel of 58% placed at -0.50 ns (run fp4), and 58% with bank K moved 300 um west at
--0.38 ns (run fp5).
+The middle row blocks Metal2 to Metal4, so a net between the south channel and the lane channel
+east of the row's west end must pass the 40 um bank gap, about 80 tracks a layer, or go round the
+west end. The south channel is therefore kept to what the sample input and the burst buffer control
+need. With the lane channel at 52% of the core height the placer filled the south channel with the
+regressor, the slicer and parts of the lane pairs, 689 nets crossed the middle row, and global
+routing did not converge. At 68% those units lie in the lane channel, 79 nets cross the row, and
+global routing ends with no overflow (run fp6). Placement blockages over the south channel at 52%
+were tried as well, but a hard one stopped the detailed placer and a soft one lost 1.9 ns at
+placement. Earlier trials on smaller RTL chose the channel by placement timing alone: 44% read
+-0.48 ns (run clean6), 52% -0.31 ns (run fp3) and 58% -0.50 ns (run fp4).
 
 The lane channel holds the four lane pairs, two under the north row and two over the middle row, with
-the operand network, the regressor and the reciprocal unit between them and the slicer at the east
-end. The south channel holds the sample input, the derotator and the burst buffer control. The west
-strip holds the APB registers, the sequencer and the sample line.
+the operand network, the regressor and the slicer between them. The south
+channel holds the sample input, the derotator and the burst buffer control. The west strip holds the
+APB registers, the sequencer, the scalar unit and the reciprocal unit.
 
 3 Rows and keep-outs
 ====================

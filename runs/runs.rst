@@ -789,3 +789,22 @@ each run is in the file that the first column names.
      - not routed
      - not routed
      - not synthesized
+   * - fp6
+     - 21a1d96 from an empty build folder, make route at eight threads (lane channel at 52%)
+     - global routing, stopped after over 200 extra iterations with 3,228 gcells congested
+     - -0.67 (detailed placement)
+     - -11.30
+     - not read
+     - 3,228 gcells
+     - not routed
+     - 2,139,269
+   * - fp6
+     - 462f082's floorplan (lane channel at 68%) on 21a1d96's synthesis, make route at four threads;
+       two trials with a blockage over the south channel, one stopped at DPL-0036
+     - global routing, then detailed routing
+     - -0.49 (detailed placement), -0.11 (global routing)
+     - -18.55, -2.48
+     - not read
+     - 0
+     - see the routed trial
+     - 2,272,792 (global routing)
