@@ -806,5 +806,14 @@ each run is in the file that the first column names.
      - -18.55, -2.48
      - not read
      - 0
-     - see the routed trial
+     - detailed routing of the trial not ended when recorded
+     - 2,272,792 (global routing)
+   * - clean15
+     - 462f082 from a clean clone, make signoff at eight threads
+     - detailed routing, not ended when recorded
+     - -0.11 (global routing)
+     - -2.48
+     - not read
+     - 0
+     - not routed
      - 2,272,792 (global routing)

@@ -21,8 +21,12 @@ power at 0.98, SNR 18 dB) 5.6%. Over a sweep of levels, initial
 energies and forgetting factors the datapath misses the limit in 36 of 169 judged bursts, all where
 the initial energy lies between 1/16 and 1/4 of the input power, because the update amplifies the
 rounding of its predictors there; even ideal 16-bit mantissas miss in 10 (specification, section
-2.8; run mend3). This RTL has been placed (WNS -0.665 ns
-with placement parasitics, run mend2) but not routed or signed off. The layout
+2.8; run mend3). On the floorplan of commit 462f082, whose middle SRAM row stands lower so that the
+south channel no longer draws the regressor and the slicer, this RTL places at WNS -0.49 ns and
+routes globally with no overflow at WNS -0.11 ns (run fp6). At 52% of the core height for the lane
+channel, `make signoff` had stopped in global routing (GRT-0116). `make signoff NUM_CORES=8` of
+462f082 from a clean checkout (run clean15) was in detailed routing when this revision was written,
+so this RTL is not yet routed or signed off. The layout
 and sign-off figures below are those of run clean14, `make signoff` of the RTL and flow of commit
 1f30dbe, whose datapath still rounded to the former fixed formats, and are the last layout that
 ended (runs/clean14.rst). After four ECO passes the command passed 20 checks there, drc, LVS,
@@ -49,10 +53,10 @@ this revision's RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | not met: this revision's RTL is placed only (WNS -0.665 ns with placement parasitics, run mend2). Run clean14, make signoff of commit 1f30dbe's RTL and flow, read -0.342 ns over 6 of 18,091 endpoints after four passes (TNS -1.92 ns; passes -0.769, -0.414, -0.316, -0.342 ns, routed base -2.004 ns), hold +0.045 ns at fast. Earlier, on clean12's RTL: setup -0.498 ns over 23 of 18,057 endpoints after three passes (TNS -6.09 ns), the sequencer's clear_next_q to the banks' read addresses and lane 1's result to the regressor's FTF line; routed base -3.669 ns over 219, passes -1.288 and -0.614 ns. With the fanout buffer fix from the second pass's database: -0.225 ns over 5, then -0.118 ns over 5; with the useful skew step two more passes read -0.069 ns over 5, then +0.030 ns with hold +0.048 ns (met in both modes at every corner, on clean12's RTL, not the main line's). fp3 met setup after seven passes (+0.031 ns) | clean14, clean12, fix3, fix4, fix6, fix7, fp3 |
+| Core clock at slow, 1.08 V, 125 C | 7.5 ns, setup and hold met | not met: this revision's RTL is routed globally only (WNS -0.11 ns, run fp6). Run clean14, make signoff of commit 1f30dbe's RTL and flow, read -0.342 ns over 6 of 18,091 endpoints after four passes (TNS -1.92 ns; passes -0.769, -0.414, -0.316, -0.342 ns, routed base -2.004 ns), hold +0.045 ns at fast. Earlier, on clean12's RTL: setup -0.498 ns over 23 of 18,057 endpoints after three passes (TNS -6.09 ns), the sequencer's clear_next_q to the banks' read addresses and lane 1's result to the regressor's FTF line; routed base -3.669 ns over 219, passes -1.288 and -0.614 ns. With the fanout buffer fix from the second pass's database: -0.225 ns over 5, then -0.118 ns over 5; with the useful skew step two more passes read -0.069 ns over 5, then +0.030 ns with hold +0.048 ns (met in both modes at every corner, on clean12's RTL, not the main line's). fp3 met setup after seven passes (+0.031 ns) | clean14, clean12, fix3, fix4, fix6, fix7, fp3 |
 | Hold | met at every corner | met in both modes at every corner, worst +0.040 ns at fast | clean12 |
-| Placement timing bar | WNS no worse than -0.375 ns | not met by this revision: -0.665 ns, TNS -11.30 ns over 80 endpoints with placement parasitics (the sequencer's ROM address to the next address); fp3 met it (-0.31 ns, TNS -1.61 ns) on an earlier RTL | mend2, fp3 |
-| Timing at global routing and routed | | -0.069 ns (TNS -0.18 ns) at global routing with no overflow, and -2.74 ns routed (flow report, nominal extraction); the gap is the detours of nets that cross the middle SRAM row (runs/fp3.rst, section 3.1) | clean12 |
+| Placement timing bar | WNS no worse than -0.375 ns | not met by this revision: -0.49 ns, TNS -18.55 ns at detailed placement (flow report, the sequencer's ROM address to the next address); -0.665 ns on the former floorplan (run mend2); fp3 met it (-0.31 ns, TNS -1.61 ns) on an earlier RTL | fp6, mend2, fp3 |
+| Timing at global routing and routed | | this revision: -0.11 ns (TNS -2.48 ns) at global routing with no overflow (run fp6; the former floorplan did not converge, 3,228 gcells congested). clean12: -0.069 ns (TNS -0.18 ns) at global routing with no overflow, and -2.74 ns routed (flow report, nominal extraction); the gap is the detours of nets that cross the middle SRAM row (runs/fp3.rst, section 3.1) | fp6, clean12 |
 | Build from an empty build folder | `make signoff` | clean14: routed base and GDS in 2 h 44 min at eight threads, ECO passes of 1 h 45 min, 1 h 5 min, about 1 h and 40 min with their extractions, GDS and views in 15 min, the whole sign-off run in 2 h 41 min (drc 9,491 s) and the own checks; it ran over two sessions, resuming at the third pass | clean14 |
 | Slew, capacitance, fanout | Liberty and SDC limits | clean14: 3 slew pins at slow after four passes (burst buffer data inputs, 0.654 ns against 0.595 ns), capacitance and fanout met. clean12: met after the third pass, port buffers too (the electrical check passes); the base read 529 slew pins at slow, the first pass 28 slew and 2 capacitance pins, the second 4 slew pins | clean12 |
 | Port skew, clock slew | 0.5 ns, 150 ps | both met (the command's clocks check passes) | clean12 |
@@ -211,15 +215,15 @@ Open:
   of the input power, SNR 18 dB) reads 5.6%. Open: an update whose predictors amplify less, or
   formats for the weights, B1 and A2 that follow their size. Gain adjusts, other feedback constants,
   the gain tracker and the fixed wider formats did not close it.
-- Layout of this revision. Its RTL has been placed but not routed (run mend2, `make place` of commit
-  75ef90e): 94,149 cells without synthesis buffers, 9,519 flops, a core of 2,284 x 1,520 um at 52%,
-  and with placement parasitics WNS -0.665 ns and TNS -11.30 ns over 80 endpoints, against the
-  placement bar of -0.375 ns. The worst run from the sequencer's ROM address through the ROM's logic
-  to the next address (-0.665 ns), then within the scalar unit (-0.373 ns). The slicer registers
-  its point since the first placement of this RTL, whose decision paths read -2.08 ns. The port B
-  select reaches the network registers with -0.118 ns (finding B9). The withdrawn format change,
-  which altered only the ROM's contents, placed at -0.804 ns over 64 endpoints (run mend3), led by
-  pair W's regressor read decode, so the placement moves by some 0.15 ns with the ROM alone.
+- Layout of this revision. 94,149 cells without synthesis buffers, 9,519 flops, a core of
+  2,284 x 1,520 um at 52%. On the floorplan of commit 462f082 (lane channel at 68% of the core
+  height) the flow reads WNS -0.49 ns and TNS -18.55 ns at detailed placement, against the placement
+  bar of -0.375 ns, led by the sequencer's ROM address to the next address, and -0.11 ns (TNS
+  -2.48 ns) at global routing with no overflow, led by lane 6's product start to its accumulator
+  (run fp6). `make signoff NUM_CORES=8` of 462f082 from a clean checkout (run clean15) repeated those
+  figures and was in detailed routing when this revision was written. Nothing of this RTL has been
+  routed, extracted or judged by the sign-off command. The port B select reaches the network
+  registers with -0.118 ns at placement on the former floorplan (finding B9, run mend2).
 - Throughput. At its lower bound of 140 cycles an update the recursion needs 25,200 cycles a burst,
   so the 14,500-cycle goal cannot be met with eight lanes (specification, section 8.2).
 - Setup. clean12's three passes with the stage of commit 5843fe1 left -0.498 ns over 23 endpoints
@@ -236,16 +240,14 @@ Open:
   lane's result to the FTF line through a chain whose route runs 3,572 um round the west end of the
   middle row for 580 um of height (runs/clean14.rst). The useful skew step has no stage left to
   take on those trees, while the 40 um gap between banks K and W still has free tracks.
-- Floorplan (review finding L1). The middle SRAM row still splits the logic: on fp3's routed base
-  240 of the 305 failing endpoints run through a net with pins on both sides of the row, whose route
-  goes round it, and 94% of the regressor lies south of the row. On clean12's base and first ECO
-  pass the worst paths run from the pairs' network index registers in the lane channel to their
-  regressors south of the row (-3.669 ns and -1.288 ns at sign-off, against fp3's -2.150 ns and
-  -0.383 ns), and after three passes the sequencer's clear_next_q to the banks and lane 1's result
-  to the FTF line. A middle row with an open centre (run fp2) and anchoring the regressor and pair
-  controls in the lane channel (run anchor1, global routing did not converge) were tried earlier;
-  trials should be judged at global routing or routed, since placement estimates do not see the
-  detours.
+- Floorplan (review finding L1). With the lane channel at 52% of the core height this RTL's
+  placement filled the south channel with the regressor, the slicer and parts of the lane pairs, 689
+  nets crossed the middle SRAM row, and global routing did not converge (run fp6). At 68% 79 nets
+  cross the row and global routing ends with no overflow, but no routed figure of the new floorplan
+  exists yet. On the former floorplan and earlier RTL the worst routed paths crossed the row: on
+  fp3's routed base 240 of the 305 failing endpoints ran through a net with pins on both sides of
+  it, and in clean14 the last six ran round its west end. Trials should be judged at global
+  routing or routed, since placement estimates do not see the detours.
 - Global routing is optimistic: fp3 reads -0.05 ns at global routing and -1.46 ns routed at the same
   nominal RC. On the nets of the worst routed paths the detailed routes carry 1.7 to 1.9 times the
   global route's wire capacitance, and up to eight times their pin spread in length (runs/fp3.rst,
