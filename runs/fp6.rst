@@ -74,6 +74,12 @@ The floorplan check of the trial's placement passes (lane channel 1,033.9 um, so
 73 sample pins between 130.1 and 223.0 um on the west edge), and `signoff run --early` on it passes
 constrained, exceptions and sdc.
 
+The following picture shows the placed database of the 68% floorplan as built by run clean15
+(scripts/layout_dump.tcl and scripts/layout_picture.py): SRAMs in blue, lane slices in red, flops in
+green, repair buffers in light blue, other cells in grey.
+
+.. image:: ../doc/images/placed_fp6.png
+
 4 Not done
 ==========
 
