@@ -33,6 +33,6 @@ next address.
 3 Not done
 ==========
 
-Detailed routing had not ended when this record was written, so there is no routed, extracted or
-signed-off figure of this floorplan yet. The ECO passes, the views, the sign-off run and the own
-checks follow in the same build.
+The machine stopped during the first iterations of detailed routing, and the build folder was lost
+with it, so there is no routed, extracted or signed-off figure from this run. Run clean16 repeats
+the build from an empty build folder.
