@@ -806,14 +806,44 @@ each run is in the file that the first column names.
      - -18.55, -2.48
      - not read
      - 0
-     - detailed routing of the trial not ended when recorded
+     - detailed routing of the trial lost with its machine (7,295 violations after its second
+       iteration)
      - 2,272,792 (global routing)
    * - clean15
      - 462f082 from a clean clone, make signoff at eight threads
-     - detailed routing, not ended when recorded
+     - detailed routing, lost with its machine
      - -0.11 (global routing)
      - -2.48
      - not read
      - 0
      - not routed
      - 2,272,792 (global routing)
+   * - clean16 (routed base)
+     - make signoff NUM_CORES=12 from a clean clone of 1d6316d (RTL and flow of 462f082)
+     - routed base; slack, electrical and clocks; 18 slew and 19 capacitance pins at slow
+     - -0.34 (flow report), -0.957 (sign-off, slow)
+     - -1.69 (flow report), -26.78 (sign-off, slow)
+     - -0.047 (sign-off, fast)
+     - 0
+     - 0 (router)
+     - 2,272,792 (global routing)
+   * - clean16 (ECO passes 1 to 3)
+     - the same build
+     - passes 1 to 3, each judged by slack, electrical and clocks; 2, 1 and 1 slew pins at slow
+     - -0.050, +0.005, +0.005 (sign-off, slow)
+     - -0.050, 0, 0 (sign-off, slow)
+     - +0.032, +0.026, +0.040 (sign-off, worst corner)
+     - not read
+     - 0 (router)
+     - not read
+   * - clean16 (ECO pass 4, whole sign-off)
+     - the same build; the pending list of a2925fe and afdbc43 laid into the clone during the build
+     - GDS, views, whole sign-off (SIGNOFF FAIL, 20 checks pass, drc and LVS among them; size fails
+       at 94,147 cells; electrical open on 1 slew pin); own checks pass but the clock tree, insertion
+       2.807 ns (limit 2.7 ns), skew 0.514 ns
+     - +0.005 (sign-off, slow)
+     - 0 (sign-off, slow)
+     - +0.040 (sign-off, worst corner)
+     - not read
+     - 0 (drc check passes)
+     - 1,708,400 (sign-off figure)
