@@ -169,9 +169,10 @@ plan and to the records under runs/.
        drew the regressor, the slicer and parts of the lane pairs, 689 nets crossed the row, and
        global routing did not converge. The middle row now stands 68% of the core height below the
        north row, so the south channel keeps 93 um of rows for the sample input and the burst buffer
-       control, 79 nets cross the row, and global routing ends with no overflow (run fp6). Open
-       until a layout of this floorplan is signed off.
-     - Runs full1, grt1 and fp6.
+       control, 79 nets cross the row, and global routing ends with no overflow (run fp6). A
+       clean build of this floorplan routed with no violation, and its ECO passes met setup and
+       hold from the second on (run clean16).
+     - Runs full1, grt1, fp6 and clean16.
 
    * - L2
      - Each of the four quadrant clock taps fed sinks on both sides of the middle SRAM row, which
@@ -334,8 +335,10 @@ findings.
    * - B9
      - One select flop a bank drives 32 multiplexers along a 700 um pin row.
      - Low
-     - Left to the placement's repair. Open until a layout of this RTL.
-     - None yet.
+     - Left to the placement's repair. In the layout of this RTL it was the one endpoint that
+       missed setup after the first ECO pass (-0.050 ns at sign-off), and it is met from the
+       second pass on.
+     - Run clean16.
    * - B10
      - The interface table of meeting requests lacked a home and a network read of one bank, a push
        with a network read, and one word read on both ports. The macro's datasheet states no conflict

@@ -61,7 +61,8 @@ west end. The south channel is therefore kept to what the sample input and the b
 need. With the lane channel at 52% of the core height the placer filled the south channel with the
 regressor, the slicer and parts of the lane pairs, 689 nets crossed the middle row, and global
 routing did not converge. At 68% those units lie in the lane channel, 79 nets cross the row, and
-global routing ends with no overflow (run fp6). Placement blockages over the south channel at 52%
+global routing ends with no overflow (run fp6); the clean build of this floorplan routed with no
+violation and met setup and hold after two ECO passes (run clean16). Placement blockages over the south channel at 52%
 were tried as well, but a hard one stopped the detailed placer and a soft one lost 1.9 ns at
 placement. Earlier trials on smaller RTL chose the channel by placement timing alone: 44% read
 -0.48 ns (run clean6), 52% -0.31 ns (run fp3) and 58% -0.50 ns (run fp4).
