@@ -305,7 +305,7 @@ NumPy. `make schedule` also needs OR-Tools.
 | `make synth`, `make place`, `make cts`, `make route`, `make finish` | flow stages into build/flow |
 | `make views` | LEF, slow and fast Liberty and SPEF from the final database, beside its GDS, netlist and SDC |
 | `make eco` | the ECO stage in four passes on the routed base, into the flow variants eco_1, eco_2, eco_3 and eco |
-| `make signoff NUM_CORES=8` | the flow to GDS, the four ECO passes, the views, the whole sign-off run on the ECO database and the project's own checks (run clean12, eight threads) |
+| `make signoff NUM_CORES=12` | the flow to GDS, the four ECO passes, the views, the whole sign-off run on the ECO database and the project's own checks (run clean16, twelve threads, 4 h 46 min) |
 | `make power-sources` | prints the TopMetal1 feed points of the sign-off configuration from the floorplan database |
 | `make regressor-copy` | proves the regressor address copy equal to its source register, and sees the proof fail on a mutant |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
