@@ -161,7 +161,7 @@ Nance-DFE design review record.
        reset sets the burst after it.
      - S5
    * - ``+test=decisions +seed=1``
-     - Eight cases one after another, each from both resets with its own set and with ``dec_ready``
+     - Nine cases one after another, each from both resets with its own set and with ``dec_ready``
        held high: burst 1 of ``backpressure`` (three-path, -15 dBFS), burst 0 of ``reset``,
        ``commit`` and ``commit_alt`` (flat, -14 and -16 dBFS), both bursts of ``low_energy``
        (-30 dBFS, initial energy 2^-8) and ``high_energy`` (-6 dBFS, 2^-4), each on the flat and
@@ -169,7 +169,9 @@ Nance-DFE design review record.
        channels, -10 dBFS, initial energy 2^-7, a thirteenth of the input power, lambda 0.95,
        SNR 25 dB) and of ``held_out`` (three-path and spread channels, -10 dBFS, initial energy
        2^-7, lambda 0.98, SNR 18 dB, bursts drawn once after the datapath's formats and constants
-       were last set). The
+       were last set) and of ``two_path`` (the two-path channel (0.8+0.3j, 0.4-0.2j) at symbol
+       spacing through the pulse (0.12, 0.55, 1, 0.55, 0.12), -10 dBFS, initial energy 0.08 of the
+       input power, lambda 0.98, SNR 18 dB). The
        decision-error limit is judged over each case alone, and a case that cannot be judged fails
        the run.
      - S1, P1

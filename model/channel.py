@@ -15,6 +15,10 @@ CHANNELS = {
     'spread': [0.8, 0.5 + 0.2j, 0.0, -0.3j, 0.0, 0.15],
 }
 
+# Channel and pulse of the cases that name them
+TWO_PATH = [0.8 + 0.3j, 0.0, 0.4 - 0.2j]
+WIDE_PULSE = [0.12, 0.55, 1.0, 0.55, 0.12]
+
 ACTIVE_SYMBOLS = 148
 BURST_WORDS = 156
 
@@ -39,15 +43,17 @@ def pulse():
     return np.exp(-0.5 * (t / 0.6) ** 2)
 
 
-def modulate(symbols, taps):
+def modulate(symbols, taps, shape=None):
     """T/2 samples of the rotated burst through pulse and channel, unit RMS"""
     n = np.arange(BURST_WORDS)
     points = np.exp(1j * np.pi / 4 * symbols) * np.exp(1j * 3 * np.pi / 8 * n)
     points[ACTIVE_SYMBOLS:] = 0
     up = np.zeros(2 * BURST_WORDS, complex)
     up[0::2] = points
-    response = np.convolve(pulse(), np.asarray(taps, complex))
-    r = np.convolve(up, response)[4:4 + 2 * BURST_WORDS]
+    shape = pulse() if shape is None else np.asarray(shape)
+    delay = (len(shape) - 1) // 2
+    response = np.convolve(shape, np.asarray(taps, complex))
+    r = np.convolve(up, response)[delay:delay + 2 * BURST_WORDS]
     return r / np.sqrt(np.mean(np.abs(r[:2 * ACTIVE_SYMBOLS]) ** 2))
 
 
@@ -69,7 +75,7 @@ def words_of(r):
 
 
 def make_burst(rng, channel='urban', snr_db=20.0, level_dbfs=-12.0, training=TSC0,
-               zero_words=None, fade_words=None, fade_db=60.0):
+               zero_words=None, fade_words=None, fade_db=60.0, shape=None):
     """returns (symbols, 156 sample words) of one burst
 
     level_dbfs is the RMS sample magnitude of the active part, before noise.
@@ -77,7 +83,8 @@ def make_burst(rng, channel='urban', snr_db=20.0, level_dbfs=-12.0, training=TSC
     attenuates a run by fade_db, both after the noise is added.
     """
     symbols = burst_symbols(rng, training)
-    r = modulate(symbols, CHANNELS[channel])
+    taps = CHANNELS[channel] if isinstance(channel, str) else channel
+    r = modulate(symbols, taps, shape)
     noise = (rng.standard_normal(r.size) + 1j * rng.standard_normal(r.size)) * np.sqrt(0.5)
     r = (r + noise * 10 ** (-snr_db / 20)) * 10 ** (level_dbfs / 20)
     if fade_words is not None:

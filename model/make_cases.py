@@ -165,8 +165,17 @@ def held_out():
     return [case]
 
 
+# Two-path channel through the wide pulse at -10 dBFS and SNR 18 dB, lambda 0.98 and
+# an initial energy of 0.08 of the input power
+def two_path():
+    case = Case('two_path', 4040, lam=0xFAF7, energy=0x1A8819)
+    case.burst(0, 2, channel=channel.TWO_PATH, snr_db=18.0, level_dbfs=-10.0, shape=channel.WIDE_PULSE)
+    case.burst(1, 2, channel=channel.TWO_PATH, snr_db=18.0, level_dbfs=-10.0, shape=channel.WIDE_PULSE)
+    return [case]
+
+
 CASES = [workload, backpressure, low_level, rescue, drop, reset, commit, low_energy, high_energy,
-         low_ratio, held_out]
+         low_ratio, held_out, two_path]
 
 
 # ----------------------------------------------------------------------------

@@ -1958,13 +1958,13 @@ module nance_dfe_tb;
   // are played with dec_ready high. The decision limit is judged over each
   // case alone. A case whose reference makes too many symbol errors to be
   // judged fails the run, because the run would then assert nothing on it.
-  localparam int DECISION_CASES = 8;
+  localparam int DECISION_CASES = 9;
 
   task automatic test_decisions();
     string names [DECISION_CASES] = '{"backpressure", "reset", "commit", "commit_alt", "low_energy",
-                                      "high_energy", "low_ratio", "held_out"};
-    int    firsts [DECISION_CASES] = '{1, 0, 0, 0, 0, 0, 0, 0};
-    int    bursts [DECISION_CASES] = '{1, 1, 1, 1, 2, 2, 2, 2};
+                                      "high_energy", "low_ratio", "held_out", "two_path"};
+    int    firsts [DECISION_CASES] = '{1, 0, 0, 0, 0, 0, 0, 0, 0};
+    int    bursts [DECISION_CASES] = '{1, 1, 1, 1, 2, 2, 2, 2, 2};
     int    total;
 
     total = 0;
