@@ -348,3 +348,130 @@ findings.
        A reads in the same cycle takes port A's data, so no word is read on both ports.
      - make microcode; the bench's word-for-word match.
 
+
+6 Scale codes on bank words
+===========================
+
+The precision mend of run mend4 gives every bank word a 2-bit scale code, chosen at the write from
+the value written, and widens the accumulator so that coded words enter it exactly. It was reviewed
+before any RTL, on its arithmetic and on its hardware, by reviewers who had no part in it and were
+given the requirements, the change and the present specifications, and for the hardware the RTL and
+the last layout's record. The version reviewed held the codes alone. The version kept in
+runs/mend4_model.patch adds lane exponents down to -3 for the gain stages' and error scalars, and
+the weights and A3's decision part one integer bit wider, in answer to R1 and R8. No RTL of it
+exists, so every finding below is open or answered in the model only. The following table gives the
+findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The change's figures came from an emulation that reads 30 of 169 judged bursts over 2% where
+       the bit-exact datapath reads 36. Built bit-exactly, the codes alone read 19 to 24 of 169,
+       with one miss whose reference makes no symbol error.
+     - High
+     - Judged on the bit-exact model only. With the lane exponents and formats of run mend4 it
+       reads 12 of 169, none with a clean reference.
+     - Run mend4, ``make sweep`` with the patch.
+   * - R2
+     - Widening the vectors that V_GAIN reads as partners (w, B1) or whose entries are constants
+       (A2, A3, B2, B3) doubles or halves copies and constants unless the constant lanes and
+       adjusts follow.
+     - Medium
+     - The kept version widens only the weights and A3's decision part, with the alignments and
+       the first copy's adjust of runs/mend3_formats.patch.
+     - ``make microcode`` matches program order on 3 bursts with the patch.
+   * - R3
+     - A network read goes to port A when no home read holds it, so a code array read on port B
+       for every network read gives another word's code.
+     - Medium
+     - Each code port follows its own SRAM port's address, and the code travels with the data into
+       the same operand register, port A's data included.
+     - Open (no RTL).
+   * - R4
+     - A preload and two shifted products reach 2^45.008 at a shift of 14, so 43 bits are not
+       exact. The kernel's largest shift with the patch is 16, and two full-scale halves still wrap
+       46 bits.
+     - Low
+     - The patch keeps 46 bits and wraps. Limiting NALIGN plus the lane exponent in the generator
+       is open, as is finding A5.
+     - Open.
+   * - R5
+     - B1 one bit wider makes its direct dot reach 2^42.6, beyond 43 bits.
+     - Low
+     - B1 keeps Q5.11 in the kept version.
+     - Run mend4.
+   * - R6
+     - The PRE = 2 clamp at 23 halves a preload in the wider frame (HALIGN 3, dg 3).
+     - Low
+     - The clamp moves with the frame (23 plus the extra fraction bits).
+     - runs/mend4_model.patch. No kernel word uses PRE = 2.
+   * - R7
+     - The code must hold for both halves of a word, which sit in lanes 2b and 2b + 1, and the
+       result register and the written word now differ.
+     - Low
+     - One code for both halves. V_DOT results are rounded without a code, and the written word
+       carries its code.
+     - runs/mend4_model.patch.
+   * - R8
+     - The gain stages' lane scalars keep fewer than 10 significant bits in 83 to 98% of their
+       writes, and the codes give them nothing.
+     - Medium
+     - Lane exponents from -3, applied by V_GAIN too. V_FILL writes a negative exponent as the
+       word's code.
+     - Run mend4 (24 misses of 169 without them, 12 with them and the formats).
+   * - R9 and H7
+     - The change counted 36 code regions. The model's layout uses 38, or 1,216 flops for 2-bit
+       codes.
+     - Low
+     - Corrected here.
+     - None.
+   * - H1
+     - Choosing the code needs both lanes of a word and four rounding tests. Synthesized alone it
+       arrives 2.08 ns later than the present result stage, beyond the cycle.
+     - High
+     - A write stage of its own, so every write lands one cycle later.
+     - Open (no RTL).
+   * - H2
+     - A code read with the data makes the network shift data-dependent in the operand cycle: 2.46
+       ns more on the path that met by +0.005 ns in run clean16.
+     - High
+     - Read the code in the address cycle, so that each pair's shift comes from a register.
+     - Open (no RTL).
+   * - H3
+     - The code arrays add about 5,200 cells and the lanes about 1,700, so the block would count
+       about 101,000 cells against the 93,000 that the size check allows.
+     - High
+     - None within the limit. The mend needs area found elsewhere or the customer's word on the
+       limit.
+     - Open.
+   * - H4
+     - A write one cycle later breaks two cross-update dependencies of the stored placement that
+       have no slack. 177 cycles is not shown to hold, and each cycle more adds 180 cycles a burst.
+     - High
+     - Only writes take the extra stage, V_DOT keeps five cycles, and the placement is searched
+       again.
+     - Open (make schedule).
+   * - H5
+     - The scalar unit's load path is 40 bits wide through four stages, and its negation was the
+       worst placed path of run timing8.
+     - Medium
+     - Widen and time it, or drop the new low bits as the accumulator is kept if the model agrees.
+     - Open.
+   * - H6
+     - With the kernel's largest shift a full-scale product wraps the wider accumulator.
+     - Medium
+     - As R4.
+     - Open.
+   * - H8
+     - The pair result register is the bank's write data, so it cannot both hold a code-free
+       result and the coded word.
+     - Low
+     - Only V_DOT results are code-free, and the slicer reads only those.
+     - runs/mend4_model.patch.

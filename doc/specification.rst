@@ -416,8 +416,24 @@ scaled bursts, formats by part with error feedback, lane scalar exponents, these
 a scalar issue slot beside each word, a network read on port B beside a home read, and sixteen lane
 registers, with the update placed at 177 cycles (section 8). On the bench it meets section 2.5 in
 every judged case but low_ratio, an initial energy of a thirteenth of the input power at lambda 0.95,
-where 13.4 % of the decisions differ, and held_out, 0.078 of the input power at lambda 0.98 and
-SNR 18 dB, where 5.6 % differ (runs mend2 and mend3).
+where 13.4 % of the decisions differ, held_out, 0.078 of the input power at lambda 0.98 and
+SNR 18 dB, where 5.6 % differ, and two_path, 0.08 of the input power at lambda 0.98, where 5.6 %
+differ with a reference that makes no symbol error (runs mend2 and mend3).
+
+These misses come from words and lane scalars that keep too few significant bits late in a pass.
+The gains stay under the exponent set for their peak at the start of the pass, and the gain
+stages' lane scalars, held relative to that exponent, keep fewer than 10 significant bits. Neither
+the gains' nor the vectors' storage alone decides, and an exponent chosen before a write saturates,
+because the gains grow by more than a factor of two between updates early in a pass. A bit-exact
+model with three changes meets section 2.5 in every judged burst of its grids whose reference makes no symbol
+error (run mend4, runs/mend4_model.patch). Every bank word carries a 2-bit scale code chosen at its
+write. The gain stages' and error scalars take lane exponents down to -3, and the weights and A3's
+decision part are one integer bit wider. It reads 12 of 169 judged bursts over 2 % on the grid of
+run mend3, against 36, and 0 in low_ratio, held_out and two_path. All 12 misses have a reference
+that makes 1 to 3 symbol errors, as the ideal 16-bit bound's do. The datapath of section 3 does not
+hold these changes. Their review (design review record, section 6) puts the block at about 101,000
+cells against the 93,000 that the size check allows, and shows that the write needs a pipeline
+stage of its own.
 
 The misses at low initial energy do not come from the gain alone. The gain's block exponent is set
 for a pass from E0 4^s, and where E0 lies between 1/16 and 1/4 of the input power the late gain keeps

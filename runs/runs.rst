@@ -847,3 +847,16 @@ each run is in the file that the first column names.
      - not read
      - 0 (drc check passes)
      - 1,708,400 (sign-off figure)
+   * - mend4
+     - 36edcf9 (bench with the two_path case), runs/mend4_model.patch on it; model/sweep.py at eight
+       to twelve processes, make microcode and make cases on the patched model, signoff run
+       --only lock,design,bench of 36edcf9
+     - model only: 12 of 169 judged bursts over 2% against 36, 0 with a clean reference; 0% in
+       low_ratio, held_out and two_path; bench of the present RTL 14 of 16, decisions failing on
+       the three
+     - not synthesized
+     - not synthesized
+     - not timed
+     - not routed
+     - not routed
+     - not synthesized
