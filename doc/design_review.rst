@@ -456,8 +456,8 @@ findings.
        have no slack. 177 cycles is not shown to hold, and each cycle more adds 180 cycles a burst.
      - High
      - Only writes take the extra stage, V_DOT keeps five cycles, and the placement is searched
-       again.
-     - Open (make schedule).
+       again. The solver then placed 184 cycles (33,228 a burst) and none at 183 in 900 s.
+     - Open. Run mend4, section 4.
    * - H5
      - The scalar unit's load path is 40 bits wide through four stages, and its negation was the
        worst placed path of run timing8.

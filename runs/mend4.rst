@@ -134,6 +134,19 @@ the patch as much as against the first version.
   and the lanes about 1,700. The block would then count about 101,000 cells against the 93,000 the
   size check allows, where it counts 94,147 today (H3).
 
+Finding H4 was measured on the generator. The patched model with runs/mend4_write_stage.patch on top, whose
+written results reach the result register and the bank a cycle later (V_DOT and the kept
+accumulator as before), fails the stored placement (c2ft issues before c1ft allows). ``microcode.py --solve 177 184 --seconds 900``
+with OR-Tools 9.15 at five threads placed 184 cycles and then found no placement at 183 in 900 s,
+which does not prove that none exists:
+
+    update cycles        184
+    burst cycles         33228
+    decision loop        9 cycles from the last weight read (limit 10)
+
+A burst would then take 33,228 cycles, 1,219 more than the 32,009 of interface section 4.4. A search
+at 180 cycles from no starting placement found none in 300 s.
+
 5 Not done
 ==========
 

@@ -852,8 +852,9 @@ each run is in the file that the first column names.
        to twelve processes, make microcode and make cases on the patched model, signoff run
        --only lock,design,bench of 36edcf9
      - model only: 12 of 169 judged bursts over 2% against 36, 0 with a clean reference; 0% in
-       low_ratio, held_out and two_path; bench of the present RTL 14 of 16, decisions failing on
-       the three
+       low_ratio, held_out and two_path; with the write a cycle later (runs/mend4_write_stage.patch)
+       the update placed at 184 cycles, none at 183 in 900 s; bench of the present RTL 14 of 16,
+       decisions failing on the three
      - not synthesized
      - not synthesized
      - not timed

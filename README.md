@@ -229,8 +229,9 @@ Open:
   reads 12 of 169, 4 of 157 on a second draw and 0 of 320 at normal energies, every miss with a
   reference that makes 1 to 3 symbol errors, and 0% in low_ratio, held_out and two_path. Its
   review (design review record, section 6) finds the code choice too slow for the present result
-  stage, the stored placement without slack for a later write, and about 101,000 cells against the
-  size check's 93,000, so it has no RTL. The requirements' 40-bit accumulator and 32-bit words
+  stage and about 101,000 cells against the size check's 93,000. With the write a cycle later the
+  generator placed the update at 184 cycles (33,228 a burst against 32,009) and none at 183 in
+  900 s. So the mend has no RTL yet. The requirements' 40-bit accumulator and 32-bit words
   would also grow to 46 and 34 bits.
 - Layout of this revision. 94,149 cells without synthesis buffers, 9,519 flops, a core of 2,284 x
   1,520 um at 52%, the lane channel at 68% of the core height (commit 462f082). The flow reads WNS
