@@ -107,6 +107,43 @@ proc gate_sides {gate middle_bottom strip_right} {
     return $sides
 }
 
+# Copy of a gate with the same enable and test inputs, driving the given
+# registers from its registers' centroid, which is kept out of the halos of
+# the middle and north rows where it lies in the lane channel
+proc clone_gate {gate registers suffix clock_net bounds} {
+    lassign $bounds strip_right low high
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]$suffix]
+    foreach pin [$gate getITerms] {
+        set name [[$pin getMTerm] getName]
+        if {![$pin isInputSignal] || $name eq "CLK" || [$pin getNet] eq "NULL"} continue
+        [$copy findITerm $name] connect [$pin getNet]
+    }
+    [$copy findITerm CLK] connect $clock_net
+    set gated [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]$suffix]
+    $gated setSigType CLOCK
+    [$copy findITerm GCLK] connect $gated
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $registers {
+        lassign [pin_microns $sink] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $sink disconnect
+        $sink connect $gated
+    }
+    set x [expr {$sum_x / [llength $registers]}]
+    set y [expr {$sum_y / [llength $registers]}]
+    if {$x >= $strip_right} {
+        set y [expr {min(max($y, $low), $high)}]
+    }
+    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+set gate_bounds [list $strip_right [expr {$middle_top + $::macro_halo + $row_height}] \
+    [expr {$north_bottom - $::macro_halo - 2 * $row_height}]]
+
 set split_sinks {}
 foreach iterm $sinks {
     set gate [$iterm getInst]
@@ -115,39 +152,54 @@ foreach iterm $sinks {
     if {![dict exists $sides south] || ![dict exists $sides lane]} continue
     set north [dict get $sides lane]
     if {[dict exists $sides west]} { lappend north {*}[dict get $sides west] }
-
-    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_north]
-    foreach pin [$gate getITerms] {
-        set name [[$pin getMTerm] getName]
-        if {![$pin isInputSignal] || $name eq "CLK" || [$pin getNet] eq "NULL"} continue
-        [$copy findITerm $name] connect [$pin getNet]
-    }
-    [$copy findITerm CLK] connect $clock_net
-    set gated [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_north]
-    $gated setSigType CLOCK
-    [$copy findITerm GCLK] connect $gated
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $north {
-        lassign [pin_microns $sink] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        $sink disconnect
-        $sink connect $gated
-    }
-    # At the registers' centroid, kept out of the halos of the middle and
-    # north rows where that lies in the lane channel
-    set x [expr {$sum_x / [llength $north]}]
-    set y [expr {$sum_y / [llength $north]}]
-    if {$x >= $strip_right} {
-        set y [expr {min(max($y, $middle_top + $::macro_halo + $row_height),
-                         $north_bottom - $::macro_halo - 2 * $row_height)}]
-    }
-    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $copy setPlacementStatus PLACED
+    set copy [clone_gate $gate $north _north $clock_net $gate_bounds]
     lappend split_sinks [$copy findITerm CLK]
     puts [format "Clock gate %s split: %d registers south of the middle row, %d north" \
         [$gate getName] [llength [dict get $sides south]] [llength $north]]
+}
+lappend sinks {*}$split_sinks
+
+# ============================================================================
+# Large clock gates
+# ============================================================================
+
+# The balance target is the latest tree before balancing. On clean16's
+# placement that was the regressor's FTF gate, 512 registers over 585 x
+# 355 um of the lane channel with four tree levels below the gate, at
+# 2.356 ns (estimated, no derate), about 0.07 ns after lane 7's product
+# tree. The slicer's 176 registers got three levels. So a gate with more
+# registers than gate_register_limit is cloned, and the copy takes the half
+# of its registers beyond their median along the longer side of their box.
+set gate_register_limit 256
+
+set split_sinks {}
+foreach iterm $sinks {
+    set gate [$iterm getInst]
+    if {[$gate findITerm GCLK] eq "NULL"} continue
+    set registers {}
+    foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$sink isInputSignal]} continue
+        lassign [pin_microns $sink] x y
+        lappend registers [list $sink $x $y]
+    }
+    if {[llength $registers] <= $gate_register_limit} continue
+    set xs [lmap register $registers { lindex $register 1 }]
+    set ys [lmap register $registers { lindex $register 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width >= $height} {
+        set sorted [lsort -real -index 1 $registers]
+        set suffix _east
+    } else {
+        set sorted [lsort -real -index 2 $registers]
+        set suffix _north
+    }
+    set half [expr {[llength $sorted] / 2}]
+    set far [lmap register [lrange $sorted $half end] { lindex $register 0 }]
+    set copy [clone_gate $gate $far $suffix $clock_net $gate_bounds]
+    lappend split_sinks [$copy findITerm CLK]
+    puts [format "Clock gate %s split: %d registers over %.0f x %.0f um, %d to %s" \
+        [$gate getName] [llength $registers] $width $height [llength $far] [$copy getName]]
 }
 lappend sinks {*}$split_sinks
 

@@ -212,8 +212,9 @@ result scan_flops [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
     "$scan_flops scan flops, [llength $plain_flops] without scan [lrange $plain_flops 0 3]"
 
 # Clock gates instantiated in the RTL survive repair. The trunk script
-# clones a gate whose registers lie on both sides of the middle SRAM row and
-# names the copy after it with the suffix _north (flow/trunk.tcl); any other
+# clones a gate whose registers lie on both sides of the middle SRAM row, or
+# that has too many registers for one tree, and names the copy after it with
+# the suffix _north or _east (flow/trunk.tcl); any other
 # gate that the floorplan did not hold, and any floorplan gate that is gone,
 # is a miss.
 set clock_gates 0
@@ -226,7 +227,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $floorplan_gates $name]} {
         incr kept
-    } elseif {[regexp {^(.*)_north$} $name -> original] && [dict exists $floorplan_gates $original]} {
+    } elseif {[regexp {^(.*?)(?:_north|_east)+$} $name -> original] && [dict exists $floorplan_gates $original]} {
         lappend copies $name
     } else {
         lappend strays $name
