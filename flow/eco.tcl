@@ -530,8 +530,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set slew_report [sta::redirect_string_end]
+set slew_nets [dict create]
 foreach line [split $slew_report "\n"] {
-    if {![regexp {^(\S+)/([^/\s]+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> iname mterm]} {
+    if {![regexp {^(\S+)/([^/\s]+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+ \(VIOLATED\)} $line -> iname mterm slew]} {
         continue
     }
     set inst [$block findInst [string map {[ \\[ ] \\]} $iname]]
@@ -545,6 +546,7 @@ foreach line [split $slew_report "\n"] {
     set iterm [$inst findITerm $mterm]
     if {$iterm ne "NULL" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         dict set far_sinks [[$iterm getNet] getName] $inst [$iterm getMTerm]
+        dict set slew_nets [[$iterm getNet] getName] $slew
     }
 }
 # Weak drivers on failing setup paths. On clean6's block after two passes
@@ -565,6 +567,7 @@ foreach line [split $slew_report "\n"] {
 set drive_slew   0.45
 set drive_master [[ord::get_db] findMaster sg13g2_buf_8]
 set weak_drivers [dict create]
+set failing_drivers [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
                       -endpoint_path_count 1 -slack_max 0] {
     foreach point [get_property $path_end points] {
@@ -572,11 +575,14 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 \
         if {[get_property $pin direction] ne "output"} {
             continue
         }
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "NULL"} {
+            dict set failing_drivers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]] 1
+        }
         set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
         if {$slew <= $drive_slew} {
             continue
         }
-        set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
             continue
         }
@@ -755,6 +761,42 @@ foreach name [dict keys $far_sinks] {
     incr detours
 }
 puts "ECO: $detours detour buffers"
+
+# Slew sinks on nets without a detour. From clean16's second pass on, bank
+# B's B_DIN[25] read 0.603 ns against the SRAM's 0.595 ns at slow: a
+# nor2b_1 drives it over 141 um of wire that stays within 1.9 um of the
+# pins' box, and no failing path passes the driver, so neither the detour
+# step nor the drive step took it. Such a driver gets the drive step's
+# buf_8 beside it. A driver on a failing setup path is left to the setup
+# repair, since the buffer would add its delay to that path.
+set slew_drivers 0
+dict for {name slew} $slew_nets {
+    set net [$block findNet $name]
+    if {[$net getSigType] ne "SIGNAL" || [lindex [detour_extremity $net] 1] >= $detour_distance} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    set key [list [[$driver getInst] getName] [[$driver getMTerm] getName]]
+    if {[dict exists $weak_drivers $key]} {
+        continue
+    }
+    if {[dict exists $failing_drivers $key]} {
+        puts "ECO: [join $key /] drives slew sink net $name on a failing path, left to the setup repair"
+        continue
+    }
+    dict set weak_drivers $key $slew
+    puts [format "ECO: %s drives %s, %.3f ns of slew at a sink and no detour" [join $key /] $name $slew]
+    incr slew_drivers
+}
+puts "ECO: $slew_drivers drivers of slew sinks without a detour"
 
 set drive_buffers 0
 set drive_index 0
