@@ -179,6 +179,12 @@ shadow, so the trunk script clones it: the copy takes the same enable and test i
 registers north of the row, and each copy hangs on a tap of its own side. On clean11's placement this
 split pair F's regressor gate (35 registers south, 13 north).
 
+A gate with more than 256 registers is cloned the same way, each copy taking half of its registers
+along the longer side of their box, because its tree would otherwise be a level deeper than the rest
+and set the balance target below. On clean16's placement this split the regressor's FTF gate (512
+registers), its sample gate (320) and the reciprocal unit's gate (489), and the balance target fell
+from 2.480 to 2.409 ns.
+
 ===============  =====  ===========================================================
 Region           Taps   Sites
 ===============  =====  ===========================================================
