@@ -247,10 +247,21 @@ set lane_west [add_buffer clock_lane_0 \
 set lane_east [add_buffer clock_lane_1 \
     [expr {$strip_right + $lane_width * 3 / 4}] $channel_y $lane_west]
 
+# The lane spine leads to the latest trees, and on clean16's routed tree its
+# two stages took 0.80 ns where placement estimates gave 0.56 ns: the first
+# drove 2,008 um of routed wire to the second stage and four taps, and its
+# input net took the west taps too. Those earlier taps get a buffer of their
+# own beside the spine stage instead, whose delay their balance stages
+# absorb, and each spine stage drives little more than the next.
+set west_feed [add_buffer clock_west $trunk_x $channel_y $lane_root]
+set lane_west_feed [add_buffer clock_lane_near \
+    [expr {$strip_right + $lane_width / 4}] $channel_y $lane_west]
+
 set feeds [dict create \
     south_0 $south_spine south_1 $south_east south_2 $south_east \
-    west_0 $lane_root west_1 $lane_root \
-    lane_0_south $lane_west lane_0_north $lane_west lane_1_south $lane_west lane_1_north $lane_west \
+    west_0 $west_feed west_1 $west_feed \
+    lane_0_south $lane_west_feed lane_0_north $lane_west_feed \
+    lane_1_south $lane_west_feed lane_1_north $lane_west_feed \
     lane_2_south $lane_east lane_2_north $lane_east lane_3_south $lane_east lane_3_north $lane_east]
 
 set taps [dict create]
