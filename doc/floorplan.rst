@@ -185,6 +185,12 @@ and set the balance target below. On clean16's placement this split the regresso
 registers), its sample gate (320) and the reciprocal unit's gate (489), and the balance target fell
 from 2.480 to 2.409 ns.
 
+The two lane spine stages lead to the latest trees, and on clean16's routed tree they took 0.80 ns
+where placement estimates gave 0.56 ns, because the first drove 2,008 um of routed wire to the
+second and to four taps. The west taps and the taps of the channel's western half are therefore fed
+by buffers of their own beside the spine stages, whose delay their balance stages absorb. With both
+changes the balance target on clean16's placement was 2.249 ns.
+
 ===============  =====  ===========================================================
 Region           Taps   Sites
 ===============  =====  ===========================================================
