@@ -31,11 +31,18 @@ south channel no longer draws the regressor and the slicer, `make signoff NUM_CO
 revision from a clean checkout ran to its end in 4 h 46 min (run clean16, runs/clean16.rst). The base
 routed with no overflow and no routing violation, and after the second of the four ECO passes setup
 and hold are met at every corner in both modes (setup +0.005 ns at slow, hold +0.040 ns at the
-worst corner). The whole sign-off run on the fourth pass's database passed 20 checks, drc (main and extra rules, density not checked), LVS, routing, antenna, equivalence, RTL, slack and clocks among them, and failed the size check, whose row joined the pending list only after the run had read it, so the verdict was SIGNOFF FAIL. The block misses the
+worst corner). The whole sign-off run on the fourth pass's database passed 20 checks, drc (main and extra rules, density not checked), LVS, routing, antenna, equivalence, RTL, slack and clocks among them, and failed the size check, whose row joined the pending list only after the run had read it, so the verdict was SIGNOFF FAIL. In that run the block missed the
 slew limit on one SRAM data pin (bank B's B_DIN[25], 0.603 ns against 0.595 ns), the size check's
 cell limit (94,147 cells against 93,000), and the bench's workload and decisions runs, whose failure
 leaves coverage, mutants, power and IR drop unjudged and gate-level simulation failing on the same
-runs; each of these is listed in signoff/pending. Of the own checks, scan shift, four-state, utilization, floorplan and slices pass, and the clock tree check fails on insertion delay, 2.807 ns against the 2.7 ns limit (skew 0.514 ns passes), so `make signoff` ends with an error.
+runs. Of the own checks, scan shift, four-state, utilization, floorplan and slices passed, and the
+clock tree check failed on insertion delay, 2.807 ns against the 2.7 ns limit (skew 0.514 ns
+passed), so `make signoff` ended with an error. The flow of commit 51eccf4 splits the largest clock
+gates, feeds the lane spine's taps from buffers of their own and gives the ECO stage a step for
+slew sinks. Run clk1 routed clean16's placement with it: insertion 2.603 ns and skew 0.522 ns after
+the second ECO pass, and no pin over the slew or capacitance limit from the first pass on
+(runs/clk1.rst). No whole `make signoff` of this flow has been run. The size check and the bench
+runs stay listed in signoff/pending.
 
 ![Routed block, run clean16](doc/images/routed.png)
 
@@ -59,9 +66,9 @@ height.
 | Placement timing bar | WNS no worse than -0.375 ns | not met by this revision: -0.49 ns, TNS -18.55 ns at detailed placement (flow report, the sequencer's ROM address to the next address); -0.665 ns on the former floorplan (run mend2); fp3 met it (-0.31 ns, TNS -1.61 ns) on an earlier RTL | fp6, mend2, fp3 |
 | Timing at global routing and routed | | -0.11 ns (TNS -2.48 ns) at global routing with no overflow, -0.34 ns (TNS -1.69 ns) routed (flow reports, nominal extraction), 0 after every ECO pass. On the former floorplan global routing did not converge with this RTL (3,228 gcells congested, run fp6); clean12 read -0.069 ns at global routing and -2.74 ns routed | clean16, fp6, clean12 |
 | Build from an empty build folder | `make signoff` | clean16 at twelve threads: routed base and GDS in 1 h 18 min, the four ECO passes with their extractions, GDS and views in 1 h 33 min, the whole sign-off run in 1 h 40 min (drc 5,994 s) and the own checks, 4 h 46 min in all, in one session | clean16 |
-| Slew, capacitance, fanout | Liberty and SDC limits | 1 slew pin at slow in both modes after the second to fourth passes, bank B's B_DIN[25] (0.603 ns against 0.595 ns, pending); capacitance and fanout met. The routed base read 18 slew and 19 capacitance pins at slow | clean16 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in run clk1 (the flow of commit 51eccf4 on clean16's placement) from its first ECO pass: the command's electrical check finds no pin over a limit, B_DIN[25] included. clean16 read 1 slew pin at slow after its second to fourth passes, bank B's B_DIN[25] (0.603 ns against 0.595 ns), which the ECO stage's new slew step takes | clk1, clean16 |
 | Port skew, clock slew | 0.5 ns, 150 ps | both met (the command's clocks check passes, 16 of 16 items) | clean16 |
-| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | not met: insertion 2.807 ns against 2.7 ns after four passes (scripts/clock_tree.tcl; earliest pin 2.294 ns, latest the operand network's pair 0 registers); skew 0.514 ns, met. On the former floorplan clean14 read 2.687 ns and 0.493 ns | clean16 |
+| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | met in run clk1: 2.604 ns and 0.522 ns after the first ECO pass, 2.603 and 0.522 ns after the second (scripts/clock_tree.tcl), 2.599 and 0.629 ns on the routed base. clean16, before the gate split and the lane spine feeds, read 2.807 ns and 0.514 ns after four passes | clk1, clean16 |
 | Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | clean16 |
 | No unknown control output after reset | four-state simulation | passes (116 decisions, 0 unknown) | clean16 |
 | Burst cycles | at most 14,500 | 32,009 back to back, 32,006 idle (bench FIGURE burst_cycles; the generator gives 31,993), with the update at 177 cycles | mend2 |
@@ -247,24 +254,19 @@ Open:
   carry 1.7 to 1.9 times the global route's wire capacitance, and up to eight times their pin spread
   in length (runs/fp3.rst, section 3.1), so the repair before routing sizes for wires that the
   router then lengthens.
-- Electrical: one SRAM data pin over the slew limit (pending). Bank B's B_DIN[25] reads 0.603 ns
-  against 0.595 ns at slow after the second to fourth passes of run clean16, on the flow's own slow
-  parasitics as at sign-off. Its net has that pin as its only load, a nor2b_1 drives it from 105 um
-  west and 36 um south of the pin, and its route stays inside its pins' box, so the ECO stage's
-  detour step skips it ("has no detour") and no other step takes a sink over the slew limit: the
-  drive step buffers drivers on failing setup paths and over the capacitance limit only. In clean14
-  three burst buffer data pins missed the same way.
-- Clock insertion (own clock tree check). Run clean16 reads 2.807 ns after four passes against the
-  2.7 ns limit, latest at the operand network's pair 0 registers, with skew 0.514 ns; the tree step
-  had balanced 813 stages on 184 trees to a target of 2.480 ns, and the first pass's useful skew
-  step took four balance stages out and put two skew trim stages in. Its cause on this floorplan
-  was not traced. On the former floorplan clean12 read 2.562 ns on its routed base and 2.632 ns
-  after three passes (fp3: 2.696 ns after seven, 4 ps inside the limit). The tree
-  stage balances every tree to a target estimated before routing (2.383 ns), set by the gated trees
-  of the slicer, the lanes and pair B (2.04 to 2.27 ns before balancing), and the routed south
-  channel trees come out 0.2 to 0.3 ns later (runs/trunk1.rst). The trunk now starts at the port and
-  splits the south spine (commit 6029bcd), which lowered the target by 27 ps and the routed
-  insertion before any ECO pass from 2.926 to 2.862 ns on the same placement (run trunk1).
+- Electrical. clean16 missed the slew limit on bank B's B_DIN[25] (0.603 ns against 0.595 ns),
+  whose driver lay on no failing path on a net without a detour. The ECO stage now gives such a
+  driver a buf_8 (commit 24a5af8). In run clk1 the electrical check finds no pin over a limit from
+  the first pass on, and the pending row is removed. A whole `make signoff` with this flow has not
+  been run.
+- Clock insertion (own clock tree check). clean16 read 2.807 ns after four passes against the
+  2.7 ns limit, because the regressor's 512-register FTF gate set the balance target and the lane
+  spine's routed wire took 0.24 ns more than estimated. The trunk script now splits gates of over
+  256 registers and feeds the lane taps from buffers of their own (commits 10a32e1 to 51eccf4). Run
+  clk1, the new flow on clean16's placement, read a target of 2.249 ns against 2.480 ns, and
+  2.599 ns on the routed base, 2.604 ns after the first ECO pass and 2.603 ns after the second,
+  with skew 0.522 ns (runs/clk1.rst). The split gates have not yet been through equivalence, drc
+  or LVS, because no whole sign-off run of this flow was made.
 - Regressor index copy (commit 82202a4). The pair control drives the regressor's read port from a
   copy of network_index_q, proved equal to it by `make regressor-copy`; the bench prints the same,
   and equiv and rtl pass on its floorplan database. In run dup1 the copies lie south of the middle
