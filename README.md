@@ -40,7 +40,7 @@ clock tree check failed on insertion delay, 2.807 ns against the 2.7 ns limit (s
 passed), so `make signoff` ended with an error. The flow of commit 51eccf4 splits the largest clock
 gates, feeds the lane spine's taps from buffers of their own and gives the ECO stage a step for
 slew sinks. Run clk1 routed clean16's placement with it: insertion 2.603 ns and skew 0.522 ns after
-the second ECO pass, and no pin over the slew or capacitance limit from the first pass on
+the fourth ECO pass, and no pin over the slew or capacitance limit from the first pass on
 (runs/clk1.rst). No whole `make signoff` of this flow has been run. The size check and the bench
 runs stay listed in signoff/pending.
 
@@ -68,7 +68,7 @@ height.
 | Build from an empty build folder | `make signoff` | clean16 at twelve threads: routed base and GDS in 1 h 18 min, the four ECO passes with their extractions, GDS and views in 1 h 33 min, the whole sign-off run in 1 h 40 min (drc 5,994 s) and the own checks, 4 h 46 min in all, in one session | clean16 |
 | Slew, capacitance, fanout | Liberty and SDC limits | met in run clk1 (the flow of commit 51eccf4 on clean16's placement) from its first ECO pass: the command's electrical check finds no pin over a limit, B_DIN[25] included. clean16 read 1 slew pin at slow after its second to fourth passes, bank B's B_DIN[25] (0.603 ns against 0.595 ns), which the ECO stage's new slew step takes | clk1, clean16 |
 | Port skew, clock slew | 0.5 ns, 150 ps | both met (the command's clocks check passes, 16 of 16 items) | clean16 |
-| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | met in run clk1: 2.604 ns and 0.522 ns after the first ECO pass, 2.603 and 0.522 ns after the second (scripts/clock_tree.tcl), 2.599 and 0.629 ns on the routed base. clean16, before the gate split and the lane spine feeds, read 2.807 ns and 0.514 ns after four passes | clk1, clean16 |
+| Insertion delay, skew at slow | at most 2.7 ns, 0.6 ns | met in run clk1: 2.604 ns and 0.522 ns after the first ECO pass, 2.603 and 0.522 ns after the second and after the fourth (scripts/clock_tree.tcl), 2.599 and 0.629 ns on the routed base. clean16, before the gate split and the lane spine feeds, read 2.807 ns and 0.514 ns after four passes | clk1, clean16 |
 | Sliced flops moved over 10 um after routing | at most 2% | 0 of 1,130 | clean16 |
 | No unknown control output after reset | four-state simulation | passes (116 decisions, 0 unknown) | clean16 |
 | Burst cycles | at most 14,500 | 32,009 back to back, 32,006 idle (bench FIGURE burst_cycles; the generator gives 31,993), with the update at 177 cycles | mend2 |
@@ -264,8 +264,8 @@ Open:
   spine's routed wire took 0.24 ns more than estimated. The trunk script now splits gates of over
   256 registers and feeds the lane taps from buffers of their own (commits 10a32e1 to 51eccf4). Run
   clk1, the new flow on clean16's placement, read a target of 2.249 ns against 2.480 ns, and
-  2.599 ns on the routed base, 2.604 ns after the first ECO pass and 2.603 ns after the second,
-  with skew 0.522 ns (runs/clk1.rst). The split gates have not yet been through equivalence, drc
+  2.599 ns on the routed base, 2.604 ns after the first ECO pass and 2.603 ns after the second and
+  the fourth, with skew 0.522 ns (runs/clk1.rst). The split gates have not yet been through equivalence, drc
   or LVS, because no whole sign-off run of this flow was made.
 - Regressor index copy (commit 82202a4). The pair control drives the regressor's read port from a
   copy of network_index_q, proved equal to it by `make regressor-copy`; the bench prints the same,
