@@ -61,8 +61,10 @@ Routed base       2.825, 0.652 ns       2.599, 0.629 ns       flow: WNS -0.33 ns
                                                               ns (clean16 -0.34, -1.69)
 ECO pass 1        not read              2.604, 0.522 ns       -0.051 ns over 3 endpoints,
                                                               +0.034 ns, no pin over a limit
-ECO pass 2        not read              2.603, 0.522 ns       see section 5
-Pass 4 (final)    2.807, 0.514 ns       2.603, 0.522 ns       see section 5
+ECO pass 2        not read              2.603, 0.522 ns       +0.011 ns, +0.042 ns, no pin
+                                                              over a limit
+Pass 4 (final)    2.807, 0.514 ns       2.603, 0.522 ns       +0.011 ns, +0.042 ns, no pin
+                                                              over a limit
 ================  ====================  ====================  ===========================
 
 The routed base's global route read WNS -0.19 ns, TNS -2.36 ns (clean16 -0.11, -2.48). The first
@@ -75,6 +77,8 @@ limit. Its only failing item is the pending row for B_DIN[25], which now has not
 5 Not done
 ==========
 
-At the time of this record, the command's judging of passes 2 and 4 was running. No whole sign-off run was made, so drc, LVS, equivalence with the split gates and the
+The checkout that judged the passes still held the electrical pending row, which is the only item
+that failed. After passes 2 and 4 the slack check passed 39 of 39 items and the clocks check 16 of
+16. No whole sign-off run was made, so drc, LVS, equivalence with the split gates and the
 own checks other than the clock tree were not run on this layout. The build used clean16's
 placement and not a clean ``make signoff``.

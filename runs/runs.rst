@@ -867,9 +867,9 @@ each run is in the file that the first column names.
      - four ECO passes; target 2.249 ns (586 stages); insertion 2.599 ns routed base, 2.604, 2.603
        and 2.603 ns after passes 1, 2 and 4, skew 0.522 ns; pass 1 no pin over a limit, setup -0.051 ns
        over 3 endpoints, hold +0.034 ns (sign-off)
-     - -0.33 (flow, routed base), -0.051 (sign-off, pass 1)
-     - -2.40 (flow, routed base)
-     - +0.034 (sign-off, pass 1)
+     - -0.33 (flow, routed base), +0.011 (sign-off, pass 4)
+     - -2.40 (flow, routed base), 0 (sign-off, pass 4)
+     - +0.042 (sign-off, pass 4)
      - 0
      - 0 (router)
      - not read

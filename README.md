@@ -40,8 +40,9 @@ clock tree check failed on insertion delay, 2.807 ns against the 2.7 ns limit (s
 passed), so `make signoff` ended with an error. The flow of commit 51eccf4 splits the largest clock
 gates, feeds the lane spine's taps from buffers of their own and gives the ECO stage a step for
 slew sinks. Run clk1 routed clean16's placement with it: insertion 2.603 ns and skew 0.522 ns after
-the fourth ECO pass, and no pin over the slew or capacitance limit from the first pass on
-(runs/clk1.rst). No whole `make signoff` of this flow has been run. The size check and the bench
+the fourth ECO pass, no pin over the slew or capacitance limit from the first pass on, and setup
+(+0.011 ns) and hold (+0.042 ns) met at sign-off after the second and fourth passes, with the
+slack and clocks checks passing (runs/clk1.rst). No whole `make signoff` of this flow has been run. The size check and the bench
 runs stay listed in signoff/pending.
 
 ![Routed block, run clean16](doc/images/routed.png)
